@@ -1,0 +1,241 @@
+Micro-architecture
+==================
+
+The cache is built as one top level, ``l1d_cache``, and four copies of one bank partition, ``l1d_bank`` (``u_bank0`` to ``u_bank3``).
+Bank b holds chunk b (bytes 16b to 16b+15) of every line in four ``fakeram_256x128`` macros, one per way, and the same chunk of every line buffer.
+The top holds the two tag copies (``fakeram_256x128``), the replacement and dirty bits (``fakeram7_256x32``), the line-buffer tags, the load pipelines and their arbitration, the store queue, the fill and evict buffers, the return crossbar, the register port and the reset synchronizers.
+Every path between the top and a bank starts at a register.
+All but one end at a register on the other side; the exception is the line-read way enable, which goes from a top register to the bank's macro pins in one cycle.
+
+Memories
+--------
+
+Each macro sits behind a wrapper (``l1d_sram_256x128``, ``l1d_sram_256x32``) that holds its chip enable low while ``scan_en`` is high.
+A macro reads in the cycle after its address is clocked: address, enable and write enable are presented in cycle t and ``rd_out`` is valid in cycle t+1 (240 ps after the edge at the slow corner, with the 10% derate).
+The design reads ``rd_out`` only in the cycle after a read.
+A tag word holds way w in bits 32w+31 to 32w: bit 31 valid, bits 25:0 the tag (address bits 39:14), the rest zero.
+A 256x32 word holds the dirty bit of way w in bit w and the round-robin pointer in bits 5:4, the rest zero.
+Both tag copies always hold the same words, because every tag write writes both.
+
+Load pipeline
+-------------
+
+Cycle 0 is the cycle of acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The address is compared with every line-buffer entry. A load that misses the buffers reads its port's tag copy, and allocates a buffer entry. Two loads on both ports to one line share: port 0 owns the read and port 1 follows it. Readiness for cycle 1 is computed. Registers: valid, address, buffer hit and entry, owner, sharer, allocated entry.
+   * - 1
+     - An owner compares its tag word and registers hit and way. The allocated entry takes the hit. A buffer-hit load reads its entry's hit bit. The array slot of cycle 2 goes to a load that waited, else to the port-0 owner, else to the port-1 owner. A losing owner waits one cycle with its hit and way. The winner's set and allocated entry go to every bank's registers, and its way, as a one-hot enable gated by its hit, to a top register.
+   * - 2
+     - The way enable from the top selects that way's macro in every bank, which reads the winner's set. Store, fill and evict accesses to the other ways go ahead. The top registers, into each bank, what each port takes in cycle 3.
+   * - 3
+     - Each bank selects the read way's data, writes it into the allocated line-buffer slice entry, and registers, for each port, the chunk from the read or from a slice entry, or zero. A slice entry that is written in this cycle is forwarded to a read of it.
+   * - 4
+     - The top merges each port's bank outputs into an even lane (banks 0 and 2) and an odd lane (banks 1 and 3) with AND-OR, and the rotator at the west end forms the 16 bytes. Response register.
+   * - 5
+     - Response at the port.
+
+A load that waited is one cycle later from cycle 2 on and responds in cycle 6.
+A load that misses the tags gets no read and responds with hit low and zero data.
+A load that hits a line buffer has no array access and returns through the same cycles from the slice.
+For a load at byte address A with chunk c = A[5:4], bank c drives its chunk and bank c+1 (if c < 3) the next, so at most two banks, one on each lane, drive a port.
+
+Array slot and ready
+--------------------
+
+Only one line read can happen in a cycle.
+Let N(a) be the number of line reads owed by the loads accepted in cycle a (0, 1 or 2, with a shared pair counting once) and w(a) be one when one of them must wait.
+The read cycle a+2 has N(a) + w(a-1) candidates, so w(a) = 1 exactly when that sum is 2.
+A waiting load always wins its second try, so no load waits twice, provided that at most one new owner is accepted in a cycle that follows a wait.
+Ready for cycle a+1 is therefore registered at the end of cycle a from N(a), which depends on the loads being accepted in cycle a:
+if w(a) is one, the port of the waiting load is not ready in cycle a+1 and the other port is.
+The waiting load responds in cycle a+6, and a load of its port accepted in cycle a+1 could collide with it, which the rule prevents.
+Under a stream of two-port misses the ports alternate, and one line read is made in every cycle.
+A shared pair is only accepted when both ports are ready, which means w(a-1) = 0, so a pair never waits.
+
+Ready of a port is also dropped for one cycle, decided one cycle ahead, when:
+
+- a fill reads tag copy 0 (port 0),
+- a store has waited eight cycles for a tag lookup (port 1, so that copy 1 is free),
+
+and both ports are held low:
+
+- for the four cycles of a fill's write window (see Fills),
+- while a store or eviction that has failed eight tries at its macro still waits,
+- during reset and the tag initialization.
+
+Line buffers
+------------
+
+``LB_ENTRIES`` entries (16) hold recently read lines.
+The top keeps, for each entry, ``valid`` (it may be matched), ``pending`` (its allocating load has not compared yet), ``hit`` (the result of that compare), the line address (34 bits) and an age count.
+Each bank keeps the 16-byte slice of each entry, behind one clock gate an entry.
+
+- A load matches entry e when e is valid, its line equals the load's line, ``CONTROL.LB_ENABLE`` is set, and no store or fill to that line is accepted in the same cycle.
+- A matching load takes its hit from e's ``hit`` bit in its cycle 1, which is after the allocating load's compare, and its data from e's slice in cycle 3.
+- Port 0 allocates among the even entries and port 1 among the odd ones. Each port has a round-robin pointer and takes the first entry at or after it whose age is at least 5, that is, which no load has matched or allocated in the last five cycles. No load in flight can still read such an entry. If none is old enough, the load reads the arrays without allocating.
+- A new entry is valid and pending, unless a store or fill to its line is accepted in the same cycle, in which case it is allocated invalid.
+- At the allocating load's compare, ``pending`` clears, ``hit`` takes the result and ``valid`` stays set only on a hit.
+- Entries whose line equals a store or fill accepted in this cycle are invalidated. So are entries whose line equals a store written to the arrays in this cycle, or the victim or the new line of a fill written in this cycle. Invalidation clears ``valid`` only, so loads in flight still read ``hit`` and the slice.
+
+Store queue
+-----------
+
+The queue is a four-entry FIFO of address, data and byte enables, with a lookup state for each entry: new, looking up, or looked up (hit and way).
+Stores are not merged.
+
+Lookup
+   The oldest new entry reads a tag copy in any cycle in which that copy is free: no load of its port needs it (the port is idle, or its load hits a buffer or follows the other port's read) and no fill reads it.
+   Copy 0 is tried first.
+   A store to a set that has a fill in progress does not look up.
+   The compare follows one cycle later.
+   After eight cycles without a lookup, port 1's ready drops for one cycle so that copy 1 becomes free.
+
+Array access
+   Only the oldest entry reaches the arrays, once it has looked up.
+   A miss responds at once.
+   A hit sends a read command for its chunk (bank ``addr[5:4]``, its way and set) to the bank.
+   In the next cycle the bank merges the enabled bytes into the read data and writes the chunk back, and keeps the merged chunk in a register.
+   A read or write that collides with a line read, a fill write or an evict read on the same macro is retried, the write from the kept chunk.
+   After eight failed tries both load ports are held until the write is done.
+   In the cycle of the write the matching buffer entries are invalidated, and the 256x32 word of the set is read.
+   In the next cycle, if the way's dirty bit was clear, the word is written back with it set.
+   The store then responds with hit and leaves the queue.
+   Only one update of a 256x32 word is in flight, because entries reach the arrays one at a time.
+
+A store takes about two cycles at the arrays, so the queue drains at about one store in two cycles.
+
+Fills
+-----
+
+A fill is held in the fill buffer (address and 512 bits) at the east end of the top.
+
+1. Wait until no store to the fill's set has looked up or is looking up (an older store always makes progress, so this ends).
+2. Drop port 0's ready for the next cycle, and in that cycle read tag copy 0 and the 256x32 word of the set.
+3. Compare. A present line is discarded and the fill ends. Otherwise choose the victim: the lowest invalid way, else the pointer's way.
+4. If the victim is valid and dirty, read it from all four banks (an evict read, retried on a collision with a line read), load it into the evict buffer with its address, and offer it on the evict port until the L2 takes it.
+5. Load each bank's fill register with its chunk and hold both load ports for four cycles (w1 to w4). Loads accepted before w1 have all read the arrays by w3. In w4 the tag word (with the new tag and valid in the victim way) is written to both copies, the chunk to the victim way in every bank, and the 256x32 word with the victim's dirty bit cleared and the pointer moved past the victim. Buffer entries of the victim and of the new line are invalidated. The fill ends.
+
+Stores to the fill's set do not look up from step 1 until the fill ends, and the tags and dirty bits of that set do not change in that time, so the words read in step 2 are still current in step 5.
+
+Bank partition
+--------------
+
+A bank is ``l1d_bank`` with parameter ``LB_ENTRIES``.
+All its inputs but ``rd_way_en`` are registered inside the bank at the clock edge, and used in the following cycle.
+All its outputs come straight from registers.
+In each cycle a macro serves at most one of, in priority order: a line read, a fill write, an evict read, a store command.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+   :widths: 22 7 9 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's synchronizer, active low
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1
+     - scan shift
+   * - ``scan_out``
+     - out
+     - 1
+     - scan chain output (tied low in RTL)
+   * - ``rd_set``
+     - in
+     - 8
+     - set of the line read in the next cycle
+   * - ``rd_alloc``, ``rd_entry``
+     - in
+     - 1, 4
+     - the line read of the next cycle fills slice entry ``rd_entry``; the write happens one cycle after the read
+   * - ``rd_way_en``
+     - in
+     - 4
+     - one-hot way of the line read in this cycle, from a top register, straight to the macros
+   * - ``outN_en``
+     - in
+     - 1
+     - port N takes this bank's chunk in the next cycle (N = 0, 1)
+   * - ``outN_slice``, ``outN_entry``
+     - in
+     - 1, 4
+     - the chunk comes from slice entry ``outN_entry``; else from the line read of this cycle
+   * - ``st_cmd``
+     - in
+     - 2
+     - store command for the next cycle: 0 none, 1 read, 2 merge and write, 3 write the kept chunk
+   * - ``st_set``, ``st_way``
+     - in
+     - 8, 2
+     - store set and way
+   * - ``st_data``, ``st_be``
+     - in
+     - 128, 16
+     - store data and byte enables, taken with a read command
+   * - ``fill_load``, ``fill_data``
+     - in
+     - 1, 128
+     - load the fill register with this bank's chunk
+   * - ``fill_wr``
+     - in
+     - 1
+     - write the fill register to way ``vic_way`` of set ``vic_set`` in the next cycle
+   * - ``ev_rd``
+     - in
+     - 1
+     - read way ``vic_way`` of set ``vic_set`` in the next cycle; the chunk is on ``ev_data`` from the second cycle after the read until the next evict read
+   * - ``vic_set``, ``vic_way``
+     - in
+     - 8, 2
+     - the fill's set and victim way
+   * - ``outN_data``
+     - out
+     - 128
+     - port N's chunk, zero unless enabled
+   * - ``ev_data``
+     - out
+     - 128
+     - the chunk of the last evict read
+
+A store command or evict read that meets a higher-priority access on its macro does nothing, and the top, which sees the same registers, retries it.
+The merge command merges the enabled bytes of ``st_data`` into the macro's read data of this cycle and writes the result, and always keeps the merged chunk; command 3 writes the kept chunk.
+
+Register port
+-------------
+
+``l1d_reg_port`` holds the ``reg_clk`` side and the ``clk`` side of the handshake.
+The ``reg_clk`` side registers ``reg_write``, ``reg_addr`` and ``reg_wdata`` when it takes a request and raises an internal request, which reaches ``clk`` through a two-flop synchronizer (``l1d_sync``).
+The ``clk`` side performs the access in the cycle in which it first sees the request and is up (out of reset and initialized), keeps the read data, and raises its acknowledge.
+The acknowledge returns through a two-flop synchronizer, and the ``reg_clk`` side registers the read data and raises ``reg_ack`` one cycle later.
+The ``clk`` side clears its acknowledge only when the synchronized request is low, whether or not ``rst_n`` is asserted, and raises none while it is down.
+Its up state also reaches ``reg_clk`` through a synchronizer. If the ``reg_clk`` side sees the acknowledge while the ``clk`` side is down, it withdraws the request and raises it again once the acknowledge has fallen, so the access is repeated after initialization.
+After its request falls, the ``reg_clk`` side keeps ``reg_ack`` high until the ``clk`` side's acknowledge has fallen too, and only then takes a new request.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` each pass through a two-flop synchronizer (``l1d_reset_sync``) in their own domain and are then used as synchronous resets.
+The ``clk`` side's synchronized reset also resets the banks.
+After the ``clk`` reset, a sweep counter writes zero to word i of both tag copies and the 256x32 in cycle i, for i = 0 to 255, with all ready outputs low; ``INIT_DONE`` is set at the end.
+
+Scan
+----
+
+Every flip-flop becomes a scan flip-flop after synthesis, and chains are stitched by placement, apart for each clock.
+Clock gates (``l1d_clock_gate`` around ICGx1) take ``scan_en`` on their test enable.

@@ -283,7 +283,7 @@ An access takes about four ``reg_clk`` cycles from request to acknowledge.
    * - 1
      - ``STATUS``
      - RO, W1C
-     - bit 0 ``INIT_DONE``: the tag initialization after reset has ended. Bit 1 ``FILL_DISCARDED``: a fill was discarded; writing 1 clears it. Other bits read 0.
+     - bit 0 ``INIT_DONE``: the tag initialization after reset has ended. Bit 1 ``FILL_DISCARDED``: a fill was discarded; writing 1 clears it, unless a fill is discarded in the same cycle. Other bits read 0.
    * - 2
      - ``LOAD0_COUNT``
      - RW
@@ -356,7 +356,7 @@ Each side has its own active-low reset, taken in through a two-flop synchronizer
      - Both of the above.
 
 The reset inputs may be asserted at any time, in any phase of any transfer.
-``reg_ack`` never rises while the ``clk`` side is in reset or initializing, and a reset of either side never shortens a high ``reg_ack``.
+A reset of either side never shortens a high ``reg_ack``, and ``reg_ack`` does not rise for an access that the ``clk`` side performs after its reset has begun. Because the ``clk`` side's state reaches ``reg_clk`` through a synchronizer, ``reg_ack`` can still rise up to three ``reg_clk`` cycles after ``rst_n`` falls, for an access performed before the reset.
 A register access whose request is pending when a ``clk`` reset begins is completed in one of two ways, and which is free: with the values from before the reset (the access was performed before the reset reached it), or after the initialization ends, with the reset values.
 A write that was performed before a ``clk`` reset is cleared by that reset.
 

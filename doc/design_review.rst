@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began, and again later by reading the plan for collisions of requests.
+Each finding below has the case that fails, its severity, the fix taken (or the reason for none), and the test or run that covers it.
+Test names are runs and directed tests of the top-level testbench (``tb/``) or case files in ``tests/cases/``.
+Findings R-1 to R-6 come from the second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Both ports miss the buffers on different lines in every cycle, and ready, registered before any match, accepts two more loads. The fourth load reaches the arrays in cycle 4 and responds 7 cycles after acceptance.
+     - serious
+     - The buffer match and tag read move into the accept cycle, ready for the next cycle is set from the loads being accepted, only the non-waiting port is ready after a wait, and fills reserve their tag cycles one cycle ahead (:doc:`microarchitecture`, Array slot and ready).
+     - directed test ``two_port_miss_stream`` (with fills and a latency assertion on every load), pipeline model
+   * - DR-2
+     - A load misses the buffers and allocates entry E, a load to the same line one cycle later matches E, and the first load's tag compare misses. E's slice is never written and the second load returns hit with stale bytes.
+     - serious
+     - E is pending until the allocating load's compare, a matching load takes its hit from E after that compare, and a miss frees E.
+     - directed test ``miss_then_same_line``, pipeline model
+   * - DR-3
+     - A store to line V in way 2 is delayed by line reads while a fill to the set picks way 2, evicts V without the store's bytes and writes line L, and the store then merges into L. In a variant, a store and a fill both read the set's 256x32 word and the fill writes back the older copy, clearing the store's dirty bit.
+     - serious
+     - A fill waits while a looked-up store to its set is queued, stores to the set do not look up during a fill, and 256x32 updates are made one at a time from a fresh read.
+     - directed tests ``store_fill_one_set`` and ``dirty_bit_race``, both models
+   * - DR-4
+     - A way enable taken combinationally from the tag compare into the banks needs 0.98 ns against 0.981 ns available and drives all 16 macros, with no margin for on-chip variation or skew.
+     - serious
+     - The hit way is registered next to the tag copies and crosses to the banks in its own cycle, so every boundary path starts at a register.
+     - placed timing at SS (runs/), flat timing at sign-off
+   * - DR-5
+     - With a 200 um top and 126 um banks the band is 74 um high, too low for an upright 84 um tag macro, and the heaviest east-west cut (about 1,400 wires) runs over the macros, where only M6 runs east-west.
+     - serious
+     - The tag copies and the 256x32 lie rotated along the band's south edge, and the band height is derived from the macros and the cut (:doc:`floorplan`).
+     - congestion map of the top's first global route (runs/)
+   * - DR-6
+     - One store a cycle to clean lines in different sets needs a read and a write of the single-port 256x32 each, so the queue fills after about eight cycles.
+     - serious
+     - Loads never write the 256x32, replacement state changes only at fills, the word is written only when a dirty bit changes, and the specification states the sustained rates. Moving the dirty bits into flip-flops was not taken, because the statement of work places them in the 256x32.
+     - drain run (``FIGURE store_rate``, ``FIGURE fill_rate``) and the workload run
+   * - DR-7
+     - The ``clk`` side raises its acknowledge and ``rst_n`` clears it about 3 ns later. A ``reg_clk`` edge in that window captures a short pulse, so a read can return old data, reset data or run twice.
+     - serious
+     - The ``clk`` side clears its acknowledge only while the synchronized request is low, raises none while it is down, and its up state is synchronized into ``reg_clk``. An access seen acknowledged while the ``clk`` side is down is repeated after initialization.
+     - reset run, with a ``clk`` reset and a ``reg_clk`` reset in each phase of the handshake
+   * - DR-8
+     - The bank's units need about 7,000 to 8,500 cells, far below the planned 20,000, and utilization taken as cell area over the core less macros squeezed the macro channels to 5 um.
+     - serious
+     - Utilization counts cells, taps and macros over the core, the outline follows the trial synthesis, and the planned size is corrected in the specification with ``LB_ENTRIES`` at 16.
+     - trial synthesis cell count and the floorplan derivation (runs/, :doc:`floorplan`)
+   * - DR-9
+     - Under the DR-1 traffic neither tag copy is ever free, so the store queue fills and ``st_req_ready`` stays low for as long as the loads continue.
+     - minor
+     - A store that has waited eight cycles for a lookup drops port 1's ready for a cycle.
+     - directed test ``store_under_miss_stream``
+   * - DR-10
+     - Two macros stacked are 168 um, more than a bank's height, so all four stand in one row, and only two pin edges can face any channel.
+     - minor
+     - One channel per mirrored pair.
+     - bank floorplan and its global route (runs/)
+   * - DR-11
+     - After the freeze clock buffers may only be resized in place, so a trunk edge above 75 ps with its driver at full size could not be mended.
+     - minor
+     - The tree is built to 75 ps at SS from the first revision.
+     - the project's clock-slew measurement on the first revision's layout
+   * - R-1
+     - A fill replaces V in way 2 and writes tags and data in cycle W, with ready low only in W. A load of V accepted in W-1 compares against the old tags, hits way 2, and reads it after W, returning the new line's bytes as a hit of V.
+     - serious
+     - A fill holds both load ports for four cycles and writes tags and data in the last of them, after every earlier load has read the arrays.
+     - directed test ``fill_victim_in_flight``, pipeline model
+   * - R-2
+     - A fill finds no looked-up store, picks dirty V and copies it to the evict buffer, and a queued store to V then looks up through a free tag copy and hits. Its bytes are lost whether or not the fill waits.
+     - serious
+     - Stores to the fill's set do not look up from the start of the fill to its end.
+     - directed test ``store_to_victim``, both models
+   * - R-3
+     - A dirty victim waits in the evict buffer while the L2 holds ``evict_ready`` low, and its tag is already replaced. A load of V misses, the L2 returns its old copy as a fill, and the stale line is installed.
+     - serious
+     - The victim stays valid until the evict handshake, the new line is written only after it, and the L2 must return the evicted data for reads requested after the handshake (:doc:`integration`).
+     - directed test ``evict_held``, message model
+   * - R-4
+     - Stores X, Y, X: merging the third into the first gives two responses, or answers the third before the second, and the core mispairs responses with stores.
+     - serious
+     - Stores are not merged. Each store gets exactly one response, in order of acceptance.
+     - directed test ``store_order``, message model
+   * - R-5
+     - The hit-way deadline of 0.98 ns at the macro pins leaves 6 ps, since the latest arrival is 1.071 - 0.035 - 0.050 = 0.986 ns, while 5% OCV on the path alone costs about 49 ps. Both levels can pass alone and fail flat by up to 140 ps.
+     - serious
+     - The macro-pin deadline is 0.83 ns and the bank pins 0.42 ns, held by both levels' constraints from the first synthesis (:doc:`floorplan`, Budgets).
+     - bank and top placed timing (runs/), flat timing at sign-off
+   * - R-6
+     - A loop of loads misses the buffers and reads way 0 in every cycle. A store to another line in way 0 looks up at once but loses its array access to a line read in every cycle, for as long as the loop runs.
+     - serious
+     - A store or evict read that fails eight tries at its macro holds both load ports until it is done.
+     - directed test ``store_starved_by_reads``, pipeline model

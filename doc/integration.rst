@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+Kimzeyite-L1D is delivered as a hard block, ``l1d_cache``, with the four bank partitions inside it.
+The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) are built by ``make handoff``.
+
+Placement and pins
+------------------
+
+The block is a 2:1 rectangle using M1 to M7.
+Load and store pins lie on the west edge, next to the load-store unit.
+Fill and evict pins lie on the east edge, towards the L2.
+The clock, both resets, the register port and the scan pins lie at the southwest corner, where the core's clock spine ends.
+The chip grid connects to the block's M7 straps from above.
+
+Clocks and resets
+-----------------
+
+``clk`` must arrive with the core's clock, since the port budgets count from the mean clock arrival at the block's registers.
+``reg_clk`` is asynchronous to ``clk`` and runs at 100 MHz or less.
+Both resets are asynchronous inputs and are synchronized inside.
+Each must be held low for at least the minimum length given in :doc:`interface` (Resets).
+After ``rst_n`` rises, the block needs about 260 ``clk`` cycles to clear its tags before any ready output rises.
+
+L2 obligations
+--------------
+
+The block relies on the L2 for the following.
+
+- An eviction must be taken without waiting for any fill, because the fill that made it cannot end before the eviction is taken.
+- A read of a line that the L2 receives after it took that line's eviction must return the evicted data. A read received earlier may return the L2's older copy, since the cache still holds the dirty line until the handshake and does not install a fill of a line that it holds.
+- A fill may carry a line that is already present. The block discards it and keeps its own copy.
+- ``fill_data`` and ``fill_addr`` must be held while ``fill_valid`` is high and ``fill_ready`` is low.
+
+Core obligations
+----------------
+
+- A load's response comes exactly 5 or 6 cycles after acceptance, and there is no response back-pressure.
+- The core must forward from its own store buffer until a store's response, since a load accepted between a store's acceptance and its response may see old or new data.
+- Store responses carry no tag and come in order of acceptance, one for each store.
+- A load that crosses a line must be split, because bytes past the end of the line read as zero.
+
+Test
+----
+
+In shift mode ``scan_en`` is high and both clocks run at 10 ns.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 3 through the banks, chain 4 through the top's ``clk`` registers and chain 5 through its ``reg_clk`` registers.
+Each chain inverts an odd or even number of times according to its length, which the scan simulation reports.
+The memories are disabled while ``scan_en`` is high, so their contents are not tested by scan.
+
+Power
+-----
+
+Each active 256x128 macro draws about 1.4 mW and the 256x32 about 0.5 mW.
+The block's own static IR drop is held to 2% at the top and 1% inside each bank, 3% in all, counted from the chip grid's connections to the M7 straps. The drop in the chip grid above M7 is outside that budget.

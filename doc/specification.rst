@@ -1,0 +1,135 @@
+Kimzeyite-L1D specification
+===========================
+
+Kimzeyite-L1D is the 64 KB level-one data cache of a mobile out-of-order core, built in ASAP7 for a 933 MHz clock (1.071 ns).
+It is 4-way set-associative and physically addressed, with 256 sets of 64-byte lines.
+It serves two loads and one store or fill in every cycle, and keeps recently read lines in 16 line buffers, so that a load stream needs the arrays for only one chunk in four.
+
+The external behaviour is in :doc:`interface`, the internal structure in :doc:`microarchitecture`, the layout in :doc:`floorplan`, and the protocol models in :doc:`protocol_models`.
+The review of the plan and its findings are in :doc:`design_review`, and notes for chip integration in :doc:`integration`.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   microarchitecture
+   floorplan
+   protocol_models
+   design_review
+   integration
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Level
+     - Module
+     - Holds
+     - Layers
+   * - Bank partition
+     - ``l1d_bank``, four copies ``u_bank0`` to ``u_bank3``
+     - four 256x128 data macros (one per way), the line-buffer slice, way select, read-merge-write, fill and evict registers
+     - M1 to M6, pins on the south edge
+   * - Top
+     - ``l1d_cache``
+     - two 256x128 tag copies, one 256x32 of replacement and dirty bits, line-buffer match, arbitration, store queue, fill and evict buffers, return crossbar, register port
+     - M1 to M7
+
+Bank b holds bytes 16b to 16b+15 of every line.
+The line-buffer count ``LB_ENTRIES`` is the sizing parameter of the design. It is set to 16, the top of the accepted range of 8 to 16, because the trial synthesis came out far below the planned 96,000 cells at any setting (see Size).
+
+Size
+----
+
+The statement of work planned about 20,000 cells per partition and 16,000 at the top, 96,000 in all.
+A count of the bank's units gave 7,000 to 8,500 cells, and the trial synthesis confirms the shortfall.
+The planned size is therefore corrected to the synthesized figures recorded in the run table (runs/), and the design is neither padded nor cut.
+The locked cell limits (40,000 for the bank and 32,000 for the top) are upper bounds on the synthesized netlist and stand.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - ``clk``
+     - ``clk``
+     - 1.071 ns in func, 10 ns in shift
+     - every register and macro but the register port's ``reg_clk`` side
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - the register port's ``reg_clk`` side
+
+The 933 MHz clock is one eighth of the 7,467 MT/s LPDDR5X rate that the cluster tracks in its efficiency bin.
+The clock enters at the southwest corner of the top, where the core's clock spine ends.
+A buffered trunk carries it to the middle of the top's logic band, and a balanced tree reaches the four bank clock pins (at the middle of each bank's south edge), the top's registers and the macros' clock pins, which hang on the register tree.
+Insertion delay is at most 595 ps and skew at most 100 ps, both measured flat from the ``clk`` port to every register and macro pin.
+About 300 ps of the insertion delay is given to the top and 250 ps to each bank.
+The tree is built to a 75 ps transition at the slow corner, although the first revision's limit is 100 ps, because the late change tightens the limit to 75 ps and allows only in-place resizing of clock buffers.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF
+   * - Uncertainty
+     - setup 35 ps, hold 5 ps (10 ps in the second revision)
+   * - On-chip variation
+     - 5% early and late on cells and nets, 10% on the macros, which have a typical view only
+   * - Load and store ports
+     - input 430 ps, output 480 ps
+   * - Fill and evict ports
+     - input 590 ps, output 530 ps
+   * - Register port and scan ports
+     - 4 ns on ``reg_clk`` (scan on ``clk`` in shift)
+   * - Maximum transition
+     - 100 ps (75 ps in the second revision)
+   * - SLVT cells
+     - at most 25% of the cells of each level
+   * - Hold buffers
+     - under 10% of the cell area
+   * - Load-to-use latency
+     - at most 6 cycles from acceptance
+   * - Throughput
+     - at least 1.9 loads a cycle on the line-streaming workload with one store every four cycles
+
+Port budgets count from the mean clock arrival at the registers.
+The budgets at the bank boundary are derived in :doc:`floorplan`.
+
+Resets
+------
+
+Each clock has its own active-low reset, ``rst_n`` and ``reg_rst_n``, taken in through a two-flop synchronizer and used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+Their effects and minimum lengths are in :doc:`interface` (Resets).
+A ``clk`` reset is followed by a 256-cycle initialization of the tags and the replacement and dirty bits, so the ports are ready about 260 cycles (280 ns) after ``rst_n`` rises.
+
+Test
+----
+
+The design is fully scanned, with two modes, func and shift.
+In shift, ``scan_en`` is high and both clocks run at 10 ns.
+Every flip-flop becomes an SDFHx1 scan flip-flop after synthesis, and the chains are stitched by placement, apart for each clock.
+Clock gates take ``scan_en`` on their test enable, and the macros' chip enables are held off while ``scan_en`` is high.
+
+Power
+-----
+
+Static IR drop is at most 3% of the supply on each rail in all, shared as 1% inside a bank (from the bank's M6 supply pins) and 2% at the top (from the chip grid above M7 to the bank pins and the top's cells), since the drops of the two levels add.
+Each active 256x128 macro is counted at 1.4 mW and the 256x32 at 0.5 mW.
+A bank has M1 and M2 rails with M5 and M6 straps, which also cross its macros.
+The top adds M7 straps, which also cross the banks.

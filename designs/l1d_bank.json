@@ -1,0 +1,71 @@
+{
+  "top": "l1d_bank",
+  "files": [
+    "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_sram_256x128.sv",
+    "rtl/l1d_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.071,
+      "target_ns": 1.071
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "l1d_tb",
+    "files": [
+      "rtl/l1d_sync.sv",
+      "rtl/l1d_reset_sync.sv",
+      "rtl/l1d_sram_256x32.sv",
+      "rtl/l1d_reg_port.sv",
+      "rtl/l1d_registers.sv",
+      "rtl/l1d_tag_ctrl.sv",
+      "rtl/l1d_line_buffers.sv",
+      "rtl/l1d_load_ctrl.sv",
+      "rtl/l1d_store_queue.sv",
+      "rtl/l1d_fill_ctrl.sv",
+      "rtl/l1d_return.sv",
+      "rtl/l1d_cache.sv",
+      "model/l1d_model_pkg.sv",
+      "tb/l1d_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/microarchitecture.rst",
+  "model": "model/l1d_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/l1d_bank/config.mk",
+    "sdc": [
+      "constraints/l1d_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "load_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

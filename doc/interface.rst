@@ -192,7 +192,7 @@ A store is accepted in the cycle in which ``st_req_valid`` and ``st_req_ready`` 
 It writes the enabled bytes of its 16-byte chunk if the line is present and otherwise writes nothing.
 Each accepted store gets exactly one response (``st_resp_valid`` high for one cycle), in the order of acceptance.
 ``st_resp_hit`` says whether the line was present and the bytes were written.
-A store with all byte enables low still looks up its line and responds, and writes nothing.
+A store with all byte enables low still looks up its line and responds. It changes no byte, but a hit marks the line dirty as any store does.
 Stores are never merged, and the response has no tag: the core pairs responses with its stores by order.
 
 The store queue holds four stores.
@@ -231,8 +231,8 @@ Ordering where requests meet
      - Outcome
    * - Two loads on both ports in one cycle, to one line
      - Both are served by one line read (or one buffer hit) and respond in the same cycle.
-   * - Two loads on both ports in one cycle, to different lines, both needing the arrays
-     - Port 0 responds after 5 cycles and port 1 after 6, unless a load that waited earlier goes first.
+   * - Two loads on both ports in one cycle, to different lines, both missing the line buffers
+     - Port 0 responds after 5 cycles and port 1 after 6, unless a load that waited earlier goes first. This holds whether or not the loads hit the tags.
    * - A load, then a load to the same line one or more cycles later
      - The later load may take its data from a line buffer. It returns the same hit and data as the earlier load unless a store or fill to the line falls between them.
    * - A store, then a load to the same bytes
@@ -347,7 +347,7 @@ Each side has its own active-low reset, taken in through a two-flop synchronizer
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Clears the load pipelines, line buffers, store queue, fill and evict state, counters and ``CONTROL``. After ``rst_n`` rises, the tags and the replacement and dirty bits of all 256 sets are cleared in 256 cycles. All ready outputs stay low from the first cycle of the reset until that initialization ends, and ``STATUS.INIT_DONE`` is then set. Loads, stores and fills that were in flight are dropped without a response. An eviction that was offered is withdrawn.
+     - Clears the load pipelines, line buffers, store queue, fill and evict state, counters and ``CONTROL``. After ``rst_n`` rises, the tags and the replacement and dirty bits of all 256 sets are cleared in 256 cycles. All ready outputs are low from the third cycle after ``rst_n`` falls (the synchronizer's delay) until that initialization ends, and ``STATUS.INIT_DONE`` is then set. Loads, stores and fills that were in flight are dropped without a response. An eviction that was offered is withdrawn.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Clears the register port's ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` go low. The ``clk`` side is not reset. An access that was in progress is dropped: a write may or may not take effect. A new request is taken once the ``clk`` side has ended the old handshake, which it does within a few ``clk`` cycles.

@@ -74,15 +74,16 @@ Line buffers
 ------------
 
 ``LB_ENTRIES`` entries (16) hold recently read lines.
-The top keeps, for each entry, ``valid`` (it may be matched), ``pending`` (its allocating load has not compared yet), ``hit`` (the result of that compare), the line address (34 bits) and an age count.
+The top keeps, for each entry, ``valid`` (it may be matched), ``hit`` (the result of its allocating load's compare), the line address (34 bits) and an age count.
 Each bank keeps the 16-byte slice of each entry, behind one clock gate an entry.
 
-- A load matches entry e when e is valid, its line equals the load's line, ``CONTROL.LB_ENABLE`` is set, and no store or fill to that line is accepted in the same cycle.
-- A matching load takes its hit from e's ``hit`` bit in its cycle 1, which is after the allocating load's compare, and its data from e's slice in cycle 3.
-- Port 0 allocates among the even entries and port 1 among the odd ones. Each port has a round-robin pointer and takes the first entry at or after it whose age is at least 5, that is, which no load has matched or allocated in the last five cycles. No load in flight can still read such an entry. If none is old enough, the load reads the arrays without allocating.
-- A new entry is valid and pending, unless a store or fill to its line is accepted in the same cycle, in which case it is allocated invalid.
-- At the allocating load's compare, ``pending`` clears, ``hit`` takes the result and ``valid`` stays set only on a hit.
-- Entries whose line equals a store or fill accepted in this cycle are invalidated. So are entries whose line equals a store written to the arrays in this cycle, or the victim or the new line of a fill written in this cycle. Invalidation clears ``valid`` only, so loads in flight still read ``hit`` and the slice.
+- A load matches entry e when e is valid, its line equals the load's line and ``CONTROL.LB_ENABLE`` is set, unless a store or fill to that line is accepted in the same cycle or was accepted in the cycle before.
+- An allocation made in cycle 0 is written into its entry in cycle 1. During cycle 1 the two allocations of the last cycle are matched as extra entries, so a load in that cycle sees them as if they were written.
+- A matching load takes its hit from the entry in its cycle 1, which is after the allocating load's compare, and its data from the slice in cycle 3.
+- Port 0 allocates among the even entries and port 1 among the odd ones. Each port has a round-robin pointer and takes the first entry at or after it whose age is at least 5, that is, which no load has matched or allocated in the last five cycles, and which the other port does not match in the same cycle. No load in flight can still read such an entry. If none qualifies, the load reads the arrays without allocating.
+- A new entry is valid, unless a store or fill to its line is accepted in the same cycle, in which case it is allocated invalid.
+- At the allocating load's compare, ``hit`` takes the result and ``valid`` stays set only on a hit.
+- Entries whose line equals a store or fill accepted in the cycle before are invalidated. So are entries whose line equals a store written to the arrays, or the victim of a fill written to the arrays, in this cycle. Entries of a fill's new line need no invalidation at its write, because every one of them missed its compare before it. Invalidation clears ``valid`` only, so loads in flight still read ``hit`` and the slice.
 
 Store queue
 -----------
@@ -91,7 +92,9 @@ The queue is a four-entry FIFO of address, data and byte enables, with a lookup 
 Stores are not merged.
 
 Lookup
-   The oldest new entry reads a tag copy in any cycle in which that copy is free: no load of its port needs it (the port is idle, or its load hits a buffer or follows the other port's read) and no fill reads it.
+   The oldest new entry reads a tag copy in any cycle in which that copy is free and no fill reads it.
+   A copy is free when its port accepts no load, when its load follows the other port's read, or when its load is to the same line as that port's previous load, that line's entry is still valid, and no store or fill is accepted in the cycle.
+   The last rule stands in for a full buffer match, which arrives too late in cycle 0 to steer the tag address. A streaming port leaves its copy free three cycles in four.
    Copy 0 is tried first.
    A store to a set that has a fill in progress does not look up.
    The compare follows one cycle later.

@@ -1,0 +1,79 @@
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+POPPY := poppy
+
+# the layout flow's binary, for flow/flow.mk
+OPENROAD_EXE := $(LAYPNR)
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/flow.mk
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
+
+# synthesis at the slow corner
+# $(call synth_level,LEVEL,BLACK BOXES)
+define synth_level
+$(FLOW_WORK)/$(1)/keys/rtl.key: $(macro_libs_$(1)) $(macro_lefs_$(1)) FORCE
+	@$$(call content_key,$$@,$(call rtl_files,$(1)) $(call design_json,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(PROJECT_DIR)/tools/synth.tcl $(macro_libs_$(1)) $(macro_lefs_$(1)),$(TOOL_VERSIONS) $(2))
+
+$(FLOW_WORK)/$(1)/synth/$(1).v: $(FLOW_WORK)/$(1)/keys/rtl.key
+	rm -rf $(FLOW_WORK)/$(1)/synth
+	mkdir -p $(FLOW_WORK)/$(1)/synth
+	cd $(PROJECT_DIR) && SYNTH_TOP=$(1) SYNTH_OUT=$(FLOW_WORK)/$(1)/synth PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACRO_LIBS='$(macro_libs_$(1))' SYNTH_MACRO_LEFS='$(macro_lefs_$(1))' SYNTH_BLACKBOXES='$(2)' \
+	  SYNTH_RTL='$(call rtl_files,$(1))' SYNTH_SDC=constraints/$(1).sdc \
+	  $(GATESYN) tools/synth.tcl > $(FLOW_WORK)/$(1)/synth/synth.log 2>&1 || { tail -20 $(FLOW_WORK)/$(1)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(FLOW_WORK)/$(1)/synth/synth.log
+	awk '/^=== / { unit = $$$$2 } / cells$$$$/ && unit { printf "%-24s %7d %10.1f\n", unit, $$$$1, $$$$2; unit = "" }' \
+	  $(FLOW_WORK)/$(1)/synth/cell_usage.txt > $(FLOW_WORK)/$(1)/synth/cell_counts.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(FLOW_WORK)/$(1)/synth/$(1).v
+endef
+
+$(eval $(call synth_level,l1d_bank,))
+$(eval $(call synth_level,l1d_cache,l1d_bank))
+
+# equivalence of the netlist after global placement with the RTL
+# scan_en is held low and the scan outputs are taken off both. The checker refuses a path
+# through a link, so it runs in the real folder.
+# $(call equivalence_level,LEVEL,CLOCKS,BLACK BOXES)
+define equivalence_level
+$(FLOW_WORK)/$(1)/equivalence/passed: $(FLOW_WORK)/$(1)/$(1)_3_3_place_gp.def
+	rm -rf $(FLOW_WORK)/$(1)/equivalence
+	mkdir -p $(FLOW_WORK)/$(1)/equivalence/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(filter-out %l1d_bank_slow.lib,$(call slow_libs,$(1))),--lib $(lib)) \
+	  $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --findings $(FLOW_WORK)/$(1)/equivalence/in/reference.found \
+	  -o $(FLOW_WORK)/$(1)/equivalence/in/reference.v $(call rtl_files,$(1)) > $(FLOW_WORK)/$(1)/equivalence/reference.log 2>&1
+	cp $(FLOW_WORK)/$(1)/$(1)_3_3_place_gp_equivalence.v $(FLOW_WORK)/$(1)/equivalence/in/netlist.v
+	cp -r $(FLOW_WORK)/$(1)/synth/stages $(FLOW_WORK)/$(1)/equivalence/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(filter-out %l1d_bank_slow.lib,$(call slow_libs,$(1))),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(FLOW_WORK)/$(1)/equivalence/in/reference.found; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(2),'$(clock)'))]"; \
+	  $(if $(word 2,$(2)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(FLOW_WORK)/$(1)/equivalence/job.yaml
+	cd "$$$$(realpath $(FLOW_WORK)/$(1)/equivalence)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	grep "Verdict" $(FLOW_WORK)/$(1)/equivalence/eqcheck.log
+	touch $$@
+
+.PHONY: equivalence-$(1)
+equivalence-$(1): $(FLOW_WORK)/$(1)/equivalence/passed
+endef
+
+space := $(subst ,, )
+comma := ,
+$(eval $(call equivalence_level,l1d_bank,clk,))
+$(eval $(call equivalence_level,l1d_cache,clk reg_clk,l1d_bank))

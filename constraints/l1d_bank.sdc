@@ -1,0 +1,78 @@
+source /opt/signoff/sdc.tcl
+
+# mode
+# Sign-off names func or shift. The layout flow reads the file without a mode and gets func
+# timing with the scan inputs left free, so that its repair serves the shift paths too.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "l1d_bank.sdc: unknown mode $mode"
+}
+set shift [expr {$mode eq "shift"}]
+
+# clk
+create_clock -name clk -period [expr {$shift ? 10000 : 1071}] [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# scan_en is a static test control: low in functional operation, high while the chains shift.
+if {$mode ne "flow"} {
+  set_case_analysis $shift [get_ports scan_en]
+}
+
+# drivers and loads
+# NO_DRIVING_CELLS is set when the bank's timing views are written, because the view would
+# otherwise count the driver of the clock port into every arc.
+if {![info exists ::env(NO_DRIVING_CELLS)]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macros have a typical view only, so their delays carry 10% instead of 5%, and so do their
+# setup checks. An early derate on their checks would shorten hold, so there is none.
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set_timing_derate -cell_delay -early 0.90 $macros
+set_timing_derate -cell_delay -late 1.10 $macros
+set_timing_derate -cell_check -late 1.10 $macros
+
+set_max_transition 100 [current_design]
+
+set core [at_mean_arrival clk]
+
+# line read, port select, store, fill and evict commands from top registers
+set registered [get_ports {rst_n rd_set* rd_alloc rd_entry* out0_en out0_slice out0_entry* out1_en out1_slice out1_entry* st_cmd* st_set* st_way* st_data* st_be* fill_load fill_data* fill_wr ev_rd vic_set* vic_way*}]
+set_input_delay {*}$core -max 600 $registered
+set_input_delay {*}$core -min 0 $registered
+
+# way enable, from a top register straight to the macro pins
+set_input_delay {*}$core -max 576 [get_ports rd_way_en*]
+set_input_delay {*}$core -min 0 [get_ports rd_way_en*]
+
+# chunk outputs, from bank registers
+set chunks [get_ports {out0_data* out1_data* ev_data*}]
+set_output_delay {*}$core -max 800 $chunks
+set_output_delay {*}$core -min 0 $chunks
+
+# scan chain
+set_output_delay {*}$core -max 4000 [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
+if {$shift} {
+  set_input_delay {*}$core -max 4000 [get_ports scan_in]
+  set_input_delay {*}$core -min 0 [get_ports scan_in]
+} else {
+  # scan_out is don't care while scan_en is low. Its setup is timed in shift mode against the
+  # 4 ns budget, and hold stays timed here.
+  set_false_path -setup -to [get_ports scan_out]
+}
+if {$mode eq "func"} {
+  # scan_in is ignored while scan_en is low, so it is held like scan_en.
+  set_case_analysis 0 [get_ports scan_in]
+}

@@ -1,0 +1,164 @@
+ifndef FLOW_MK
+
+FLOW_MK := 1
+PROJECT_DIR ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(PROJECT_DIR)/build
+FLOW_THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# The platform's list is replaced, so it has to be given on the command line: every flip-flop
+# and clock gate in the netlist comes from synthesis and scan replacement, and repair must not
+# add others or use the narrow cells.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
+
+# RTL files of a level, as its design description lists them
+design_json = $(PROJECT_DIR)/$(if $(filter l1d_cache,$(1)),design.json,designs/$(1).json)
+rtl_files = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))"))
+
+# views of the macros and of the placed bank
+ASAP7_NLDM := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF := $(PLATFORM_DIR)/lef
+macro_libs_l1d_bank := $(ASAP7_NLDM)/fakeram_256x128.lib
+macro_lefs_l1d_bank := $(ASAP7_LEF)/fakeram_256x128.lef
+macro_libs_l1d_cache := $(ASAP7_NLDM)/fakeram_256x128.lib $(ASAP7_NLDM)/fakeram7_256x32.lib $(FLOW_WORK)/l1d_bank/views/l1d_bank_slow.lib
+macro_lefs_l1d_cache := $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(FLOW_WORK)/l1d_bank/views/l1d_bank.lef
+# inputs that are asynchronous to every clock, bounded by set_max_delay alone
+async_inputs_l1d_cache := rst_n reg_rst_n
+
+CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+slow_libs = $(foreach vt,LVT RVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(macro_libs_$(1))
+fast_libs = $(foreach vt,LVT RVT,$(filter-out %250407.lib.gz,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) $(subst _slow.lib,_fast.lib,$(macro_libs_$(1)))
+typical_libs = $(foreach vt,LVT RVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) $(subst _slow.lib,_typical.lib,$(macro_libs_$(1)))
+
+# A stage runs again when the content of its inputs, or of an earlier stage's, has changed.
+# $(call content_key,KEY,FILES,WORDS)
+content_key = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  PROJECT_DIR=$(PROJECT_DIR) FLOW_WORK=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1
+orfs_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+flow_run = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+# files that each stage reads beyond the earlier stages
+step_inputs_1_synth = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc
+step_inputs_2_1_floorplan = $(PROJECT_DIR)/flow/$(1)/outline.tcl $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
+step_inputs_2_2_floorplan_macro = $(PROJECT_DIR)/flow/$(1)/macros.tcl
+step_inputs_2_4_floorplan_pdn = $(PROJECT_DIR)/flow/$(1)/pdn.tcl
+step_inputs_3_1_place_gp_skip_io = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+step_inputs_3_2_place_iop = $(PROJECT_DIR)/flow/$(1)/pins.tcl
+step_then_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
+step_then_3_5_place_dp = do-3_place do-3_place.sdc
+
+# $(call flow_step,LEVEL,STEP,EARLIER STEP)
+define flow_step
+$(FLOW_WORK)/$(1)/keys/$(2).key: $(FLOW_WORK)/$(1)/keys/$(3).key FORCE
+	@$$(call content_key,$$@,$$< $(call step_inputs_$(2),$(1)),)
+
+$(FLOW_WORK)/$(1)/done/$(2): $(FLOW_WORK)/$(1)/keys/$(2).key $(FLOW_WORK)/$(1)/done/$(3)
+	$$(call orfs,$(1)) do-$(2) $(step_then_$(2))
+	@mkdir -p $$(dir $$@) && touch $$@
+endef
+
+# $(call flow_level,LEVEL)
+define flow_level
+$(FLOW_WORK)/$(1)/keys/synth.key: $(FLOW_WORK)/$(1)/synth/$(1).v
+	@$$(call content_key,$$@,$$<,)
+
+$(FLOW_WORK)/$(1)/keys/1_synth.key: $(FLOW_WORK)/$(1)/keys/synth.key FORCE
+	@$$(call content_key,$$@,$$< $(call step_inputs_1_synth,$(1)),$(FLOW_DONT_USE) $(FLOW_THREADS))
+
+$(FLOW_WORK)/$(1)/done/1_synth: $(FLOW_WORK)/$(1)/keys/1_synth.key
+	mkdir -p $(call orfs_results,$(1))
+	cp $(FLOW_WORK)/$(1)/synth/$(1).v $(call orfs_results,$(1))/1_2_yosys.v
+	cp $(PROJECT_DIR)/constraints/$(1).sdc $(call orfs_results,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1)) do-1_synth
+	@mkdir -p $$(dir $$@) && touch $$@
+
+$(FLOW_WORK)/$(1)/$(1)_%.def: $(FLOW_WORK)/$(1)/done/% $(PROJECT_DIR)/flow/scripts/export.tcl
+	EXPORT_ODB=$(call orfs_results,$(1))/$$*.odb EXPORT_STEM=$(FLOW_WORK)/$(1)/$(1)_$$* $$(flow_run) $(PROJECT_DIR)/flow/scripts/export.tcl
+
+# setup and hold of the placed design at the slow corner
+$(FLOW_WORK)/$(1)/reports/timing_3_5.summary: $(FLOW_WORK)/$(1)/done/3_5_place_dp $(PROJECT_DIR)/flow/scripts/report_timing.tcl \
+  $(PROJECT_DIR)/constraints/$(1).sdc
+	SIGNOFF_MODE=func REPORT_ODB=$(call orfs_results,$(1))/3_5_place_dp.odb REPORT_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	  REPORT_LIBS='$(call slow_libs,$(1))' REPORT_OUT=$(FLOW_WORK)/$(1)/reports/timing_3_5 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(flow_run) $(PROJECT_DIR)/flow/scripts/report_timing.tcl
+	cat $$@
+
+# constraints, macros and supplies after global placement, in both modes
+$(FLOW_WORK)/$(1)/checks/3_3_place_gp.passed: $(FLOW_WORK)/$(1)/done/3_3_place_gp $(PROJECT_DIR)/flow/scripts/checks.tcl \
+  $(PROJECT_DIR)/constraints/$(1).sdc
+	mkdir -p $(FLOW_WORK)/$(1)/checks
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$$$mode CHECK_ASYNC_INPUTS='$(async_inputs_$(1))' CHECK_ODB=$(call orfs_results,$(1))/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	    CHECK_LIBS='$(call slow_libs,$(1))' $$(flow_run) $(PROJECT_DIR)/flow/scripts/checks.tcl \
+	    > $(FLOW_WORK)/$(1)/checks/3_3_place_gp_$$$$mode.log 2>&1 || { grep "^check:" $(FLOW_WORK)/$(1)/checks/3_3_place_gp_$$$$mode.log; exit 1; }; \
+	done
+	touch $$@
+
+# floorplan and scan targets of a placed stage
+$(FLOW_WORK)/$(1)/checks/floorplan_%.passed: $(FLOW_WORK)/$(1)/$(1)_%.def $(PROJECT_DIR)/scripts/check_floorplan.py \
+  $(PROJECT_DIR)/flow/$(1)/config.mk
+	mkdir -p $(FLOW_WORK)/$(1)/checks
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) --def $$< --config $(PROJECT_DIR)/flow/$(1)/config.mk \
+	  --lef $(CELL_LEFS) $(macro_lefs_$(1))
+	touch $$@
+
+.PHONY: floorplan-$(1) place-gp-$(1) place-$(1) timing-$(1) checks-$(1)
+checks-$(1): $(FLOW_WORK)/$(1)/checks/3_3_place_gp.passed $(FLOW_WORK)/$(1)/checks/floorplan_3_3_place_gp.passed
+timing-$(1): $(FLOW_WORK)/$(1)/reports/timing_3_5.summary
+floorplan-$(1): $(FLOW_WORK)/$(1)/done/2_4_floorplan_pdn
+place-gp-$(1): $(FLOW_WORK)/$(1)/$(1)_3_3_place_gp.def
+place-$(1): $(FLOW_WORK)/$(1)/$(1)_3_5_place_dp.def
+endef
+
+FLOW_LEVELS := l1d_bank l1d_cache
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_1_floorplan,1_synth)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_2_floorplan_macro,2_1_floorplan)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_3_floorplan_tapcell,2_2_floorplan_macro)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_4_floorplan_pdn,2_3_floorplan_tapcell)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_1_place_gp_skip_io,2_4_floorplan_pdn)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_2_place_iop,3_1_place_gp_skip_io)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_3_place_gp,3_2_place_iop)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_4_place_resized,3_3_place_gp)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_5_place_dp,3_4_place_resized)))
+
+# The bank's abstract and timing views, each corner in a session of its own, from constraints
+# without driving cells. The typical view serves sign-off alone.
+BANK_VIEWS := $(addprefix $(FLOW_WORK)/l1d_bank/views/l1d_bank,.lef _slow.lib _fast.lib _typical.lib)
+$(BANK_VIEWS) &: $(FLOW_WORK)/l1d_bank/done/3_5_place_dp $(PROJECT_DIR)/flow/scripts/views.tcl $(PROJECT_DIR)/constraints/l1d_bank.sdc
+	mkdir -p $(FLOW_WORK)/l1d_bank/views
+	for corner in slow fast typical; do \
+	  case $$corner in \
+	    slow) libs='$(call slow_libs,l1d_bank)';; \
+	    fast) libs='$(call fast_libs,l1d_bank)';; \
+	    typical) libs='$(call typical_libs,l1d_bank)';; \
+	  esac; \
+	  NO_DRIVING_CELLS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(call orfs_results,l1d_bank)/3_5_place_dp.odb \
+	    VIEW_SDC=$(PROJECT_DIR)/constraints/l1d_bank.sdc VIEW_OUT=$(FLOW_WORK)/l1d_bank/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(flow_run) $(PROJECT_DIR)/flow/scripts/views.tcl > $(FLOW_WORK)/l1d_bank/views/$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: views-l1d_bank
+views-l1d_bank: $(BANK_VIEWS)
+
+# The floorplan check must fail on a placed bank with faults put in.
+$(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank/l1d_bank_3_3_place_gp.def $(PROJECT_DIR)/scripts/check_floorplan.py \
+  $(PROJECT_DIR)/tests/check_floorplan_faults.py
+	python3 $(PROJECT_DIR)/tests/check_floorplan_faults.py --def $< --config $(PROJECT_DIR)/flow/l1d_bank/config.mk \
+	  --lef $(CELL_LEFS) $(macro_lefs_l1d_bank)
+	touch $@
+
+# continuous integration: the bank through global placement, its checks and its equivalence
+.PHONY: ci-flow
+ci-flow: checks-l1d_bank $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed equivalence-l1d_bank
+
+.PHONY: FORCE
+FORCE:
+
+endif

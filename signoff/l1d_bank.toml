@@ -1,0 +1,53 @@
+include = "signoff/l1d_bank.limits.toml"
+design = "designs/l1d_bank.json"
+
+[files]
+synth = "build/l1d_bank/synth/l1d_bank.v"
+def = "build/l1d_bank/l1d_bank_final.def"
+gds = "build/l1d_bank/l1d_bank_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1d_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# the way enable reaches the macro pins in the same cycle, so its budget is the tightest input
+[[timing.port]]
+name = ["rd_way_en*"]
+input_ns = [0.0, 0.576]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chain is stitched after placement"

@@ -1,0 +1,53 @@
+include = "signoff/l1d_cache.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/l1d_cache/synth/l1d_cache.v"
+def = "build/l1d_cache/l1d_cache_final.def"
+gds = "build/l1d_cache/l1d_cache_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_cache.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1d_cache.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "l1d_bank"
+lef = "build/l1d_bank/views/l1d_bank.lef"
+gds = "build/l1d_bank/l1d_bank_final.gds"
+lib = { slow = "build/l1d_bank/views/l1d_bank_slow.lib", typical = "build/l1d_bank/views/l1d_bank_typical.lib", fast = "build/l1d_bank/views/l1d_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset is asynchronous and enters through its own two-flop synchronizer"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.clk_ack", "u_reg_port.up"]
+reason = "four-phase request and acknowledge, and the clk side's up state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.clk_rdata"]
+reason = "held words, taken only after the synchronized request or acknowledge shows them settled"

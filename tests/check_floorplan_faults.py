@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Each fault put into a placed bank's DEF or settings must fail the floorplan check."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
+
+
+def mirrored_way_turned_back(design, settings):
+    return re.sub(r"(fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \)) FN", r"\1 N", design, count=1), settings
+
+
+def clock_pin_on_north_edge(design, settings):
+    top = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)", design).group(1)
+    pattern = r"(- clk \+ NET clk .*?\+ LAYER \S+ \( -?\d+ -?\d+ \) \( -?\d+ (\d+) \)\s*\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)"
+    return re.sub(pattern, lambda m: m.group(1) + str(int(top) - int(m.group(2))), design, count=1, flags=re.S), settings
+
+
+def chain_broken(design, settings):
+    return re.sub(r" \( \S+ SI \)", "", design, count=1), settings
+
+
+def flip_flop_without_scan(design, settings):
+    return re.sub(r"(\n\s*- \S+ )SDFHx1_ASAP7_75t_([LR]) ", r"\1DFFHQNx1_ASAP7_75t_\2 ", design, count=1), settings
+
+
+def seventh_routing_layer(design, settings):
+    return design, re.sub(r"MAX_ROUTING_LAYER = M6", "MAX_ROUTING_LAYER = M7", settings)
+
+
+# each fault with the words of the failure that it must cause
+FAULTS = [
+    (mirrored_way_turned_back, "not mirrored pairs"),
+    (clock_pin_on_north_edge, "pin clk is not on the south edge"),
+    (chain_broken, "chain from scan_in"),
+    (flip_flop_without_scan, "without scan"),
+    (seventh_routing_layer, "MAX_ROUTING_LAYER is M7"),
+]
+
+
+def run_check(folder, design, settings, lefs):
+    def_file = os.path.join(folder, "bank.def")
+    config = os.path.join(folder, "config.mk")
+    with open(def_file, "w") as out:
+        out.write(design)
+    with open(config, "w") as out:
+        out.write(settings)
+    command = [sys.executable, CHECK, "--level", "l1d_bank", "--def", def_file, "--config", config, "--lef"] + lefs
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    design = open(args.def_file).read()
+    settings = open(args.config).read()
+    failed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, settings, args.lef)
+        if code != 0:
+            print("the unchanged bank fails the check:\n" + output)
+            return 1
+        for fault, expected in FAULTS:
+            name = fault.__name__.replace("_", " ")
+            changed_design, changed_settings = fault(design, settings)
+            if (changed_design, changed_settings) == (design, settings):
+                print("%s: the fault could not be put in" % name)
+                failed += 1
+                continue
+            code, output = run_check(folder, changed_design, changed_settings, args.lef)
+            found = [line for line in output.splitlines() if line.startswith("FAIL:") and expected in line]
+            if code == 1 and found:
+                print("%s: caught (%s)" % (name, found[0][6:]))
+            else:
+                print("%s: missed" % name)
+                failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

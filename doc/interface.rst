@@ -242,7 +242,7 @@ Ordering where requests meet
    * - Two stores to one chunk
      - They are written in order of acceptance, and each gets its own response in that order.
    * - A store or fill to a line held in a line buffer
-     - A load accepted in the same cycle as the store or fill, or later, is not served from that buffer. The buffer entry is invalidated.
+     - A load accepted in the same cycle as the store, or in the cycle after the fill, or later, is not served from that buffer. The buffer entry is invalidated. A fill is compared a cycle later than a store because its port is at the far edge of the block; a line that a fill brings is not in the cache, so a load in the fill's own cycle can only miss.
    * - A fill to a line that is present
      - The fill is discarded and counted. Loads and stores see the cached copy.
    * - A fill to a set with a store to that set in the queue

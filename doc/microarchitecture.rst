@@ -77,7 +77,7 @@ Line buffers
 The top keeps, for each entry, ``valid`` (it may be matched), ``hit`` (the result of its allocating load's compare), the line address (34 bits) and an age count.
 Each bank keeps the 16-byte slice of each entry, behind one clock gate an entry.
 
-- A load matches entry e when e is valid, its line equals the load's line and ``CONTROL.LB_ENABLE`` is set, unless a store or fill to that line is accepted in the same cycle or was accepted in the cycle before.
+- A load matches entry e when e is valid, its line equals the load's line and ``CONTROL.LB_ENABLE`` is set, unless a store to that line is accepted in the same cycle, or a store or fill to it was accepted in the cycle before.
 - An allocation made in cycle 0 is written into its entry in cycle 1. During cycle 1 the two allocations of the last cycle are matched as extra entries, so a load in that cycle sees them as if they were written.
 - A matching load takes its hit from the entry in its cycle 1, which is after the allocating load's compare, and its data from the slice in cycle 3.
 - Port 0 allocates among the even entries and port 1 among the odd ones. Each port has a round-robin pointer and takes the first entry at or after it whose age is at least 5, that is, which no load has matched or allocated in the last five cycles, and which the other port does not match in the same cycle. No load in flight can still read such an entry. If none qualifies, the load reads the arrays without allocating.

@@ -1,6 +1,7 @@
 {
   "top": "l1d_cache",
   "files": [
+    "rtl/l1d_pkg.sv",
     "rtl/l1d_sync.sv",
     "rtl/l1d_reset_sync.sv",
     "rtl/l1d_clock_gate.sv",
@@ -19,24 +20,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.071, "target_ns": 1.071},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.071,
+      "target_ns": 1.071
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "l1d_tb",
-    "files": ["model/l1d_model_pkg.sv", "tb/l1d_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "model/l1d_model_pkg.sv",
+      "tb/l1d_tb_pkg.sv",
+      "tb/l1d_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/l1d_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "l1d_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/l1d_cache/config.mk", "sdc": ["constraints/l1d_cache.sdc"]},
-  "goal": {"figure": "load_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/l1d_cache/config.mk",
+    "sdc": [
+      "constraints/l1d_cache.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "load_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,7 @@
 {
   "top": "l1d_bank",
   "files": [
+    "rtl/l1d_pkg.sv",
     "rtl/l1d_clock_gate.sv",
     "rtl/l1d_sram_256x128.sv",
     "rtl/l1d_bank.sv"
@@ -34,6 +35,7 @@
       "rtl/l1d_return.sv",
       "rtl/l1d_cache.sv",
       "model/l1d_model_pkg.sv",
+      "tb/l1d_tb_pkg.sv",
       "tb/l1d_tb.sv"
     ],
     "inc": [

@@ -29,7 +29,7 @@ Cycle 0 is the cycle of acceptance.
    * - Cycle
      - Work
    * - 0
-     - The address is compared with every line-buffer entry. A load that misses the buffers reads its port's tag copy, and allocates a buffer entry. Two loads on both ports to one line share: port 0 owns the read and port 1 follows it. Readiness for cycle 1 is computed. Registers: valid, address, buffer hit and entry, owner, sharer, allocated entry.
+     - The address is compared with every line-buffer entry. A load that misses the buffers reads its port's tag copy, and allocates a buffer entry. Two loads on both ports to one line share: port 0 owns the read and port 1 follows it. Readiness for cycle 1 is computed. Registers: valid, address, buffer hit, matched entry (one-hot), owner, sharer, allocated entry, and which new owner wins the array slot of cycle 2 if no load waits.
    * - 1
      - An owner compares its tag word and registers hit and way. The allocated entry takes the hit. A buffer-hit load reads its entry's hit bit. The array slot of cycle 2 goes to a load that waited, else to the port-0 owner, else to the port-1 owner. A losing owner waits one cycle with its hit and way. The winner's set and allocated entry go to every bank's registers, and its way, as a one-hot enable gated by its hit, to a top register.
    * - 2
@@ -62,7 +62,7 @@ A shared pair is only accepted when both ports are ready, which means w(a-1) = 0
 Ready of a port is also dropped for one cycle, decided one cycle ahead, when:
 
 - a fill reads tag copy 0 (port 0),
-- a store has waited eight cycles for a tag lookup (port 1, so that copy 1 is free),
+- a store has waited eight cycles for a tag lookup (port 1, so that copy 1 is free). This is decided before the eighth cycle's grant is known, so the ready also drops when that grant comes,
 
 and both ports are held low:
 
@@ -77,13 +77,15 @@ Line buffers
 The top keeps, for each entry, ``valid`` (it may be matched), ``hit`` (the result of its allocating load's compare), the line address (34 bits) and an age count.
 Each bank keeps the 16-byte slice of each entry, behind one clock gate an entry.
 
-- A load matches entry e when e is valid, its line equals the load's line and ``CONTROL.LB_ENABLE`` is set, unless a store to that line is accepted in the same cycle, or a store or fill to it was accepted in the cycle before.
+- A load matches entry e when e is valid, its line equals the load's line and ``CONTROL.LB_ENABLE`` is set, unless a store to that line is accepted in the same cycle or was accepted in the cycle before, or a fill to a line of the same set was accepted in the cycle before.
 - An allocation made in cycle 0 is written into its entry in cycle 1. During cycle 1 the two allocations of the last cycle are matched as extra entries, so a load in that cycle sees them as if they were written.
 - A matching load takes its hit from the entry in its cycle 1, which is after the allocating load's compare, and its data from the slice in cycle 3.
 - Port 0 allocates among the even entries and port 1 among the odd ones. Each port has a round-robin pointer and takes the first entry at or after it whose age is at least 5, that is, which no load has matched or allocated in the last five cycles, and which the other port does not match in the same cycle. No load in flight can still read such an entry. If none qualifies, the load reads the arrays without allocating.
-- A new entry is valid, unless a store or fill to its line is accepted in the same cycle, in which case it is allocated invalid.
+- A new entry is valid, unless a store to its line is accepted in the same cycle, in which case it is allocated invalid.
 - At the allocating load's compare, ``hit`` takes the result and ``valid`` stays set only on a hit.
-- Entries whose line equals a store or fill accepted in the cycle before are invalidated. So are entries whose line equals a store written to the arrays, or the victim of a fill written to the arrays, in this cycle. Entries of a fill's new line need no invalidation at its write, because every one of them missed its compare before it. Invalidation clears ``valid`` only, so loads in flight still read ``hit`` and the slice.
+- Entries whose line equals a store accepted in the cycle before are invalidated, and so are entries, an allocation of the cycle before among them, whose set equals that of a fill accepted in the cycle before. So are entries whose line equals a store written to the arrays, or the victim of a fill written to the arrays, in this cycle. Entries of a fill's new line need no invalidation at its write, because every one of them missed its compare before it. Invalidation clears ``valid`` only, so loads in flight still read ``hit`` and the slice.
+
+A fill is compared by its set alone. Its set bits are registered on their way from the fill port, which is too far away for a compare of the whole line in the cycle after the acceptance, and the wider match only costs buffer hits.
 
 Store queue
 -----------
@@ -93,19 +95,21 @@ Stores are not merged.
 
 Lookup
    The oldest new entry reads a tag copy in any cycle in which that copy is free and no fill reads it.
-   A copy is free when its port accepts no load, when its load follows the other port's read, or when its load is to the same line as that port's previous load, that line's entry is still valid, and no store or fill is accepted in the cycle.
+   A copy is free when its port accepts no load, when its load follows the other port's read, or when its load is to the same line as that port's previous load, that line's entry is still valid, no store is accepted in the cycle and no fill was accepted in the cycle before.
    The last rule stands in for a full buffer match, which arrives too late in cycle 0 to steer the tag address. A streaming port leaves its copy free three cycles in four.
    Copy 0 is tried first.
+   A copy is read for every accepted load, also for one that leaves it to a store, so that its enable does not wait for the compare.
    A store to a set that has a fill in progress does not look up.
    The compare follows one cycle later.
    After eight cycles without a lookup, port 1's ready drops for one cycle so that copy 1 becomes free.
 
 Array access
-   Only the oldest entry reaches the arrays, once it has looked up.
+   Only the oldest entry reaches the arrays, from the second cycle after its compare.
    A miss responds at once.
    A hit sends a read command for its chunk (bank ``addr[5:4]``, its way and set) to the bank.
    In the next cycle the bank merges the enabled bytes into the read data and writes the chunk back, and keeps the merged chunk in a register.
-   A read or write that collides with a line read, a fill write or an evict read on the same macro is retried, the write from the kept chunk.
+   A read that collides with a line read, a fill write or an evict read on the same macro is retried. A write that collides waits a cycle and then writes the kept chunk.
+   The command is prepared a cycle ahead, with the entry's set, way, data and byte enables in registers and a command for each outcome of the collision check, so that the banks get registers and one choice.
    After eight failed tries both load ports are held until the write is done.
    In the cycle of the write the matching buffer entries are invalidated, and the 256x32 word of the set is read.
    In the next cycle, if the way's dirty bit was clear, the word is written back with it set.
@@ -118,11 +122,13 @@ Fills
 -----
 
 A fill is held in the fill buffer (address and 512 bits) at the east end of the top.
+The buffer takes the port's address and data, behind a clock gate, in every cycle in which the port is open.
+The rest of the top sees the fill from the cycle after its acceptance, by a registered acceptance and a second copy of the line, so step 1 begins in the second cycle after the acceptance.
 
 1. Wait until no store to the fill's set has looked up or is looking up (an older store always makes progress, so this ends).
-2. Drop port 0's ready for the next cycle, and in that cycle read tag copy 0 and the 256x32 word of the set.
-3. Compare. A present line is discarded and the fill ends. Otherwise choose the victim: the lowest invalid way, else the pointer's way.
-4. If the victim is valid and dirty, read it from all four banks (an evict read, retried on a collision with a line read), load it into the evict buffer with its address, and offer it on the evict port until the L2 takes it.
+2. Drop port 0's ready for the next cycle, and in that cycle read tag copy 0 and the 256x32 word of the set. Both words are registered as they leave the macros.
+3. Compare, in the cycle after the words are registered. A present line is discarded and the fill ends in the next cycle. Otherwise choose the victim: the lowest invalid way, else the pointer's way.
+4. If the victim is valid and dirty, read it from all four banks, load it into the evict buffer with its address, and offer it on the evict port until the L2 takes it. The evict read is held on until it meets no line read, so the banks read the same chunk once more in the next cycle. The port shows the buffer through one AND with a copy of the valid register for each bank's chunk. Step 5 begins in the second cycle after the L2 takes the line.
 5. Load each bank's fill register with its chunk and hold both load ports for four cycles (w1 to w4). Loads accepted before w1 have all read the arrays by w3. In w4 the tag word (with the new tag and valid in the victim way) is written to both copies, the chunk to the victim way in every bank, and the 256x32 word with the victim's dirty bit cleared and the pointer moved past the victim. Buffer entries of the victim and of the new line are invalidated. The fill ends.
 
 Stores to the fill's set do not look up from step 1 until the fill ends, and the tags and dirty bits of that set do not change in that time, so the words read in step 2 are still current in step 5.
@@ -234,7 +240,7 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` each pass through a two-flop synchronizer (``l1d_reset_sync``) in their own domain and are then used as synchronous resets.
-The ``clk`` side's synchronized reset also resets the banks.
+The ``clk`` side's synchronized reset also resets the banks, a cycle later, from a register for each bank.
 After the ``clk`` reset, a sweep counter writes zero to word i of both tag copies and the 256x32 in cycle i, for i = 0 to 255, with all ready outputs low; ``INIT_DONE`` is set at the end.
 
 Scan

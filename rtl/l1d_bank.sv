@@ -1,5 +1,5 @@
 module l1d_bank #(
-  parameter int LB_ENTRIES = 16
+  parameter int LB_ENTRIES = l1d_pkg::LB_ENTRIES
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

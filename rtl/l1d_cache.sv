@@ -1,6 +1,4 @@
-module l1d_cache #(
-  parameter int LB_ENTRIES = 16
-) (
+module l1d_cache (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reg_clk,
@@ -22,7 +20,9 @@ module l1d_cache #(
 
   input  logic         st_req_valid,
   output logic         st_req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]  st_req_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] st_req_data,
   input  logic [15:0]  st_req_be,
   output logic         st_resp_valid,
@@ -30,7 +30,9 @@ module l1d_cache #(
 
   input  logic         fill_valid,
   output logic         fill_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]  fill_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [511:0] fill_data,
 
   output logic         evict_valid,
@@ -46,10 +48,13 @@ module l1d_cache #(
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]   scan_out
 );
 
+  localparam int LB_ENTRIES = l1d_pkg::LB_ENTRIES;
   localparam int INDEX_BITS = $clog2(LB_ENTRIES);
 
   logic                  clk_rst_n;
@@ -70,7 +75,9 @@ module l1d_cache #(
   logic                  meta_we;
   logic [7:0]            meta_addr;
   logic [31:0]           meta_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]           meta_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  init_done;
   logic                  up_next;
 
@@ -96,9 +103,9 @@ module l1d_cache #(
   logic                  load0_accept;
   logic                  load1_accept;
   logic                  buffer0_hit;
-  logic [INDEX_BITS-1:0] buffer0_entry;
+  logic [LB_ENTRIES-1:0] buffer0_match;
   logic                  buffer1_hit;
-  logic [INDEX_BITS-1:0] buffer1_entry;
+  logic [LB_ENTRIES-1:0] buffer1_match;
   logic                  alloc0_ready;
   logic [INDEX_BITS-1:0] alloc0_entry;
   logic                  alloc1_ready;
@@ -111,10 +118,10 @@ module l1d_cache #(
   logic [INDEX_BITS-1:0] pending1_entry;
   logic [33:0]           pending1_line;
   logic                  pending1_hit;
-  logic [INDEX_BITS-1:0] read0_entry;
+  logic [LB_ENTRIES-1:0] read0_match;
   logic                  read0_hit;
   logic                  read0_live;
-  logic [INDEX_BITS-1:0] read1_entry;
+  logic [LB_ENTRIES-1:0] read1_match;
   logic                  read1_hit;
   logic                  read1_live;
   logic                  line_accept;
@@ -130,6 +137,7 @@ module l1d_cache #(
 
   // store queue
   logic                  store_room_next;
+  logic                  store_room_after_pop;
   logic                  lookup_request;
   logic [7:0]            lookup_set;
   logic                  lookup_grant;
@@ -137,8 +145,8 @@ module l1d_cache #(
   logic                  lookup_drop_next;
   logic                  store_set_busy;
   logic                  store_write_busy;
-  logic                  store_start_allowed;
-  logic                  store_write_allowed;
+  logic                  store_start_allowed_next;
+  logic                  store_write_allowed_next;
   logic                  store_hold_next;
   logic                  store_meta_read;
   logic                  store_meta_write;
@@ -148,6 +156,7 @@ module l1d_cache #(
   logic [33:0]           store_write_line;
 
   // fill and eviction
+  logic                  fill_accepted;
   logic                  fill_active;
   logic [7:0]            fill_set;
   logic                  fill_tag_read;
@@ -157,7 +166,7 @@ module l1d_cache #(
   logic                  fill_read_next;
   logic                  fill_window_next;
   logic                  evict_hold_next;
-  logic                  evict_reading;
+  logic [3:0]            evict_way_en;
   logic                  victim_drop;
   logic [33:0]           victim_line;
 
@@ -185,6 +194,7 @@ module l1d_cache #(
   logic [127:0]          out0_data [4];
   logic [127:0]          out1_data [4];
   logic [511:0]          ev_data;
+  logic [3:0]            bank_rst_n;
 
   // resets
   l1d_reset_sync u_rst_sync (
@@ -245,8 +255,10 @@ module l1d_cache #(
   l1d_tag_ctrl u_tag_ctrl (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .load0_accept     (load0_accept),
     .tag0_needed      (tag0_needed),
     .load0_set        (ld0_req_addr[13:6]),
+    .load1_accept     (load1_accept),
     .tag1_needed      (tag1_needed),
     .load1_set        (ld1_req_addr[13:6]),
     .lookup_request   (lookup_request),
@@ -320,15 +332,14 @@ module l1d_cache #(
     .load1_accept   (load1_accept),
     .load1_line     (ld1_req_addr[39:6]),
     .load0_hit      (buffer0_hit),
-    .load0_entry    (buffer0_entry),
+    .load0_match    (buffer0_match),
     .load1_hit      (buffer1_hit),
-    .load1_entry    (buffer1_entry),
+    .load1_match    (buffer1_match),
     .store_valid    (st_req_valid),
     .store_ready    (st_req_ready),
     .store_line     (st_req_addr[39:6]),
-    .fill_valid     (fill_valid),
-    .fill_ready     (fill_ready),
-    .fill_line      (fill_addr[39:6]),
+    .fill_accepted  (fill_accepted),
+    .fill_set       (fill_addr[13:6]),
     .write_valid    (store_write_done),
     .write_line     (store_write_line),
     .victim_valid   (victim_drop),
@@ -345,10 +356,10 @@ module l1d_cache #(
     .pending1_entry (pending1_entry),
     .pending1_line  (pending1_line),
     .pending1_hit   (pending1_hit),
-    .read0_entry    (read0_entry),
+    .read0_match    (read0_match),
     .read0_hit      (read0_hit),
     .read0_live     (read0_live),
-    .read1_entry    (read1_entry),
+    .read1_match    (read1_match),
     .read1_hit      (read1_hit),
     .read1_live     (read1_live),
     .accept_valid   (line_accept)
@@ -375,9 +386,9 @@ module l1d_cache #(
     .load0_accept     (load0_accept),
     .load1_accept     (load1_accept),
     .buffer0_hit      (buffer0_hit),
-    .buffer0_entry    (buffer0_entry),
+    .buffer0_match    (buffer0_match),
     .buffer1_hit      (buffer1_hit),
-    .buffer1_entry    (buffer1_entry),
+    .buffer1_match    (buffer1_match),
     .alloc0_ready     (alloc0_ready),
     .alloc0_entry     (alloc0_entry),
     .alloc1_ready     (alloc1_ready),
@@ -390,10 +401,10 @@ module l1d_cache #(
     .pending1_entry   (pending1_entry),
     .pending1_line    (pending1_line),
     .pending1_hit     (pending1_hit),
-    .read0_entry      (read0_entry),
+    .read0_match      (read0_match),
     .read0_hit        (read0_hit),
     .read0_live       (read0_live),
-    .read1_entry      (read1_entry),
+    .read1_match      (read1_match),
     .read1_hit        (read1_hit),
     .read1_live       (read1_live),
     .line_accept      (line_accept),
@@ -466,6 +477,7 @@ module l1d_cache #(
     .st_resp_valid    (st_resp_valid),
     .st_resp_hit      (st_resp_hit),
     .room_next        (store_room_next),
+    .room_after_pop   (store_room_after_pop),
     .lookup_request   (lookup_request),
     .lookup_set       (lookup_set),
     .lookup_grant     (lookup_grant),
@@ -477,11 +489,10 @@ module l1d_cache #(
     .fill_set         (fill_set),
     .fill_set_busy    (store_set_busy),
     .write_busy       (store_write_busy),
-    .start_allowed    (store_start_allowed),
-    .write_allowed    (store_write_allowed),
+    .start_allowed_next (store_start_allowed_next),
+    .write_allowed_next (store_write_allowed_next),
     .rd_way_en        (rd_way_en),
-    .evict_reading    (evict_reading),
-    .victim_way       (victim_way),
+    .evict_way_en     (evict_way_en),
     .bank_cmd         (st_cmd),
     .bank_set         (st_set),
     .bank_way         (st_way),
@@ -503,6 +514,7 @@ module l1d_cache #(
   l1d_fill_ctrl u_fill_ctrl (
     .clk                 (clk),
     .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
     .up_next             (up_next),
     .fill_valid          (fill_valid),
     .fill_ready          (fill_ready),
@@ -510,12 +522,14 @@ module l1d_cache #(
     .fill_data           (fill_data),
     .st_req_ready        (st_req_ready),
     .store_room_next     (store_room_next),
+    .store_room_after_pop (store_room_after_pop),
     .store_set_busy      (store_set_busy),
     .store_write_busy    (store_write_busy),
+    .accepted            (fill_accepted),
     .fill_active         (fill_active),
     .fill_set            (fill_set),
-    .store_start_allowed (store_start_allowed),
-    .store_write_allowed (store_write_allowed),
+    .store_start_allowed_next (store_start_allowed_next),
+    .store_write_allowed_next (store_write_allowed_next),
     .tag_read            (fill_tag_read),
     .tag_write           (fill_tag_write),
     .tag_word            (fill_tag_word),
@@ -528,7 +542,7 @@ module l1d_cache #(
     .bank_fill_write     (bank_fill_write),
     .bank_evict_read     (bank_evict_read),
     .victim_way          (victim_way),
-    .evict_reading       (evict_reading),
+    .evict_way_en        (evict_way_en),
     .bank_evict_data     (ev_data),
     .evict_valid         (evict_valid),
     .evict_ready         (evict_ready),
@@ -545,11 +559,17 @@ module l1d_cache #(
   );
 
   // bank partitions, bank b holding chunk b of every line
-  l1d_bank #(
-    .LB_ENTRIES (LB_ENTRIES)
-  ) u_bank0 (
+  // Each bank takes its reset a cycle after the top, from a register of its own, because one
+  // synchronizer output cannot reach the far banks in a cycle.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      bank_rst_n[b] <= clk_rst_n;
+    end
+  end
+
+  l1d_bank u_bank0 (
     .clk        (clk),
-    .rst_n      (clk_rst_n),
+    .rst_n      (bank_rst_n[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[0]),
     .scan_out   (scan_out[0]),
@@ -579,11 +599,9 @@ module l1d_cache #(
     .ev_data    (ev_data[127:0])
   );
 
-  l1d_bank #(
-    .LB_ENTRIES (LB_ENTRIES)
-  ) u_bank1 (
+  l1d_bank u_bank1 (
     .clk        (clk),
-    .rst_n      (clk_rst_n),
+    .rst_n      (bank_rst_n[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[1]),
     .scan_out   (scan_out[1]),
@@ -613,11 +631,9 @@ module l1d_cache #(
     .ev_data    (ev_data[255:128])
   );
 
-  l1d_bank #(
-    .LB_ENTRIES (LB_ENTRIES)
-  ) u_bank2 (
+  l1d_bank u_bank2 (
     .clk        (clk),
-    .rst_n      (clk_rst_n),
+    .rst_n      (bank_rst_n[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[2]),
     .scan_out   (scan_out[2]),
@@ -647,11 +663,9 @@ module l1d_cache #(
     .ev_data    (ev_data[383:256])
   );
 
-  l1d_bank #(
-    .LB_ENTRIES (LB_ENTRIES)
-  ) u_bank3 (
+  l1d_bank u_bank3 (
     .clk        (clk),
-    .rst_n      (clk_rst_n),
+    .rst_n      (bank_rst_n[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3]),
     .scan_out   (scan_out[3]),

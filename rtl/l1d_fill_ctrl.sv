@@ -1,6 +1,7 @@
 module l1d_fill_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         up_next,
 
   input  logic         fill_valid,
@@ -9,13 +10,15 @@ module l1d_fill_ctrl (
   input  logic [511:0] fill_data,
   output logic         st_req_ready,
   input  logic         store_room_next,
+  input  logic         store_room_after_pop,
 
   input  logic         store_set_busy,
   input  logic         store_write_busy,
+  output logic         accepted,
   output logic         fill_active,
   output logic [7:0]   fill_set,
-  output logic         store_start_allowed,
-  output logic         store_write_allowed,
+  output logic         store_start_allowed_next,
+  output logic         store_write_allowed_next,
 
   output logic         tag_read,
   output logic         tag_write,
@@ -30,7 +33,7 @@ module l1d_fill_ctrl (
   output logic         bank_fill_write,
   output logic         bank_evict_read,
   output logic [1:0]   victim_way,
-  output logic         evict_reading,
+  output logic [3:0]   evict_way_en,
   input  logic [511:0] bank_evict_data,
 
   output logic         evict_valid,
@@ -49,11 +52,13 @@ module l1d_fill_ctrl (
   output logic         ev_discard
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     FILL_IDLE,
     FILL_WAIT,
     FILL_READ,
+    FILL_CAPTURE,
     FILL_COMPARE,
+    FILL_DISCARD,
     EVICT_ISSUE,
     EVICT_READ,
     EVICT_DATA,
@@ -68,12 +73,20 @@ module l1d_fill_ctrl (
 
   fill_state_t  state;
   fill_state_t  state_next;
-  logic [33:0]  line;
+  logic         accept;
+  logic         fill_open;
+  logic         fill_turn;
+  logic         port_taken;
+  logic         port_load;
+  logic         port_clk;
+  logic [33:0]  port_line;
   logic [511:0] buffer;
+  logic [33:0]  line;
   logic         go;
-  logic         turn;
-  logic         fill_idle_next;
+  logic         idle_next;
+  logic         open_next;
 
+  logic [5:0]   meta_held;
   logic [3:0]   way_valid;
   logic [3:0]   way_same;
   logic         present;
@@ -87,31 +100,69 @@ module l1d_fill_ctrl (
   logic [3:0]   evict_fail_next;
   logic [33:0]  evict_line;
   logic [511:0] evict_buffer;
+  logic [39:0]  evict_line_out;
+  logic         evict_load;
+  logic         evict_taken;
+  logic         evict_valid_next;
+  logic [3:0]   evict_shown;
 
-  // fill buffer, loaded in every cycle in which the port is ready
+  // fill port and buffer
+  // The port's registers stand at the east edge and keep to themselves: the ready, the port's own
+  // record of an acceptance and the buffer, which loads while the port is open and holds from the
+  // acceptance on. The rest of the block takes a second registered acceptance and a second copy of
+  // the line, because the port is a cycle's wire away from the tag copies.
+  assign accept = fill_valid & fill_ready;
+  assign port_load = fill_open & ~port_taken;
+
+  // the buffer's clock is gated, so that fill_data and fill_addr meet no load select on their way in
+  l1d_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_line <= fill_addr;
+    buffer <= fill_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (fill_ready) begin
-      line <= fill_addr;
-      buffer <= fill_data;
+    if (!rst_n) begin
+      accepted <= 1'b0;
+      port_taken <= 1'b0;
+    end else begin
+      accepted <= accept;
+      port_taken <= accept;
     end
   end
+
+  always_ff @(posedge clk) begin
+    line <= port_line;
+  end
+
+  assign bank_fill_data = buffer;
 
   assign fill_active = state != FILL_IDLE;
   assign fill_set = line[7:0];
 
   // step 1 waits for stores to the set, then for the store's use of the 256x32
   assign go = (state == FILL_WAIT) & ~store_set_busy & ~store_write_busy;
-  assign store_start_allowed = ~((state == FILL_WAIT) & ~store_set_busy) & (state != WRITE_HOLD1) & (state != WRITE_HOLD2) & (state != WRITE_HOLD3);
-  assign store_write_allowed = (state != WRITE_HOLD2) & (state != WRITE_HOLD3);
 
-  assign tag_read = state == FILL_READ;
-  assign tag_write = state == WRITE_LINE;
+  // Store starts and kept writes are allowed a cycle ahead, so the store queue can prepare its bank
+  // command. In the wait the set check is a cycle old, which lets at most one more store start and
+  // never one to the fill's set, since that one would be looked up and keep the fill waiting. They
+  // are decoded from the present state, off the tag compare.
+  assign store_start_allowed_next = ~((((state == FILL_IDLE) & accepted) | ((state == FILL_WAIT) & store_write_busy)) & ~store_set_busy) & (state != WRITE_LOAD) & (state != WRITE_HOLD1) & (state != WRITE_HOLD2);
+  assign store_write_allowed_next = (state != WRITE_HOLD1) & (state != WRITE_HOLD2);
 
   // victim choice from tag copy 0 and the 256x32 word
+  // Both words are registered as they leave the macros and compared in the next cycle, which keeps
+  // the fill's compare off the tag copy's output. Nothing else changes the set in between.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_valid[w] = tag0_rdata[32 * w + 31];
-      way_same[w] = way_valid[w] & (tag0_rdata[32 * w +: 26] == line[33:8]);
+      way_valid[w] = tag_word[32 * w + 31];
+      way_same[w] = way_valid[w] & (tag_word[32 * w +: 26] == line[33:8]);
     end
   end
 
@@ -128,37 +179,41 @@ module l1d_fill_ctrl (
     end else if (!way_valid[3]) begin
       victim = 2'd3;
     end else begin
-      victim = meta_rdata[5:4];
+      victim = meta_held[5:4];
     end
   end
 
-  assign victim_tag = tag0_rdata[32 * victim +: 26];
-  assign victim_evict = victim_all_valid & meta_rdata[{1'b0, victim}];
+  assign victim_tag = tag_word[32 * victim +: 26];
+  assign victim_evict = victim_all_valid & meta_held[{1'b0, victim}];
 
   always_ff @(posedge clk) begin
-    if (state == FILL_COMPARE) begin
+    if (state == FILL_CAPTURE) begin
+      tag_word <= tag0_rdata;
+      meta_held <= meta_rdata;
+    end else if (state == FILL_COMPARE) begin
       victim_way <= victim;
       victim_replaced <= victim_all_valid;
       evict_line <= {victim_tag, line[7:0]};
       for (int w = 0; w < 4; w++) begin
-        tag_word[32 * w +: 32] <= victim == 2'(w) ? {1'b1, 5'd0, line[33:8]} : tag0_rdata[32 * w +: 32];
+        if (victim == 2'(w)) begin
+          tag_word[32 * w +: 32] <= {1'b1, 5'd0, line[33:8]};
+        end
       end
-      meta_word <= {victim + 2'd1, meta_rdata[3:0] & ~(4'd1 << victim)};
+      meta_word <= {victim + 2'd1, meta_held[3:0] & ~(4'd1 << victim)};
     end
   end
 
-  assign victim_drop = tag_write & victim_replaced;
   assign victim_line = evict_line;
 
   // eviction
-  assign evict_reading = state == EVICT_READ;
+  // The evict read is held on for as long as the state waits for it, so it leaves a register. The
+  // bank reads once more in the cycle after a successful read, the same set and way.
   assign evict_collision = rd_way_en[victim_way];
-  assign bank_evict_read = (state == EVICT_ISSUE) | (evict_reading & evict_collision);
 
   always_comb begin
-    if (evict_reading & evict_collision & ~evict_fail[3]) begin
+    if ((state == EVICT_READ) & evict_collision & ~evict_fail[3]) begin
       evict_fail_next = evict_fail + 4'd1;
-    end else if (evict_reading & ~evict_collision) begin
+    end else if ((state == EVICT_READ) & ~evict_collision) begin
       evict_fail_next = '0;
     end else begin
       evict_fail_next = evict_fail;
@@ -167,20 +222,37 @@ module l1d_fill_ctrl (
 
   assign hold_next = evict_fail_next[3];
 
+  // evict buffer and port
+  // The line and address are held in registers near the banks, and the port shows them through one
+  // AND with the valid register. Clearing the held line on the handshake instead would take
+  // evict_ready to 552 registers across the block in the same cycle.
   always_ff @(posedge clk) begin
-    if (state == EVICT_LOAD) begin
+    if (evict_load) begin
       evict_buffer <= bank_evict_data;
+      evict_line_out <= {evict_line, 6'd0};
     end
   end
 
-  assign evict_valid = state == EVICT_OFFER;
-  assign evict_addr = {40{evict_valid}} & {evict_line, 6'd0};
-  assign evict_data = {512{evict_valid}} & evict_buffer;
+  // each bank's chunk has its own copy of the valid register, so the select of its ANDs stays short
+  assign evict_valid_next = evict_load | (evict_valid & ~evict_ready);
 
-  // line write
-  assign bank_fill_load = state == WRITE_LOAD;
-  assign bank_fill_data = buffer;
-  assign bank_fill_write = state == WRITE_HOLD3;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_valid <= 1'b0;
+      evict_shown <= '0;
+      evict_taken <= 1'b0;
+    end else begin
+      evict_valid <= evict_valid_next;
+      evict_shown <= {4{evict_valid_next}};
+      evict_taken <= evict_valid & evict_ready;
+    end
+  end
+
+  assign evict_addr = {40{evict_valid}} & evict_line_out;
+
+  for (genvar b = 0; b < 4; b++) begin : g_evict_chunk
+    assign evict_data[128 * b +: 128] = {128{evict_shown[b]}} & evict_buffer[128 * b +: 128];
+  end
 
   assign read_next = go;
   assign window_next = (state == WRITE_LOAD) | (state == WRITE_HOLD1) | (state == WRITE_HOLD2) | (state == WRITE_HOLD3);
@@ -189,7 +261,7 @@ module l1d_fill_ctrl (
     state_next = state;
     case (state)
       FILL_IDLE: begin
-        if (fill_valid & fill_ready) begin
+        if (accepted) begin
           state_next = FILL_WAIT;
         end
       end
@@ -199,11 +271,14 @@ module l1d_fill_ctrl (
         end
       end
       FILL_READ: begin
+        state_next = FILL_CAPTURE;
+      end
+      FILL_CAPTURE: begin
         state_next = FILL_COMPARE;
       end
       FILL_COMPARE: begin
         if (present) begin
-          state_next = FILL_IDLE;
+          state_next = FILL_DISCARD;
         end else if (victim_evict) begin
           state_next = EVICT_ISSUE;
         end else begin
@@ -225,7 +300,7 @@ module l1d_fill_ctrl (
         state_next = EVICT_OFFER;
       end
       EVICT_OFFER: begin
-        if (evict_ready) begin
+        if (evict_taken) begin
           state_next = WRITE_LOAD;
         end
       end
@@ -247,31 +322,57 @@ module l1d_fill_ctrl (
     endcase
   end
 
-  // store and fill ports take turns when both have room
-  assign fill_idle_next = state_next == FILL_IDLE;
+  // Store and fill ports take turns when both have room. A port that was open in this cycle yields
+  // the next one, so the store's ready never waits for the late fill_valid. In a cycle in which the
+  // fill port is open no store is accepted, and the room after the pop is the room. The turn is a
+  // copy of fill_ready for the logic here, so that the port's own register stays at the port.
+  assign idle_next = ((state == FILL_IDLE) & ~accepted) | (state == FILL_DISCARD) | (state == WRITE_LINE);
+  assign open_next = up_next & idle_next & ~(store_room_after_pop & fill_turn);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+      fill_open <= 1'b0;
+      fill_turn <= 1'b0;
+      st_req_ready <= 1'b0;
+    end else begin
+      fill_ready <= open_next & ~accept;
+      fill_open <= open_next;
+      fill_turn <= open_next;
+      st_req_ready <= up_next & store_room_next & ~(idle_next & ~fill_turn);
+    end
+  end
+
+  // commands to the arrays and tags, decoded a cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FILL_IDLE;
       evict_fail <= '0;
-      fill_ready <= 1'b0;
-      st_req_ready <= 1'b0;
-      turn <= 1'b0;
-      ev_evict <= 1'b0;
+      tag_read <= 1'b0;
+      tag_write <= 1'b0;
+      bank_fill_load <= 1'b0;
+      bank_fill_write <= 1'b0;
+      bank_evict_read <= 1'b0;
+      evict_way_en <= '0;
+      evict_load <= 1'b0;
+      victim_drop <= 1'b0;
       ev_discard <= 1'b0;
     end else begin
       state <= state_next;
       evict_fail <= evict_fail_next;
-      fill_ready <= up_next & fill_idle_next & ~(store_room_next & ~turn);
-      st_req_ready <= up_next & store_room_next & ~(fill_idle_next & turn);
-      if (up_next & fill_idle_next & store_room_next) begin
-        turn <= ~turn;
-      end
-      ev_evict <= evict_valid & evict_ready;
+      tag_read <= state_next == FILL_READ;
+      tag_write <= state_next == WRITE_LINE;
+      bank_fill_load <= state_next == WRITE_LOAD;
+      bank_fill_write <= state_next == WRITE_HOLD3;
+      bank_evict_read <= (state_next == EVICT_ISSUE) | (state_next == EVICT_READ);
+      evict_way_en <= {4{bank_evict_read}} & (4'b0001 << victim_way);
+      evict_load <= state_next == EVICT_LOAD;
+      victim_drop <= (state_next == WRITE_LINE) & victim_replaced;
       ev_discard <= (state == FILL_COMPARE) & present;
     end
   end
 
   assign ev_fill = tag_write;
+  assign ev_evict = evict_taken;
 
 endmodule

@@ -10,16 +10,15 @@ module l1d_line_buffers #(
   input  logic                          load1_accept,
   input  logic [33:0]                   load1_line,
   output logic                          load0_hit,
-  output logic [$clog2(LB_ENTRIES)-1:0] load0_entry,
+  output logic [LB_ENTRIES-1:0]         load0_match,
   output logic                          load1_hit,
-  output logic [$clog2(LB_ENTRIES)-1:0] load1_entry,
+  output logic [LB_ENTRIES-1:0]         load1_match,
 
   input  logic                          store_valid,
   input  logic                          store_ready,
   input  logic [33:0]                   store_line,
-  input  logic                          fill_valid,
-  input  logic                          fill_ready,
-  input  logic [33:0]                   fill_line,
+  input  logic                          fill_accepted,
+  input  logic [7:0]                    fill_set,
   input  logic                          write_valid,
   input  logic [33:0]                   write_line,
   input  logic                          victim_valid,
@@ -39,10 +38,10 @@ module l1d_line_buffers #(
   input  logic [33:0]                   pending1_line,
   input  logic                          pending1_hit,
 
-  input  logic [$clog2(LB_ENTRIES)-1:0] read0_entry,
+  input  logic [LB_ENTRIES-1:0]         read0_match,
   output logic                          read0_hit,
   output logic                          read0_live,
-  input  logic [$clog2(LB_ENTRIES)-1:0] read1_entry,
+  input  logic [LB_ENTRIES-1:0]         read1_match,
   output logic                          read1_hit,
   output logic                          read1_live,
   output logic                          accept_valid
@@ -74,9 +73,9 @@ module l1d_line_buffers #(
   logic [1:0]            pending_match0;
   logic [1:0]            pending_match1;
   logic                  store_accept;
-  logic                  fill_accept;
-  logic                  last_valid;
-  logic [33:0]           last_line;
+  logic                  last_store;
+  logic [33:0]           last_store_line;
+  logic [7:0]            fill_set_q;
   logic                  block0;
   logic                  block1;
   logic                  drop_valid;
@@ -84,6 +83,9 @@ module l1d_line_buffers #(
   logic [LB_ENTRIES-1:0] drop;
   logic [1:0]            pending_drop;
   logic [LB_ENTRIES-1:0] touch;
+  logic [LB_ENTRIES-1:0] touched;
+  logic [LB_ENTRIES-1:0] shadow0;
+  logic [LB_ENTRIES-1:0] shadow1;
 
   logic [HALF-1:0]       free0;
   logic [HALF-1:0]       free1;
@@ -101,74 +103,62 @@ module l1d_line_buffers #(
 
   always_comb begin
     for (int e = 0; e < LB_ENTRIES; e++) begin
-      shadow[e] = pending[e % 2] & (pending_entry[e % 2] == INDEX_BITS'(e));
+      shadow0[e] = pending[0] & (pending_entry[0] == INDEX_BITS'(e));
+      shadow1[e] = pending[1] & (pending_entry[1] == INDEX_BITS'(e));
     end
   end
+
+  assign shadow = shadow0 | shadow1;
 
   // line match, entries and pending allocations alike
   assign live = entry_valid & ~shadow & {LB_ENTRIES{lb_enable}};
 
   always_comb begin
     for (int e = 0; e < LB_ENTRIES; e++) begin
-      match0[e] = live[e] & (entry_line[e] == load0_line);
-      match1[e] = live[e] & (entry_line[e] == load1_line);
+      match0[e] = live[e] & ~|(entry_line[e] ^ load0_line);
+      match1[e] = live[e] & ~|(entry_line[e] ^ load1_line);
     end
     for (int p = 0; p < 2; p++) begin
-      pending_match0[p] = pending[p] & pending_live[p] & lb_enable & (pending_line[p] == load0_line);
-      pending_match1[p] = pending[p] & pending_live[p] & lb_enable & (pending_line[p] == load1_line);
+      pending_match0[p] = pending[p] & pending_live[p] & lb_enable & ~|(pending_line[p] ^ load0_line);
+      pending_match1[p] = pending[p] & pending_live[p] & lb_enable & ~|(pending_line[p] ^ load1_line);
     end
   end
 
-  // a store or fill hides its line from loads of its own cycle and of the next, and its
-  // entries are dropped a cycle late, so that the late fill address reaches no entry
+  // A store hides its line from loads of its own cycle and of the next, and its entries are dropped
+  // a cycle late. The fill port is too far away for a compare in the fill's own cycle, so a fill
+  // hides its whole set from the cycle after its acceptance, by the set bits registered on their way
+  // from the port, and the entries of that set are dropped then.
   assign store_accept = store_valid & store_ready;
-  assign fill_accept = fill_valid & fill_ready;
-  assign accept_valid = store_accept | fill_accept;
+  assign accept_valid = store_accept | fill_accepted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
+      last_store <= 1'b0;
     end else begin
-      last_valid <= accept_valid;
+      last_store <= store_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_line <= store_ready ? store_line : fill_line;
+    last_store_line <= store_line;
+    fill_set_q <= fill_set;
   end
 
-  assign block0 = (store_accept & (store_line == load0_line)) | (fill_accept & (fill_line == load0_line)) | (last_valid & (last_line == load0_line));
-  assign block1 = (store_accept & (store_line == load1_line)) | (fill_accept & (fill_line == load1_line)) | (last_valid & (last_line == load1_line));
+  assign block0 = (store_accept & (store_line == load0_line)) | (last_store & (last_store_line == load0_line)) | (fill_accepted & (fill_set_q == load0_line[7:0]));
+  assign block1 = (store_accept & (store_line == load1_line)) | (last_store & (last_store_line == load1_line)) | (fill_accepted & (fill_set_q == load1_line[7:0]));
 
   assign load0_hit = ((|match0) | (|pending_match0)) & ~block0;
   assign load1_hit = ((|match1) | (|pending_match1)) & ~block1;
 
-  always_comb begin
-    load0_entry = '0;
-    load1_entry = '0;
-    for (int e = 0; e < LB_ENTRIES; e++) begin
-      if (match0[e]) begin
-        load0_entry = load0_entry | INDEX_BITS'(e);
-      end
-      if (match1[e]) begin
-        load1_entry = load1_entry | INDEX_BITS'(e);
-      end
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (pending_match0[p]) begin
-        load0_entry = load0_entry | pending_entry[p];
-      end
-      if (pending_match1[p]) begin
-        load1_entry = load1_entry | pending_entry[p];
-      end
-    end
-  end
+  // matched entry, one-hot; a pending allocation stands for its entry
+  assign load0_match = match0 | ({LB_ENTRIES{pending_match0[0]}} & shadow0) | ({LB_ENTRIES{pending_match0[1]}} & shadow1);
+  assign load1_match = match1 | ({LB_ENTRIES{pending_match1[0]}} & shadow0) | ({LB_ENTRIES{pending_match1[1]}} & shadow1);
 
   // allocation candidates, even entries for port 0 and odd for port 1
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
-      free0[k] = (entry_age[2 * k] == AGE_FREE) & ~shadow[2 * k];
-      free1[k] = (entry_age[2 * k + 1] == AGE_FREE) & ~shadow[2 * k + 1];
+      free0[k] = (entry_age[2 * k] == AGE_FREE) & ~touched[2 * k] & ~shadow[2 * k];
+      free1[k] = (entry_age[2 * k + 1] == AGE_FREE) & ~touched[2 * k + 1] & ~shadow[2 * k + 1];
     end
   end
 
@@ -208,11 +198,11 @@ module l1d_line_buffers #(
 
   always_comb begin
     for (int e = 0; e < LB_ENTRIES; e++) begin
-      drop[e] = (last_valid & (entry_line[e] == last_line)) | (drop_valid & (entry_line[e] == drop_line));
+      drop[e] = (last_store & (entry_line[e] == last_store_line)) | (fill_accepted & (entry_line[e][7:0] == fill_set_q)) | (drop_valid & (entry_line[e] == drop_line));
       touch[e] = (load0_accept & match0[e]) | (load1_accept & match1[e]);
     end
     for (int p = 0; p < 2; p++) begin
-      pending_drop[p] = drop_valid & (pending_line[p] == drop_line);
+      pending_drop[p] = (drop_valid & (pending_line[p] == drop_line)) | (fill_accepted & (pending_line[p][7:0] == fill_set_q));
     end
   end
 
@@ -225,6 +215,17 @@ module l1d_line_buffers #(
   end
 
   // entry state; a pending allocation takes its entry with the compare of its load
+  // The age register runs a cycle behind the loads that match an entry: a match is registered
+  // (touched) and counts as age 0 until the age has taken it, which keeps the match compare off the
+  // age counters.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touched <= '0;
+    end else begin
+      touched <= touch;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < LB_ENTRIES; e++) begin
       if (!rst_n) begin
@@ -235,8 +236,8 @@ module l1d_line_buffers #(
         entry_age[e] <= '0;
       end else begin
         entry_valid[e] <= entry_valid[e] & ~drop[e];
-        if (touch[e]) begin
-          entry_age[e] <= '0;
+        if (touched[e]) begin
+          entry_age[e] <= 3'd1;
         end else if (entry_age[e] != AGE_FREE) begin
           entry_age[e] <= entry_age[e] + 3'd1;
         end
@@ -267,11 +268,11 @@ module l1d_line_buffers #(
     end
   end
 
-  assign read0_hit = entry_hit[read0_entry];
-  assign read1_hit = entry_hit[read1_entry];
+  assign read0_hit = |(entry_hit & read0_match);
+  assign read1_hit = |(entry_hit & read1_match);
 
   // whether the entry of each port's last load can still be matched
-  assign read0_live = pending[0] ? pending_live[0] & lb_enable : live[read0_entry];
-  assign read1_live = pending[1] ? pending_live[1] & lb_enable : live[read1_entry];
+  assign read0_live = pending[0] ? pending_live[0] & lb_enable : |(live & read0_match);
+  assign read1_live = pending[1] ? pending_live[1] & lb_enable : |(live & read1_match);
 
 endmodule

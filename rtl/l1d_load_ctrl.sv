@@ -20,9 +20,9 @@ module l1d_load_ctrl #(
   output logic                          load0_accept,
   output logic                          load1_accept,
   input  logic                          buffer0_hit,
-  input  logic [$clog2(LB_ENTRIES)-1:0] buffer0_entry,
+  input  logic [LB_ENTRIES-1:0]         buffer0_match,
   input  logic                          buffer1_hit,
-  input  logic [$clog2(LB_ENTRIES)-1:0] buffer1_entry,
+  input  logic [LB_ENTRIES-1:0]         buffer1_match,
   input  logic                          alloc0_ready,
   input  logic [$clog2(LB_ENTRIES)-1:0] alloc0_entry,
   input  logic                          alloc1_ready,
@@ -35,10 +35,10 @@ module l1d_load_ctrl #(
   output logic [$clog2(LB_ENTRIES)-1:0] pending1_entry,
   output logic [33:0]                   pending1_line,
   output logic                          pending1_hit,
-  output logic [$clog2(LB_ENTRIES)-1:0] read0_entry,
+  output logic [LB_ENTRIES-1:0]         read0_match,
   input  logic                          read0_hit,
   input  logic                          read0_live,
-  output logic [$clog2(LB_ENTRIES)-1:0] read1_entry,
+  output logic [LB_ENTRIES-1:0]         read1_match,
   input  logic                          read1_hit,
   input  logic                          read1_live,
   input  logic                          line_accept,
@@ -80,6 +80,11 @@ module l1d_load_ctrl #(
   logic                  repeat1;
   logic                  owner0;
   logic                  owner1;
+  logic                  owner1_missed;
+  logic                  wait1_port0_hit;
+  logic                  wait1_port0_miss;
+  logic                  ready0_base;
+  logic                  ready1_base;
   logic                  read_owed;
   logic                  wait0;
   logic                  wait1;
@@ -98,7 +103,7 @@ module l1d_load_ctrl #(
   logic [25:0]           s1_tag [2];
   logic [7:0]            s1_set [2];
   logic [5:0]            s1_offset [2];
-  logic [INDEX_BITS-1:0] s1_buffer_entry [2];
+  logic [LB_ENTRIES-1:0] s1_buffer_match [2];
   logic [INDEX_BITS-1:0] s1_alloc_entry [2];
 
   logic [3:0]            way_match0;
@@ -118,6 +123,7 @@ module l1d_load_ctrl #(
   logic [5:0]            wait_offset [2];
   logic [1:0]            wait_alloc;
   logic [INDEX_BITS-1:0] wait_alloc_entry [2];
+  logic [INDEX_BITS-1:0] s1_entry [2];
 
   // cycle 2 registers
   logic [1:0]            s2_valid;
@@ -129,28 +135,35 @@ module l1d_load_ctrl #(
   // cycle 0: owners, sharer and readiness
   assign load0_accept = ld0_req_valid & ld0_req_ready;
   assign load1_accept = ld1_req_valid & ld1_req_ready;
-  assign same_line = ld0_req_addr[39:6] == ld1_req_addr[39:6];
+  assign same_line = ~|(ld0_req_addr[39:6] ^ ld1_req_addr[39:6]);
 
-  assign owner0 = load0_accept & ~buffer0_hit;
-  assign owner1 = load1_accept & ~buffer1_hit & ~(load0_accept & same_line);
+  // The buffer hits come last in cycle 0, so every function of them below is written as a choice
+  // between its values for a hit and a miss, made from the other inputs beforehand.
+  assign owner1_missed = load1_accept & ~(load0_accept & same_line);
+  assign owner0 = buffer0_hit ? 1'b0 : load0_accept;
+  assign owner1 = buffer1_hit ? 1'b0 : owner1_missed;
 
   // the tag copy select cannot wait for the full buffer match. A port gives up its copy only for a load
   // to the line of its last load, whose entry is known live, in a cycle without a store or fill
-  assign repeat0 = (s1_buffer[0] | s1_alloc[0]) & read0_live & ~line_accept & (ld0_req_addr[39:6] == {s1_tag[0], s1_set[0]});
-  assign repeat1 = (s1_buffer[1] | s1_alloc[1]) & read1_live & ~line_accept & (ld1_req_addr[39:6] == {s1_tag[1], s1_set[1]});
+  assign repeat0 = (s1_buffer[0] | s1_alloc[0]) & read0_live & ~line_accept & ~|(ld0_req_addr[39:6] ^ {s1_tag[0], s1_set[0]});
+  assign repeat1 = (s1_buffer[1] | s1_alloc[1]) & read1_live & ~line_accept & ~|(ld1_req_addr[39:6] ^ {s1_tag[1], s1_set[1]});
   assign tag0_needed = load0_accept & ~repeat0;
   assign tag1_needed = load1_accept & ~repeat1;
 
-  assign alloc0 = owner0 & alloc0_ready;
-  assign alloc1 = owner1 & alloc1_ready;
+  assign alloc0 = buffer0_hit ? 1'b0 : load0_accept & alloc0_ready;
+  assign alloc1 = buffer1_hit ? 1'b0 : owner1_missed & alloc1_ready;
 
   // a load accepted last cycle still owes a read, and a new owner waits behind it
   assign read_owed = |s1_wait;
-  assign wait0 = owner0 & read_owed;
-  assign wait1 = owner1 & (owner0 | read_owed);
+  assign wait0 = buffer0_hit ? 1'b0 : load0_accept & read_owed;
+  assign wait1_port0_hit = owner1_missed & read_owed;
+  assign wait1_port0_miss = owner1_missed & (load0_accept | read_owed);
+  assign wait1 = buffer1_hit ? 1'b0 : (buffer0_hit ? wait1_port0_hit : wait1_port0_miss);
 
-  assign ready0_next = up_next & ~wait0 & ~fill_read_next & ~fill_window_next & ~hold_next;
-  assign ready1_next = up_next & ~wait1 & ~lookup_drop_next & ~fill_window_next & ~hold_next;
+  assign ready0_base = up_next & ~fill_read_next & ~fill_window_next & ~hold_next;
+  assign ready1_base = up_next & ~lookup_drop_next & ~fill_window_next & ~hold_next;
+  assign ready0_next = buffer0_hit ? ready0_base : ready0_base & ~(load0_accept & read_owed);
+  assign ready1_next = buffer1_hit ? ready1_base : (buffer0_hit ? ready1_base & ~wait1_port0_hit : ready1_base & ~wait1_port0_miss);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,10 +180,22 @@ module l1d_load_ctrl #(
       ld1_req_ready <= ready1_next;
       s1_valid <= {load1_accept, load0_accept};
       s1_owner <= {owner1, owner0};
-      s1_sharer <= load1_accept & ~buffer1_hit & load0_accept & same_line;
+      s1_sharer <= buffer1_hit ? 1'b0 : load1_accept & load0_accept & same_line;
       s1_buffer <= {load1_accept & buffer1_hit, load0_accept & buffer0_hit};
       s1_wait <= {wait1, wait0};
       s1_alloc <= {alloc1, alloc0};
+    end
+  end
+
+  // The winner of the cycle-1 array slot among the new owners is registered in cycle 0, so the set
+  // and slice entry of the line read reach the far banks one AND-OR after registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_new0 <= 1'b0;
+      win_new1 <= 1'b0;
+    end else begin
+      win_new0 <= buffer0_hit ? 1'b0 : load0_accept & ~read_owed;
+      win_new1 <= buffer1_hit ? 1'b0 : (buffer0_hit ? owner1_missed & ~read_owed : owner1_missed & ~load0_accept & ~read_owed);
     end
   end
 
@@ -181,8 +206,8 @@ module l1d_load_ctrl #(
     s1_set[1] <= ld1_req_addr[13:6];
     s1_offset[0] <= ld0_req_addr[5:0];
     s1_offset[1] <= ld1_req_addr[5:0];
-    s1_buffer_entry[0] <= buffer0_entry;
-    s1_buffer_entry[1] <= buffer1_entry;
+    s1_buffer_match[0] <= buffer0_match;
+    s1_buffer_match[1] <= buffer1_match;
     s1_alloc_entry[0] <= alloc0_entry;
     s1_alloc_entry[1] <= alloc1_entry;
   end
@@ -210,13 +235,22 @@ module l1d_load_ctrl #(
   assign pending1_entry = s1_alloc_entry[1];
   assign pending1_line = {s1_tag[1], s1_set[1]};
   assign pending1_hit = tag_hit1;
-  assign read0_entry = s1_buffer_entry[0];
-  assign read1_entry = s1_buffer_entry[1];
+  assign read0_match = s1_buffer_match[0];
+  assign read1_match = s1_buffer_match[1];
+
+  // the matched entry is registered one-hot and numbered here, off the cycle-0 match
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      s1_entry[p] = '0;
+      for (int e = 0; e < LB_ENTRIES; e++) begin
+        if (s1_buffer_match[p][e]) begin
+          s1_entry[p] = s1_entry[p] | INDEX_BITS'(e);
+        end
+      end
+    end
+  end
 
   // cycle 1: array slot, a waiting load first, then port 0, then port 1
-  assign win_new0 = s1_owner[0] & ~s1_wait[0];
-  assign win_new1 = s1_owner[1] & ~s1_wait[1];
-
   assign rd_set = ({8{wait_valid[0]}} & wait_set[0]) | ({8{wait_valid[1]}} & wait_set[1]) | ({8{win_new0}} & s1_set[0]) | ({8{win_new1}} & s1_set[1]);
   assign rd_alloc = (wait_valid[0] & wait_alloc[0]) | (wait_valid[1] & wait_alloc[1]) | (win_new0 & s1_alloc[0]) | (win_new1 & s1_alloc[1]);
   assign rd_entry = ({INDEX_BITS{wait_valid[0]}} & wait_alloc_entry[0]) | ({INDEX_BITS{wait_valid[1]}} & wait_alloc_entry[1]) | ({INDEX_BITS{win_new0}} & s1_alloc_entry[0]) | ({INDEX_BITS{win_new1}} & s1_alloc_entry[1]);
@@ -259,8 +293,8 @@ module l1d_load_ctrl #(
 
   always_ff @(posedge clk) begin
     s2_slice <= s1_buffer;
-    s2_entry[0] <= s1_buffer_entry[0];
-    s2_entry[1] <= s1_buffer_entry[1];
+    s2_entry[0] <= s1_entry[0];
+    s2_entry[1] <= s1_entry[1];
     s2_offset[0] <= wait_valid[0] ? wait_offset[0] : s1_offset[0];
     s2_offset[1] <= wait_valid[1] ? wait_offset[1] : s1_offset[1];
   end

@@ -28,6 +28,9 @@ module l1d_registers (
   logic        write;
   logic        fill_discarded;
   logic [1:0]  increment [FIRST_COUNT:LAST_COUNT];
+  logic [1:0]  event_q [FIRST_COUNT:LAST_COUNT];
+  logic [31:0] carry_one [FIRST_COUNT:LAST_COUNT];
+  logic [31:0] carry_two [FIRST_COUNT:LAST_COUNT];
   logic [31:0] count [FIRST_COUNT:LAST_COUNT];
 
   assign write = acc_valid & acc_write;
@@ -53,6 +56,7 @@ module l1d_registers (
   end
 
   // event counters
+  // The strobes come from all over the block, so they are registered here and counted a cycle late.
   assign increment[2] = {1'b0, ev_load0};
   assign increment[3] = {1'b0, ev_load1};
   assign increment[4] = ev_lb_hit;
@@ -64,14 +68,36 @@ module l1d_registers (
   assign increment[10] = {1'b0, ev_arb_wait};
   assign increment[11] = {1'b0, ev_discard};
 
+  // The carries of an increment by one and by two are formed from the count alone, and the event
+  // only chooses the bits to flip, so that a late strobe meets no carry chain.
   for (genvar index = FIRST_COUNT; index <= LAST_COUNT; index++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        event_q[index] <= '0;
+      end else begin
+        event_q[index] <= increment[index];
+      end
+    end
+
+    always_comb begin
+      carry_one[index][0] = 1'b1;
+      carry_two[index][0] = 1'b0;
+      carry_two[index][1] = 1'b1;
+      for (int bit_index = 1; bit_index < 32; bit_index++) begin
+        carry_one[index][bit_index] = carry_one[index][bit_index - 1] & count[index][bit_index - 1];
+      end
+      for (int bit_index = 2; bit_index < 32; bit_index++) begin
+        carry_two[index][bit_index] = carry_two[index][bit_index - 1] & count[index][bit_index - 1];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[index] <= '0;
       end else if (write && acc_addr == 4'(index)) begin
         count[index] <= acc_wdata;
       end else begin
-        count[index] <= count[index] + 32'(increment[index]);
+        count[index] <= count[index] ^ ({32{event_q[index][0]}} & carry_one[index]) ^ ({32{event_q[index][1]}} & carry_two[index]);
       end
     end
   end

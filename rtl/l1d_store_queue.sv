@@ -10,6 +10,7 @@ module l1d_store_queue (
   output logic         st_resp_valid,
   output logic         st_resp_hit,
   output logic         room_next,
+  output logic         room_after_pop,
 
   output logic         lookup_request,
   output logic [7:0]   lookup_set,
@@ -23,12 +24,11 @@ module l1d_store_queue (
   input  logic [7:0]   fill_set,
   output logic         fill_set_busy,
   output logic         write_busy,
-  input  logic         start_allowed,
-  input  logic         write_allowed,
+  input  logic         start_allowed_next,
+  input  logic         write_allowed_next,
 
   input  logic [3:0]   rd_way_en,
-  input  logic         evict_reading,
-  input  logic [1:0]   victim_way,
+  input  logic [3:0]   evict_way_en,
   output logic [7:0]   bank_cmd,
   output logic [7:0]   bank_set,
   output logic [1:0]   bank_way,
@@ -56,6 +56,11 @@ module l1d_store_queue (
     ARRAY_KEEP
   } array_state_t;
 
+  localparam logic [1:0] CMD_NONE = 2'd0;
+  localparam logic [1:0] CMD_READ = 2'd1;
+  localparam logic [1:0] CMD_MERGE = 2'd2;
+  localparam logic [1:0] CMD_KEPT = 2'd3;
+
   // entries hold address bits 39:4: tag 35:10, set 9:2, chunk 1:0
   logic [35:0]  entry_addr [4];
   logic [127:0] entry_data [4];
@@ -67,11 +72,13 @@ module l1d_store_queue (
   logic [1:0]   head;
   logic [2:0]   count;
   logic [2:0]   issued;
+  logic [2:0]   issued_all;
   logic         accept;
   logic         pop;
   logic         pop_hit;
   logic         pop_miss;
   logic [2:0]   count_next;
+  logic [2:0]   live_next;
 
   logic [1:0]   lookup_index;
   logic         compare_valid;
@@ -79,46 +86,63 @@ module l1d_store_queue (
   logic         compare_copy;
   logic [127:0] compare_rdata;
   logic [3:0]   compare_match;
-  logic         lookup_wait;
+  logic         compare_hit;
+  logic [1:0]   compare_way;
+  logic         lookup_wait_q;
   logic [2:0]   starve_count;
 
   array_state_t array_state;
   array_state_t array_next;
   logic         meta_pending;
-  logic [1:0]   data_index;
   logic         collision;
   logic         reading;
   logic         writing;
   logic         keeping;
-  logic         advance;
-  logic [1:0]   start_index;
-  logic         start;
-  logic         retry_read;
-  logic         write_merge;
-  logic         write_kept;
   logic [1:0]   command;
-  logic [1:0]   command_index;
   logic [3:0]   fail_count;
   logic [3:0]   fail_next;
   logic         head_dirty;
   logic [3:0]   set_busy;
+
+  // the access of the next cycle, prepared from next-cycle state
+  logic [1:0]   first_next;
+  logic [1:0]   second_next;
+  logic [1:0]   command_index_next;
+  logic         first_ready_next;
+  logic         second_ready_next;
+  logic         read_first_next;
+  logic         read_second_next;
+  logic [1:0]   clear_next;
+  logic [1:0]   collide_next;
+  logic [3:0]   chunk_next;
+  logic [3:0]   first_way_en;
+  logic [7:0]   bank_clear;
+  logic [7:0]   bank_collide;
+  logic [1:0]   command_clear;
+  logic [1:0]   command_collide;
 
   // queue
   assign accept = st_req_valid & st_req_ready;
   assign pop_hit = meta_pending;
   assign pop_miss = ~meta_pending & (count != 3'd0) & entry_looked[head] & ~entry_hit[head];
   assign pop = pop_hit | pop_miss;
-  assign count_next = count + {2'd0, accept} - {2'd0, pop};
+  assign live_next = count - {2'd0, pop};
+  assign count_next = live_next + {2'd0, accept};
   assign room_next = ~count_next[2];
+  assign room_after_pop = ~live_next[2];
 
+  // The free entry after the queue takes the port's fields whenever the port is ready, so the large
+  // write enable does not wait for st_req_valid. Only the count marks the entry as taken.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (st_req_ready) begin
       entry_addr[head + count[1:0]] <= st_req_addr;
       entry_data[head + count[1:0]] <= st_req_data;
       entry_be[head + count[1:0]] <= st_req_be;
     end
   end
 
+  // A lookup grant sets only the compare register. The count of entries sent to the tags follows a
+  // cycle later, and the compare in flight is added wherever the count is read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
@@ -131,7 +155,7 @@ module l1d_store_queue (
     end else begin
       head <= head + {1'b0, pop};
       count <= count_next;
-      issued <= issued + {2'd0, lookup_grant} - {2'd0, pop};
+      issued <= issued + {2'd0, compare_valid} - {2'd0, pop};
       if (accept) begin
         entry_looked[head + count[1:0]] <= 1'b0;
       end
@@ -144,18 +168,22 @@ module l1d_store_queue (
     end
   end
 
+  assign issued_all = issued + {2'd0, compare_valid};
+
   assign ev_store_miss = st_resp_valid & ~st_resp_hit;
 
   // tag lookup, oldest new entry first
-  assign lookup_index = head + issued[1:0];
+  assign lookup_index = head + issued_all[1:0];
   assign lookup_set = entry_addr[lookup_index][9:2];
-  assign lookup_request = (issued != count) & ~(fill_active & (lookup_set == fill_set));
+  assign lookup_request = (issued_all != count) & ~(fill_active & (lookup_set == fill_set));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
+      lookup_wait_q <= 1'b0;
     end else begin
       compare_valid <= lookup_grant;
+      lookup_wait_q <= lookup_request & ~lookup_grant;
     end
   end
 
@@ -172,21 +200,24 @@ module l1d_store_queue (
     end
   end
 
+  assign compare_hit = |compare_match;
+  assign compare_way = {compare_match[3] | compare_match[2], compare_match[3] | compare_match[1]};
+
   always_ff @(posedge clk) begin
     if (compare_valid) begin
-      entry_hit[compare_index] <= |compare_match;
-      entry_way[compare_index] <= {compare_match[3] | compare_match[2], compare_match[3] | compare_match[1]};
+      entry_hit[compare_index] <= compare_hit;
+      entry_way[compare_index] <= compare_way;
     end
   end
 
-  // after eight cycles without a free tag copy, port 1 gives up its copy for a cycle
-  assign lookup_wait = lookup_request & ~lookup_grant;
-  assign lookup_drop_next = lookup_wait & (starve_count == 3'd7);
+  // After eight cycles without a free tag copy, port 1 gives up its copy for a cycle. The count runs
+  // on the registered wait, so the drop is decided before this cycle's grant is known.
+  assign lookup_drop_next = lookup_request & lookup_wait_q & (starve_count >= 3'd6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       starve_count <= '0;
-    end else if (!lookup_wait) begin
+    end else if (!lookup_wait_q) begin
       starve_count <= '0;
     end else if (starve_count != 3'd7) begin
       starve_count <= starve_count + 3'd1;
@@ -196,44 +227,33 @@ module l1d_store_queue (
   // fills wait for looked-up stores to their set
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      set_busy[i] = ({1'b0, 2'(i) - head} < issued) & (entry_addr[i][9:2] == fill_set);
+      set_busy[i] = ({1'b0, 2'(i) - head} < issued_all) & (entry_addr[i][9:2] == fill_set);
     end
   end
 
   assign fill_set_busy = |set_busy;
 
   // array access: read, then merge and write in the next cycle
-  assign data_index = head + {1'b0, meta_pending};
-  assign collision = rd_way_en[entry_way[data_index]] | (evict_reading & (victim_way == entry_way[data_index]));
+  // The command for the banks is prepared a cycle ahead for both outcomes of the collision check,
+  // which is the only late choice. The oldest entry that is not yet written is the first; the next
+  // entry may start its read in the cycle in which the first writes.
+  assign collision = |((rd_way_en | evict_way_en) & first_way_en);
   assign reading = array_state == ARRAY_READ;
   assign writing = array_state == ARRAY_WRITE;
   assign keeping = array_state == ARRAY_KEEP;
   assign write_done = writing & ~collision;
 
-  // the next entry may start in the cycle in which the previous one writes
-  assign advance = meta_pending | write_done;
-  assign start_index = head + {1'b0, advance};
-  assign start = ((array_state == ARRAY_IDLE) | write_done) & (count > {2'd0, advance}) & entry_looked[start_index] & entry_hit[start_index] & start_allowed;
-  assign retry_read = reading & collision & start_allowed;
-  assign write_merge = reading & ~collision;
-  assign write_kept = ((writing & collision) | keeping) & write_allowed;
+  assign command = collision ? command_collide : command_clear;
 
-  always_comb begin
-    if (start | retry_read) begin
-      command = 2'd1;
-    end else if (write_merge) begin
-      command = 2'd2;
-    end else if (write_kept) begin
-      command = 2'd3;
-    end else begin
-      command = 2'd0;
-    end
+  for (genvar b = 0; b < 4; b++) begin : g_bank_cmd
+    assign bank_cmd[2 * b +: 2] = collision ? bank_collide[2 * b +: 2] : bank_clear[2 * b +: 2];
   end
 
+  // a write that meets a higher-priority access waits a cycle and then writes the kept chunk
   always_comb begin
-    if (start | retry_read) begin
+    if (command == CMD_READ) begin
       array_next = ARRAY_READ;
-    end else if (write_merge | write_kept) begin
+    end else if ((command == CMD_MERGE) | (command == CMD_KEPT)) begin
       array_next = ARRAY_WRITE;
     end else if ((writing & collision) | keeping) begin
       array_next = ARRAY_KEEP;
@@ -242,18 +262,69 @@ module l1d_store_queue (
     end
   end
 
-  assign write_busy = writing | write_merge | write_kept;
+  assign write_busy = writing | (command == CMD_MERGE) | (command == CMD_KEPT);
 
-  assign command_index = start ? start_index : data_index;
-  assign bank_set = entry_addr[command_index][9:2];
-  assign bank_way = entry_way[command_index];
-  assign bank_data = entry_data[command_index];
-  assign bank_be = entry_be[command_index];
+  assign first_next = head + {1'b0, pop} + {1'b0, write_done};
+  assign second_next = first_next + 2'd1;
+  assign command_index_next = array_next == ARRAY_WRITE ? second_next : first_next;
+  // An entry whose compare is in this cycle starts a cycle later, so the tag copies' outputs do not
+  // reach the command registers.
+  assign first_ready_next = (live_next > {2'd0, write_done}) & entry_looked[first_next] & entry_hit[first_next];
+  assign second_ready_next = (live_next > 3'd1) & entry_looked[second_next] & entry_hit[second_next];
+  assign read_first_next = first_ready_next & start_allowed_next;
+  assign read_second_next = second_ready_next & start_allowed_next;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_cmd[2 * b +: 2] = entry_addr[command_index][1:0] == 2'(b) ? command : 2'd0;
+    case (array_next)
+      ARRAY_IDLE: begin
+        clear_next = read_first_next ? CMD_READ : CMD_NONE;
+        collide_next = clear_next;
+      end
+      ARRAY_READ: begin
+        clear_next = CMD_MERGE;
+        collide_next = start_allowed_next ? CMD_READ : CMD_NONE;
+      end
+      ARRAY_WRITE: begin
+        clear_next = read_second_next ? CMD_READ : CMD_NONE;
+        collide_next = CMD_NONE;
+      end
+      default: begin
+        clear_next = write_allowed_next ? CMD_KEPT : CMD_NONE;
+        collide_next = clear_next;
+      end
+    endcase
+  end
+
+  assign chunk_next = 4'b0001 << entry_addr[command_index_next][1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      array_state <= ARRAY_IDLE;
+      meta_pending <= 1'b0;
+      fail_count <= '0;
+      command_clear <= CMD_NONE;
+      command_collide <= CMD_NONE;
+      bank_clear <= '0;
+      bank_collide <= '0;
+    end else begin
+      array_state <= array_next;
+      meta_pending <= write_done;
+      fail_count <= fail_next;
+      command_clear <= clear_next;
+      command_collide <= collide_next;
+      for (int b = 0; b < 4; b++) begin
+        bank_clear[2 * b +: 2] <= chunk_next[b] ? clear_next : CMD_NONE;
+        bank_collide[2 * b +: 2] <= chunk_next[b] ? collide_next : CMD_NONE;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    first_way_en <= 4'b0001 << entry_way[first_next];
+    bank_set <= entry_addr[command_index_next][9:2];
+    bank_way <= entry_way[command_index_next];
+    bank_data <= entry_data[command_index_next];
+    bank_be <= entry_be[command_index_next];
   end
 
   // eight failed tries hold both load ports until the write is done
@@ -268,18 +339,6 @@ module l1d_store_queue (
   end
 
   assign hold_next = fail_next[3];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      array_state <= ARRAY_IDLE;
-      meta_pending <= 1'b0;
-      fail_count <= '0;
-    end else begin
-      array_state <= array_next;
-      meta_pending <= write_done;
-      fail_count <= fail_next;
-    end
-  end
 
   // dirty bit: read in the write cycle, written in the next if it was clear
   assign write_line = entry_addr[head][35:2];

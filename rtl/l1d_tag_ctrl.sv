@@ -2,8 +2,10 @@ module l1d_tag_ctrl (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         load0_accept,
   input  logic         tag0_needed,
   input  logic [7:0]   load0_set,
+  input  logic         load1_accept,
   input  logic         tag1_needed,
   input  logic [7:0]   load1_set,
 
@@ -69,12 +71,14 @@ module l1d_tag_ctrl (
   assign other0_set = sweeping ? sweep_set : (fill_read | fill_write) ? fill_set : lookup_set;
   assign other1_set = sweeping ? sweep_set : fill_write ? fill_set : lookup_set;
 
-  assign tag0_ce = tag0_needed | sweeping | fill_read | fill_write | lookup_request;
+  // A copy is enabled for every accepted load, also for one that leaves it to a store, so that the
+  // enables do not wait for the late repeat compare. The extra read goes unused.
+  assign tag0_ce = load0_accept | sweeping | fill_read | fill_write | lookup_request;
   assign tag0_we = sweeping | fill_write;
   assign tag0_addr = tag0_needed ? load0_set : other0_set;
   assign tag0_wdata = {128{fill_write}} & fill_tag_word;
 
-  assign tag1_ce = tag1_needed | sweeping | fill_write | (lookup_request & copy0_busy);
+  assign tag1_ce = load1_accept | sweeping | fill_write | lookup_request;
   assign tag1_we = sweeping | fill_write;
   assign tag1_addr = tag1_needed ? load1_set : other1_set;
   assign tag1_wdata = {128{fill_write}} & fill_tag_word;

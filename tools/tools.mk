@@ -7,6 +7,14 @@ POPPY := poppy
 OPENROAD_EXE := $(LAYPNR)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/flow.mk
+include $(PROJECT_DIR)/scripts/checks.mk
+
+# tree builder options, passed as CTS_ARGS
+# laypnr's tree builder spends skew on setup unless a limit bounds it, while the port budgets
+# count from the mean arrival at the registers. The trees get no skew on purpose, which also
+# keeps later repair off them. A limit of 25 ps instead made the bank's tree 55 ps later.
+cts_options_l1d_bank := -max_skew 0
+cts_options_l1d_cache := -max_skew 0
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
 
@@ -77,3 +85,16 @@ space := $(subst ,, )
 comma := ,
 $(eval $(call equivalence_level,l1d_bank,clk,))
 $(eval $(call equivalence_level,l1d_cache,clk reg_clk,l1d_bank))
+
+# four-state simulation of the RTL top: no control output is unknown after both resets
+.PHONY: reset-x
+reset-x:
+	python3 $(PROJECT_DIR)/tools/reset_x.py --poppy $(POPPY)
+
+own-checks: reset-x
+
+check-selftest: reset-x-selftest
+
+.PHONY: reset-x-selftest
+reset-x-selftest:
+	python3 $(PROJECT_DIR)/tests/reset_x_faults.py

@@ -76,3 +76,8 @@ if {$mode eq "func"} {
   # scan_in is ignored while scan_en is low, so it is held like scan_en.
   set_case_analysis 0 [get_ports scan_in]
 }
+if {$mode eq "flow"} {
+  # The layout flow times scan_in for hold alone, so that repair pads the chain's first stage
+  # as sign-off times it in shift mode.
+  set_input_delay {*}$core -min 0 [get_ports scan_in]
+}

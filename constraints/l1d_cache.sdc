@@ -96,6 +96,12 @@ if {$mode eq "func"} {
   # scan_in is ignored while scan_en is low, so it is held like scan_en.
   set_case_analysis 0 [get_ports scan_in*]
 }
+if {$mode eq "flow"} {
+  # The layout flow times scan_in for hold alone, so that repair pads each chain's first stage
+  # as sign-off times it in shift mode.
+  set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+  set_input_delay {*}$register_side -min 0 [get_ports {scan_in[5]}]
+}
 
 # Each reset is asynchronous to its clock and enters through a two-flop synchronizer. The bound
 # of one core cycle keeps the wire from the port short, and hold has no meaning at the first stage.

@@ -16,6 +16,10 @@ Figures are marked with the run that produced them.
      - trial synthesis of both levels at the slow corner from the first complete RTL, with ``LB_ENTRIES`` at 16
    * - P1
      - floorplan, scan and placement of the bank from T1, then of the top with the bank's views
+   * - B5
+     - clock tree, routing, views and sign-off of the bank, from the RTL of P1 (record in ``runs/``)
+   * - C1
+     - trial of the top's clock tree, routing and GDS merge on a copy of its placement, with B5's views (record in ``runs/``)
 
 Bank partition
 --------------
@@ -84,6 +88,55 @@ All 715 signal pins lie on the south edge, on M5, facing the top's band.
 The clock pin is fixed at the middle of that edge, and the pin placer orders the others by the placement.
 Signals are routed on M2 to M6, the clock from M4 up.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the clock pin after placement.
+Its sinks are the 2,920 flip-flops, the 16 clock gates of the line-buffer slice and the clock pins of the four RAMs.
+It is balanced with no skew on purpose, so that the port registers stay at the mean arrival from which the boundary budgets count.
+Clock wires are estimated on M5, whose resistance of 19 ohm/um is under half the platform's figure for clock nets.
+The tree aims at edges of 75 ps at SS on every pin of its nets, and its leaves at about 58 ps at the registers.
+
+The RAM clock pins lie at the north ends of the macros, 45 to 87 um from the nearest leaf of a tree built for the registers alone.
+Hung on such leaves after the tree, they saw 325 ps edges and arrived 180 ps late.
+They therefore stay on the clock while the tree is built, and the tree builder gives each RAM a leaf of its own, balanced with the registers.
+
+Once the tree stands, the constraints are read again, so that the port delays count from its mean arrival, and setup and hold are repaired at the slow and the fast corner.
+Hold is repaired to a margin of 15 ps, because flat timing reads hold a few picoseconds worse inside a block and the second revision adds 5 ps of hold uncertainty.
+The port buffers are held from then on, and an input that repair has stripped of its buffer gets one again.
+
+.. list-table:: Clock tree of the routed bank (B5, extracted)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean arrival at the registers
+     - 183 ps
+     - 127 ps
+     - 97 ps
+   * - Arrival at the registers
+     - 171 to 195 ps
+     -
+     - 89 to 105 ps
+   * - Arrival at the RAMs
+     - 176 to 191 ps
+     -
+     - 101 to 111 ps
+   * - Port registers from the mean, at most
+     - 13.0 ps
+     - 10.0 ps
+     - 8.3 ps
+   * - Worst edge on the clock nets
+     - 59.7 ps
+     - 51.0 ps
+     - 47.8 ps
+
+Hold repair added 1,047 cells of 80.3 um2, 3.5% of the cell area.
+The RAM arrivals rest on their typical-only views and are estimates.
+
 Power grid
 ~~~~~~~~~~
 
@@ -108,7 +161,26 @@ Power grid
      - 5.4
      - straps, the bank's supply pins
 
-The static drop inside the bank is limited to 1% and has not been analyzed yet.
+The static drop inside the bank is limited to 1% and has not been signed off, because the workload that gives the activity does not run yet.
+The flow's own analysis, at the fast corner's 0.77 V with its default activity, reads 0.41% on VDD and 0.42% on VSS (B5), which is no sign-off figure.
+
+The rails at the south and north edges, and the stacked vias that join them to the M5 straps, reach 23 nm past the outline.
+The abstract's blockages are cut back to the outline, or they would cover every pin on the edge.
+The flow first checks that no such shape on a pin's layer lies within a track of a pin.
+
+Routing
+~~~~~~~
+
+Global routing leaves no edge over its capacity (B5).
+Four edges exceed the capacity adjusted for detailed routing by one track each, and the busiest layer, M3, is 32% used.
+Detailed routing ends with no violation, and 173 mm of signal wire.
+Every row is filled after routing, the taps kept.
+The database and the DEF are written before extraction.
+The GDS is streamed from the DEF with the platform's layer map, with the cells as instances, and the RAMs, which have no layout in the kit, stay black boxes.
+
+The top sees the bank through its abstract and three timing views.
+The abstract blocks M1 to M6 over the whole outline, so that only M7 crosses the bank, and carries the 715 signal pins on M5 and the M6 supply straps as pins.
+Each timing view, slow, typical and fast, is written in a session of its own, with the corner's libraries alone, from the constraints without driving cells and from extracted parasitics.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -248,6 +320,38 @@ Pins and layers
 Pins keep 2 um from the RAMs and from the banks and use M4 and M6.
 Signals are routed on M2 to M7, and only M7 crosses the banks.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the southwest corner, far from most registers, so a trunk carries it to the middle of the band first.
+The trunk runs east at the height of the clock pin, just north of the RAMs, then north to half the band's height, with buffers (``BUFx12f``) evenly spaced at most 60 um apart and the last one at its end.
+From there a tree is built to the four bank clock pins, the top's registers and the three RAMs, balanced with no skew on purpose.
+The bank pins are balanced with the insertion that the bank's timing views give, and the tree is built to the same edges and clock wire estimate as the bank's.
+``reg_clk`` gets a tree of its own from its pin.
+
+Insertion is at most 595 ps and skew at most 100 ps, both measured flat from ``clk`` to every register and RAM of both levels.
+On a copy of the placed top (C1), with the RAM signal pins cut as described below, the trunk had four buffers over 232.7 um and the flat figures were:
+
+.. list-table:: Flat clock arrival of the top trial (C1, extracted)
+   :header-rows: 1
+   :widths: 16 28 24 16 16
+
+   * - Corner
+     - Bank registers and RAMs
+     - Top registers
+     - Insertion
+     - Skew
+   * - SS
+     - 391 to 432 ps
+     - 426 to 449 ps
+     - 449 ps
+     - 58.6 ps
+   * - FF
+     - 231 to 272 ps
+     - 266 to 285 ps
+     - 285 ps
+     - 53.9 ps
+
 Power grid
 ~~~~~~~~~~
 
@@ -255,6 +359,16 @@ The band has the bank's rails and M5 and M6 straps.
 M7 straps of 0.544 um at a pitch of 10.8 um run over the whole top, banks included, and are the top's supply pins.
 They join the banks' M6 supply pins with V6 cuts at a pitch of 0.078 um, because cuts closer than that break the spacing rule of the deck.
 The static drop at the top is limited to 2% and has not been analyzed yet.
+
+Routing
+~~~~~~~
+
+The top is routed on M2 to M7, and its GDS is merged with the bank's own.
+In C1 every pin of the turned RAMs (563) was left without an access point.
+Their pins are on M4, which runs east and west, and after the turn they face north against the macro's own M4 blockage, so neither a wire on M4 nor the M4 enclosure of a via can reach them.
+The RAMs therefore have to stand upright, with their pins facing east or west and the band raised to fit them, before the top can be routed.
+With the RAM signal pins cut from the copy, global routing used M4 and M6 at 43% and 42%, and left 727 edges over the capacity adjusted for detailed routing but none over the full capacity.
+Detailed routing then ended with no violation, and the GDS merge found every cell but the RAMs, which have no layout in the kit.
 
 Scan
 ----

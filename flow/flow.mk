@@ -7,6 +7,10 @@ FLOW_WORK := $(PROJECT_DIR)/build
 FLOW_THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# WORK_<level> moves a level's layout stages to another folder, to try them on a copy of its
+# placement.
+level_work = $(or $(WORK_$(1)),$(FLOW_WORK)/$(1))
+
 # The platform's list is replaced, so it has to be given on the command line: every flip-flop
 # and clock gate in the netlist comes from synthesis and scan replacement, and repair must not
 # add others or use the narrow cells.
@@ -26,6 +30,7 @@ macro_lefs_l1d_cache := $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_2
 # inputs that are asynchronous to every clock, bounded by set_max_delay alone
 async_inputs_l1d_cache := rst_n reg_rst_n
 
+TECHNOLOGY_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
 slow_libs = $(foreach vt,LVT RVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(macro_libs_$(1))
 fast_libs = $(foreach vt,LVT RVT,$(filter-out %250407.lib.gz,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) $(subst _slow.lib,_fast.lib,$(macro_libs_$(1)))
@@ -37,10 +42,10 @@ content_key = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256s
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(call level_work,$(1)) \
   PROJECT_DIR=$(PROJECT_DIR) FLOW_WORK=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1
-orfs_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 CTS_ARGS='$(cts_options_$(1))'
+orfs_results = $(call level_work,$(1))/results/asap7/$(1)/base
 flow_run = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
 # files that each stage reads beyond the earlier stages
@@ -48,72 +53,97 @@ step_inputs_1_synth = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/constrai
 step_inputs_2_1_floorplan = $(PROJECT_DIR)/flow/$(1)/outline.tcl $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
 step_inputs_2_2_floorplan_macro = $(PROJECT_DIR)/flow/$(1)/macros.tcl
 step_inputs_2_4_floorplan_pdn = $(PROJECT_DIR)/flow/$(1)/pdn.tcl
-step_inputs_3_1_place_gp_skip_io = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+step_inputs_3_1_place_gp_skip_io = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl $(wildcard $(PROJECT_DIR)/flow/$(1)/regions.tcl)
 step_inputs_3_2_place_iop = $(PROJECT_DIR)/flow/$(1)/pins.tcl
+step_inputs_4_1_cts = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl $(PROJECT_DIR)/flow/scripts/cts_post.tcl \
+  $(wildcard $(PROJECT_DIR)/flow/$(1)/clock_trunk.tcl)
+step_inputs_gds = $(if $(filter l1d_cache,$(1)),$(FLOW_WORK)/l1d_bank/l1d_bank_final.gds)
+step_words_4_1_cts = $(cts_options_$(1))
 step_then_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
 step_then_3_5_place_dp = do-3_place do-3_place.sdc
+step_then_4_1_cts = do-4_cts
+step_then_5_3_fillcell = do-5_route do-5_route.sdc
+step_then_6_1_fill = do-6_1_fill.sdc
+step_then_6_report = do-6_final.sdc
 
 # $(call flow_step,LEVEL,STEP,EARLIER STEP)
 define flow_step
-$(FLOW_WORK)/$(1)/keys/$(2).key: $(FLOW_WORK)/$(1)/keys/$(3).key FORCE
-	@$$(call content_key,$$@,$$< $(call step_inputs_$(2),$(1)),)
+$(call level_work,$(1))/keys/$(2).key: $(call level_work,$(1))/keys/$(3).key FORCE
+	@$$(call content_key,$$@,$$< $(call step_inputs_$(2),$(1)),$$(call step_words_$(2),$(1)))
 
-$(FLOW_WORK)/$(1)/done/$(2): $(FLOW_WORK)/$(1)/keys/$(2).key $(FLOW_WORK)/$(1)/done/$(3)
+$(call level_work,$(1))/done/$(2): $(call level_work,$(1))/keys/$(2).key $(call level_work,$(1))/done/$(3)
 	$$(call orfs,$(1)) do-$(2) $(step_then_$(2))
 	@mkdir -p $$(dir $$@) && touch $$@
 endef
 
 # $(call flow_level,LEVEL)
 define flow_level
-$(FLOW_WORK)/$(1)/keys/synth.key: $(FLOW_WORK)/$(1)/synth/$(1).v
+$(call level_work,$(1))/keys/synth.key: $(call level_work,$(1))/synth/$(1).v
 	@$$(call content_key,$$@,$$<,)
 
-$(FLOW_WORK)/$(1)/keys/1_synth.key: $(FLOW_WORK)/$(1)/keys/synth.key FORCE
+$(call level_work,$(1))/keys/1_synth.key: $(call level_work,$(1))/keys/synth.key FORCE
 	@$$(call content_key,$$@,$$< $(call step_inputs_1_synth,$(1)),$(FLOW_DONT_USE) $(FLOW_THREADS))
 
-$(FLOW_WORK)/$(1)/done/1_synth: $(FLOW_WORK)/$(1)/keys/1_synth.key
+$(call level_work,$(1))/done/1_synth: $(call level_work,$(1))/keys/1_synth.key
 	mkdir -p $(call orfs_results,$(1))
-	cp $(FLOW_WORK)/$(1)/synth/$(1).v $(call orfs_results,$(1))/1_2_yosys.v
+	cp $(call level_work,$(1))/synth/$(1).v $(call orfs_results,$(1))/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/$(1).sdc $(call orfs_results,$(1))/1_2_yosys.sdc
 	$$(call orfs,$(1)) do-1_synth
 	@mkdir -p $$(dir $$@) && touch $$@
 
-$(FLOW_WORK)/$(1)/$(1)_%.def: $(FLOW_WORK)/$(1)/done/% $(PROJECT_DIR)/flow/scripts/export.tcl
-	EXPORT_ODB=$(call orfs_results,$(1))/$$*.odb EXPORT_STEM=$(FLOW_WORK)/$(1)/$(1)_$$* $$(flow_run) $(PROJECT_DIR)/flow/scripts/export.tcl
+$(call level_work,$(1))/$(1)_%.def: $(call level_work,$(1))/done/% $(PROJECT_DIR)/flow/scripts/export.tcl
+	EXPORT_ODB=$(call orfs_results,$(1))/$$*.odb EXPORT_STEM=$(call level_work,$(1))/$(1)_$$* $$(flow_run) $(PROJECT_DIR)/flow/scripts/export.tcl
 
 # setup and hold of the placed design at the slow corner
-$(FLOW_WORK)/$(1)/reports/timing_3_5.summary: $(FLOW_WORK)/$(1)/done/3_5_place_dp $(PROJECT_DIR)/flow/scripts/report_timing.tcl \
+$(call level_work,$(1))/reports/timing_3_5.summary: $(call level_work,$(1))/done/3_5_place_dp $(PROJECT_DIR)/flow/scripts/report_timing.tcl \
   $(PROJECT_DIR)/constraints/$(1).sdc
 	SIGNOFF_MODE=func REPORT_ODB=$(call orfs_results,$(1))/3_5_place_dp.odb REPORT_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
-	  REPORT_LIBS='$(call slow_libs,$(1))' REPORT_OUT=$(FLOW_WORK)/$(1)/reports/timing_3_5 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT_LIBS='$(call slow_libs,$(1))' REPORT_OUT=$(call level_work,$(1))/reports/timing_3_5 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $$(flow_run) $(PROJECT_DIR)/flow/scripts/report_timing.tcl
 	cat $$@
 
+# the routed database as DEF, before extraction, and the GDS streamed from it
+$(call level_work,$(1))/$(1)_final.def: $(call level_work,$(1))/done/6_report
+	cp $(call orfs_results,$(1))/6_final.def $$@
+
+$(call level_work,$(1))/$(1)_final.gds: $(call level_work,$(1))/done/gds
+	cp $(call orfs_results,$(1))/6_final.gds $$@
+
+# picture of the routed layout
+$(call level_work,$(1))/$(1)_final.png: $(call level_work,$(1))/$(1)_final.def $(PROJECT_DIR)/flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=300 PICTURE_LEFS='$(TECHNOLOGY_LEF) $(CELL_LEFS) $(macro_lefs_$(1))' PICTURE_DEF=$$< PICTURE_OUT=$$@ \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/scripts/picture.tcl
+
 # constraints, macros and supplies after global placement, in both modes
-$(FLOW_WORK)/$(1)/checks/3_3_place_gp.passed: $(FLOW_WORK)/$(1)/done/3_3_place_gp $(PROJECT_DIR)/flow/scripts/checks.tcl \
+$(call level_work,$(1))/checks/3_3_place_gp.passed: $(call level_work,$(1))/done/3_3_place_gp $(PROJECT_DIR)/flow/scripts/checks.tcl \
   $(PROJECT_DIR)/constraints/$(1).sdc
-	mkdir -p $(FLOW_WORK)/$(1)/checks
+	mkdir -p $(call level_work,$(1))/checks
 	for mode in func shift; do \
 	  SIGNOFF_MODE=$$$$mode CHECK_ASYNC_INPUTS='$(async_inputs_$(1))' CHECK_ODB=$(call orfs_results,$(1))/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
 	    CHECK_LIBS='$(call slow_libs,$(1))' $$(flow_run) $(PROJECT_DIR)/flow/scripts/checks.tcl \
-	    > $(FLOW_WORK)/$(1)/checks/3_3_place_gp_$$$$mode.log 2>&1 || { grep "^check:" $(FLOW_WORK)/$(1)/checks/3_3_place_gp_$$$$mode.log; exit 1; }; \
+	    > $(call level_work,$(1))/checks/3_3_place_gp_$$$$mode.log 2>&1 || { grep "^check:" $(call level_work,$(1))/checks/3_3_place_gp_$$$$mode.log; exit 1; }; \
 	done
 	touch $$@
 
 # floorplan and scan targets of a placed stage
-$(FLOW_WORK)/$(1)/checks/floorplan_%.passed: $(FLOW_WORK)/$(1)/$(1)_%.def $(PROJECT_DIR)/scripts/check_floorplan.py \
+$(call level_work,$(1))/checks/floorplan_%.passed: $(call level_work,$(1))/$(1)_%.def $(PROJECT_DIR)/scripts/check_floorplan.py \
   $(PROJECT_DIR)/flow/$(1)/config.mk
-	mkdir -p $(FLOW_WORK)/$(1)/checks
+	mkdir -p $(call level_work,$(1))/checks
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) --def $$< --config $(PROJECT_DIR)/flow/$(1)/config.mk \
 	  --lef $(CELL_LEFS) $(macro_lefs_$(1))
 	touch $$@
 
-.PHONY: floorplan-$(1) place-gp-$(1) place-$(1) timing-$(1) checks-$(1)
-checks-$(1): $(FLOW_WORK)/$(1)/checks/3_3_place_gp.passed $(FLOW_WORK)/$(1)/checks/floorplan_3_3_place_gp.passed
-timing-$(1): $(FLOW_WORK)/$(1)/reports/timing_3_5.summary
-floorplan-$(1): $(FLOW_WORK)/$(1)/done/2_4_floorplan_pdn
-place-gp-$(1): $(FLOW_WORK)/$(1)/$(1)_3_3_place_gp.def
-place-$(1): $(FLOW_WORK)/$(1)/$(1)_3_5_place_dp.def
+.PHONY: floorplan-$(1) place-gp-$(1) place-$(1) timing-$(1) checks-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) picture-$(1)
+checks-$(1): $(call level_work,$(1))/checks/3_3_place_gp.passed $(call level_work,$(1))/checks/floorplan_3_3_place_gp.passed
+timing-$(1): $(call level_work,$(1))/reports/timing_3_5.summary
+floorplan-$(1): $(call level_work,$(1))/done/2_4_floorplan_pdn
+place-gp-$(1): $(call level_work,$(1))/$(1)_3_3_place_gp.def
+place-$(1): $(call level_work,$(1))/$(1)_3_5_place_dp.def
+cts-$(1): $(call level_work,$(1))/done/4_1_cts
+grt-$(1): $(call level_work,$(1))/done/5_1_grt
+route-$(1): $(call level_work,$(1))/done/5_3_fillcell
+final-$(1): $(call level_work,$(1))/$(1)_final.def $(call level_work,$(1))/$(1)_final.gds
+picture-$(1): $(call level_work,$(1))/$(1)_final.png
 endef
 
 FLOW_LEVELS := l1d_bank l1d_cache
@@ -127,11 +157,22 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_2_place_iop,3_
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_3_place_gp,3_2_place_iop)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_4_place_resized,3_3_place_gp)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_5_place_dp,3_4_place_resized)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),4_1_cts,3_5_place_dp)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),5_1_grt,4_1_cts)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),5_2_route,5_1_grt)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),5_3_fillcell,5_2_route)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),6_1_fill,5_3_fillcell)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),6_report,6_1_fill)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),gds,6_report)))
 
-# The bank's abstract and timing views, each corner in a session of its own, from constraints
-# without driving cells. The typical view serves sign-off alone.
+# the top's GDS takes in the bank's
+$(call level_work,l1d_cache)/keys/gds.key: $(FLOW_WORK)/l1d_bank/l1d_bank_final.gds
+
+# The bank's abstract and timing views of the routed database, each corner in a session of its
+# own, from constraints without driving cells. The typical view serves sign-off alone.
 BANK_VIEWS := $(addprefix $(FLOW_WORK)/l1d_bank/views/l1d_bank,.lef _slow.lib _fast.lib _typical.lib)
-$(BANK_VIEWS) &: $(FLOW_WORK)/l1d_bank/done/3_5_place_dp $(PROJECT_DIR)/flow/scripts/views.tcl $(PROJECT_DIR)/constraints/l1d_bank.sdc
+$(BANK_VIEWS) &: $(FLOW_WORK)/l1d_bank/done/6_report $(PROJECT_DIR)/flow/scripts/views.tcl $(PROJECT_DIR)/flow/scripts/abstract.tcl \
+  $(PROJECT_DIR)/constraints/l1d_bank.sdc
 	mkdir -p $(FLOW_WORK)/l1d_bank/views
 	for corner in slow fast typical; do \
 	  case $$corner in \
@@ -139,7 +180,7 @@ $(BANK_VIEWS) &: $(FLOW_WORK)/l1d_bank/done/3_5_place_dp $(PROJECT_DIR)/flow/scr
 	    fast) libs='$(call fast_libs,l1d_bank)';; \
 	    typical) libs='$(call typical_libs,l1d_bank)';; \
 	  esac; \
-	  NO_DRIVING_CELLS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(call orfs_results,l1d_bank)/3_5_place_dp.odb \
+	  NO_DRIVING_CELLS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(call orfs_results,l1d_bank)/6_final.odb \
 	    VIEW_SDC=$(PROJECT_DIR)/constraints/l1d_bank.sdc VIEW_OUT=$(FLOW_WORK)/l1d_bank/views PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(flow_run) $(PROJECT_DIR)/flow/scripts/views.tcl > $(FLOW_WORK)/l1d_bank/views/$$corner.log 2>&1 || exit 1; \
 	done

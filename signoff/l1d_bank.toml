@@ -18,6 +18,11 @@ sdc = ["constraints/l1d_bank.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The bank is tested where it stands, in the top's testbench, which also builds the top's 256x32.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 # the way enable reaches the macro pins in the same cycle, so its budget is the tightest input
 [[timing.port]]
 name = ["rd_way_en*"]

@@ -36,6 +36,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# clock tree
+# Repair after the tree runs in POST_CTS_TCL, once the constraints have been read again with the
+# tree's arrivals, because the port budgets count from the mean arrival at the registers.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/l1d_bank.sdc
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_MAX_TRANSITION = 75
+export HOLD_SLACK_MARGIN = 15
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -23,13 +23,17 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/l1d_cache/pdn.tcl
 export TOP_ASPECT = 2.0
 export TOP_CHANNEL = 12
-export TOP_RAM_GAP = 2
+export TOP_RAM_CHANNEL = 20
+export TOP_RAM_ROUTING = 24
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/l1d_cache/pins.tcl
 export TOP_PIN_MARGIN = 2
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/l1d_cache/regions.tcl
+export TOP_EAST_REGION = 60
+export TOP_CORNER_REGION = 18
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk scan_in[4] scan_out[4] reg_clk scan_in[5] scan_out[5]
 export SCAN_ASYNC_INPUTS = rst_n reg_rst_n
@@ -41,7 +45,26 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# clock tree
+# clk is carried by a trunk of evenly spaced buffers from its pin to the middle of the band,
+# and the tree is built from there. Repair after the tree runs in POST_CTS_TCL, once the
+# constraints have been read again with the tree's arrivals.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/l1d_cache/clock_trunk.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/l1d_cache.sdc
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_MAX_TRANSITION = 75
+export CLOCK_TRUNK_PORT = clk
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 60
+export CLOCK_TREE_PORTS = reg_clk
+export HOLD_SLACK_MARGIN = 15
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# final layout: the bank's own GDS is merged in
+export ADDITIONAL_GDS = $(FLOW_WORK)/l1d_bank/l1d_bank_final.gds

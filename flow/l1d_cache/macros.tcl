@@ -49,10 +49,11 @@ foreach name $banks {
 set bank_1 [$block findInst [lindex $banks 1]]
 set cut [expr {(double([[$bank_1 getBBox] xMax]) / $dbu + double([[[$block findInst [lindex $banks 2]] getBBox] xMin]) / $dbu) / 2}]
 
-# The tag copies and the 256x32 lie turned along the south edge, from the west corner where the
-# load ports and tag compare are. Turned by R270, their pins face north into the band, and only
-# their short side takes the band's height. The 256x32 goes last, so that the heaviest
-# east-west cut, between banks 1 and 2, passes east of all three.
+# The tag copies and the 256x32 stand upright on the south edge, west of the middle, where the
+# load ports and the tag compare are. Their pins face west on M4, each RAM across a channel of
+# its own, and the address pins at their north ends are the nearest to the load ports. The
+# 256x32 goes last, so that the heaviest east-west cut, between banks 1 and 2, passes east of
+# all three.
 set ordered {}
 foreach name [lsort -dictionary $rams] {
   if {[[[$block findInst $name] getMaster] getName] eq "fakeram_256x128"} {
@@ -64,14 +65,15 @@ foreach name [lsort -dictionary $rams] {
     lappend ordered $name
   }
 }
-set x $left
+set x [expr {$left + $::env(TOP_RAM_CHANNEL)}]
 foreach name $ordered {
   lassign [size [$block findInst $name] $dbu] width height
-  place_macro -macro_name $name -location [list $x $bottom] -orientation R270
+  place_macro -macro_name $name -location [list $x $bottom] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
-  set x [expr {$x + $height + $::env(TOP_RAM_GAP)}]
+  set x [expr {$x + $width + $::env(TOP_RAM_CHANNEL)}]
 }
-puts [format "macros: RAMs end at %.2f um, the cut between banks 1 and 2 is at %.2f um" [expr {$x - $::env(TOP_RAM_GAP)}] $cut]
-if {$x > $cut} {
+set ram_end [expr {$x - $::env(TOP_RAM_CHANNEL)}]
+puts [format "macros: RAMs end at %.2f um, the cut between banks 1 and 2 is at %.2f um" $ram_end $cut]
+if {$ram_end > $cut} {
   error "macros.tcl: the RAMs reach under the cut between banks 1 and 2"
 }

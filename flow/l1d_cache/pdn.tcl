@@ -21,6 +21,6 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name banks -macro -cells l1d_bank -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# RAMs: turned, their M4 supply stripes run north-south, so the M6 straps reach them
+# RAMs: the M5 straps run on over them and join their M4 supply stripes
 define_pdn_grid -name rams -macro -cells {fakeram.*} -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_connect -grid rams -layers {M4 M6}
+add_pdn_connect -grid rams -layers {M4 M5}

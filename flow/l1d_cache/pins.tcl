@@ -2,15 +2,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# band between the RAMs at the west end and the banks
+# band below the banks, above any RAM at the west edge, and the free height of the east edge
 set ram_top [$die yMin]
 set band_top [$die yMax]
+set east_top [$die yMax]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   set box [$inst getBBox]
   if {[$master getName] eq "l1d_bank"} {
     set band_top [expr {min($band_top, [$box yMin])}]
+    if {[$box xMax] >= [$die xMax]} {
+      set east_top [expr {min($east_top, [$box yMin])}]
+    }
   } elseif {[$box xMin] == [$die xMin]} {
     set ram_top [expr {max($ram_top, [$box yMax])}]
   }
@@ -39,4 +43,5 @@ proc ports {block patterns} {
 # fill and evict east
 set_io_pin_constraint -pin_names [ports $block {clk reg_* rst_n scan_*}] -region left:$low-$corner
 set_io_pin_constraint -pin_names [ports $block {ld0_* ld1_* st_*}] -region left:$corner-$high
-set_io_pin_constraint -pin_names [ports $block {fill_* evict_*}] -region right:[expr {double([$die yMin]) / $dbu}]-$high
+set_io_pin_constraint -pin_names [ports $block {fill_* evict_*}] \
+  -region right:[expr {double([$die yMin]) / $dbu}]-[expr {double($east_top - $halo) / $dbu}]

@@ -245,7 +245,7 @@ while {[llength $items] > $::env(SCAN_ENABLE_FANOUT)} {
   foreach cluster [clusters $items $::env(SCAN_ENABLE_FANOUT)] {
     set name "scan_en_tree_${level}_$index"
     set inst [odb::dbInst_create $block $buffer $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm Y] connect $net
     foreach item $cluster {
       set iterm [lindex $item 0]

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
+B1,l1d_bank,cts,1.1,0.0,-15.3,,,2463.2,RAM clock pins hung on the nearest existing leaves: 325 ps edge and 180 ps of extra latency at the RAMs, 2886 hold buffers, placement estimate
+B2,l1d_bank,final,26.1,0.0,11.2,0,0,,a copy of the nearest leaf buffer at each RAM clock pin: RAMs 52 ps after the register mean and 160 ps edges on the copies' input net, extracted
+B3,l1d_bank,cts,13.1,0.0,15.0,,,,tree skew limit of 25 ps: register mean at 254 ps against 198 ps without it, placement estimate
+B4,l1d_bank,signoff,58.8,0.0,-25.1,0,0,2274.1,RAMs left on the tree, sign-off: scan_en tree names clash in the netlist, st_cmd[0] without a port buffer, scan_in hold -25.1 ps in shift
+B5,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,scan_en nets renamed, port buffers held and restored, scan_in timed for hold in the flow, 20 checks pass, the function checks, power and ir wait for the testbench
+B6,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,B5 layout with the 256x32 model named for the bench: 22 checks pass including bench (2.0 loads a cycle) and coverage, design, mutants, gatesim, power and ir open on the top's LB_ENTRIES override, record then written
+C1,l1d_cache,final,-189.3,-44636.4,10.7,0,0,5509.4,trial on a copy of the placed top, 563 pins of the turned RAMs have no access point, RAM pins cut to go on, flat insertion 449 ps and skew 58.6 ps at SS

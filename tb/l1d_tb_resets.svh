@@ -1,0 +1,267 @@
+realtime last_ack_rise_time = 0;
+
+always @(posedge reg_clk)
+  if (reg_ack && !reg_ack_before)
+    last_ack_rise_time = $realtime;
+
+task automatic present_through_reset(output tb_op held[$]);
+  clear_traffic();
+  held.delete();
+  held.push_back(push_load(0, pool[3] + 40'h08, 0, 1'b1, EXPECT_MISS, "first load after reset"));
+  held.push_back(push_load(1, pool[4] + 40'h18, 0, 1'b1, EXPECT_MISS, "first load after reset"));
+  held.push_back(push_store(pool[2] + 40'h20, 16'hffff, rng.wide128(), 0, 1'b1, EXPECT_MISS, "first store after reset"));
+  held.push_back(push_fill(pool[1], 0, 1'b1, EXPECT_INSTALL, "first fill after reset"));
+endtask
+
+task automatic check_taken_at_init(tb_op held[$]);
+  wait_cycles(2);
+  for (int p = 0; p < 2; p++)
+    if (held[p].accepted != init_end_cycle)
+      fail($sformatf("ld%0d request held through the reset was accepted in cycle %0d, not in the first cycle after initialization (%0d)",
+                     p, held[p].accepted, init_end_cycle));
+  if (held[2].accepted != init_end_cycle && held[3].accepted != init_end_cycle)
+    fail("neither the store nor the fill held through the reset was accepted in the first cycle after initialization");
+endtask
+
+task automatic first_register_access(bit [31:0] control);
+  bit [31:0] value;
+  reg_read(REG_CONTROL, value);
+  if (value != control)
+    fail($sformatf("first CONTROL read after the reset returned %h, expected %h", value, control));
+endtask
+
+task automatic clk_reset_in_traffic(int length, bit while_evicting);
+  tb_op held [$];
+  bit [31:0] value;
+  realtime released;
+  longint start = cycle;
+  repeat (rng.range(200, 600)) begin
+    random_step(70, 40, 20);
+    @(posedge clk);
+  end
+
+  // an eviction offered when the reset begins is withdrawn
+  if (while_evicting) begin
+    evict_mode = EVICT_LEVEL;
+    evict_level = 1'b0;
+    while (!evict_offered && cycle < start + 3000) begin
+      random_step(50, 20, 60);
+      @(posedge clk);
+    end
+    if (!evict_offered)
+      fail("no eviction was offered to hold through a clk reset");
+  end
+  @(negedge clk);
+  #(rng.range(1, 900) / 1000.0);
+  assert_rst();
+
+  // requests already in flight when the reset takes effect are dropped
+  repeat (3)
+    @(posedge clk);
+  present_through_reset(held);
+  repeat (length - 3)
+    @(posedge clk);
+  #(rng.range(1, 900) / 1000.0);
+  rst_n = 1'b1;
+  released = $realtime;
+  fork
+    first_register_access(32'd1);
+  join_none
+  wait_clk_up(1000);
+  check_taken_at_init(held);
+  evict_mode = EVICT_RANDOM;
+  wait_idle(1000);
+endtask
+
+task automatic both_resets_in_traffic();
+  bit [31:0] value;
+  bit done;
+  longint start = cycle;
+  reg_write_value(REG_CONTROL, 32'd0);
+  fork
+    begin
+      while (cycle < start + 500)
+        reg_access(1'b0, 4'(rng.below(12)), '0, value, done);
+    end
+    begin
+      while (cycle < start + 500) begin
+        random_step(70, 40, 20);
+        @(posedge clk);
+      end
+    end
+    begin
+      wait_until(start + rng.range(100, 300));
+      reset_both(4);
+    end
+  join
+  wait_idle(2000);
+  expect_register(REG_CONTROL, 32'd1);
+  for (int n = REG_LOAD0; n <= REG_DISCARD; n++)
+    reg_read(4'(n), value);
+endtask
+
+task automatic reg_reset_in_traffic(int length);
+  bit [31:0] value;
+  bit done;
+  bit [3:0] number;
+  longint start = cycle;
+  fork
+    begin
+      while (cycle < start + 400) begin
+        number = 4'(rng.below(12));
+        reg_access(1'b0, number, '0, value, done);
+      end
+    end
+    begin
+      wait_until(start + rng.range(50, 250));
+      @(negedge reg_clk);
+      #(rng.range(0, 9000) / 1000.0);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (length)
+        @(posedge reg_clk);
+      #(rng.range(1, 9000) / 1000.0);
+      reg_rst_n = 1'b1;
+    end
+    begin
+      while (cycle < start + 450) begin
+        random_step(70, 40, 20);
+        @(posedge clk);
+      end
+    end
+  join
+  wait_idle(2000);
+  for (int n = REG_LOAD0; n <= REG_DISCARD; n++)
+    reg_read(4'(n), value);
+  expect_register(REG_CONTROL, 32'd1);
+endtask
+
+task automatic clk_reset_during_access(int delay, bit write, int length);
+  bit [31:0] value;
+  bit [31:0] after;
+  bit done;
+  realtime fall;
+  reg_write_value(REG_CONTROL, 32'd0);
+  reg_write_value(REG_LOAD0, 32'h1234);
+  fork
+    reg_access(write, write ? REG_LOAD0 : REG_CONTROL, 32'h5555, value, done, 1'b0);
+    begin
+      wait (reg_req);
+      repeat (delay)
+        @(posedge reg_clk);
+      #(rng.range(1, 9900) / 1000.0);
+      fall = $realtime;
+      assert_rst();
+      repeat (length)
+        @(posedge clk);
+      #(rng.range(1, 900) / 1000.0);
+      rst_n = 1'b1;
+    end
+  join
+  wait_clk_up(1000);
+  if (!done) begin
+    fail("register access not completed after a clk reset");
+    return;
+  end
+  if (!write) begin
+    if (value != 0 && value != 1)
+      fail($sformatf("CONTROL read across a clk reset returned %h", value));
+    if (last_ack_rise_time < fall && value != 0)
+      fail("CONTROL read acknowledged before the clk reset returned the reset value");
+    if (last_ack_rise_time > init_end_time && value != 1)
+      fail("CONTROL read acknowledged after the initialization returned the value from before the reset");
+  end
+  else begin
+    reg_access(1'b0, REG_LOAD0, '0, after, done, 1'b0);
+    if (after != 0 && after != 32'h5555)
+      fail($sformatf("LOAD0_COUNT written across a clk reset reads %h, expected 0 or 5555", after));
+    if (last_ack_rise_time < fall && after != 0)
+      fail("a write acknowledged before the clk reset was not cleared by it");
+    forget_register(REG_LOAD0);
+    reg_write_value(REG_LOAD0, 32'd0);
+  end
+  reg_write_value(REG_CONTROL, 32'd1);
+endtask
+
+task automatic reg_reset_during_access(int delay, bit write, int length);
+  bit [31:0] value;
+  bit [31:0] previous;
+  bit [31:0] written;
+  bit done;
+  bit first_done;
+  reg_read(REG_CONTROL, previous);
+  written = {31'd0, ~previous[0]};
+  $display("  reg_clk reset %0d reg_clk cycles after a %s request", delay, write ? "write" : "read");
+  fork
+    reg_access(write, REG_CONTROL, written, value, first_done, 1'b0);
+    begin
+      wait (reg_req);
+      repeat (delay)
+        @(posedge reg_clk);
+      #(rng.range(1, 9900) / 1000.0);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (length)
+        @(posedge reg_clk);
+      #(rng.range(1, 9900) / 1000.0);
+      reg_rst_n = 1'b1;
+    end
+  join
+  reg_access(1'b0, REG_CONTROL, '0, value, done, 1'b0);
+  if (!done)
+    fail("first register access after a reg_clk reset was cut short");
+  else if (!write && value != previous)
+    fail($sformatf("CONTROL read %h after a reg_clk reset that cut a read, expected %h", value, previous));
+  else if (write && first_done && value != written)
+    fail($sformatf("CONTROL read %h after a reg_clk reset that followed a completed write of %h", value, written));
+  else if (write && value != previous && value != written)
+    fail($sformatf("CONTROL read %h after a reg_clk reset that cut a write of %h, expected %h or %h",
+                   value, written, previous, written));
+  lb_state = value[0];
+endtask
+
+task automatic run_resets();
+  bit [31:0] value;
+  bit [7:0] set_list [$];
+  for (int s = 0; s < 3; s++)
+    for (int t = 0; t < 6; t++)
+      pool.push_back(line_at(8'(16 * s + 3), 26'h7_7000 + 26'(t)));
+  evict_mode = EVICT_RANDOM;
+  evict_hold_per_mille = 2;
+
+  $display("TEST clk reset in traffic");
+  clk_reset_in_traffic(4, 1'b0);
+  clk_reset_in_traffic(rng.range(5, 40), 1'b1);
+  clk_reset_in_traffic(4, 1'b1);
+
+  $display("TEST reg_clk reset in traffic");
+  reg_reset_in_traffic(4);
+  reg_reset_in_traffic(rng.range(5, 12));
+
+  $display("TEST both resets at their minimum length");
+  reg_write_value(REG_CONTROL, 32'd0);
+  reg_write_value(REG_STORE, 32'h77);
+  reset_both(4);
+  expect_register(REG_CONTROL, 32'd1);
+  expect_register(REG_STORE, 32'd0);
+  both_resets_in_traffic();
+  evict_mode = EVICT_ALWAYS;
+
+  $display("TEST clk reset in each reg_clk cycle of a transfer");
+  for (int delay = 0; delay < 12; delay++)
+    for (int write = 0; write < 2; write++)
+      clk_reset_during_access(delay, write, delay % 3 == 0 ? 4 : rng.range(5, 30));
+
+  $display("TEST reg_clk reset in each reg_clk cycle of a transfer");
+  for (int delay = 0; delay < 12; delay++)
+    reg_reset_during_access(delay, delay % 2 == 0, delay < 6 ? 4 : rng.range(5, 8));
+
+  $display("TEST clk reset alone at its minimum length clears the cache");
+  preload(pool);
+  reg_write_value(REG_CONTROL, 32'd0);
+  reset_clk(4);
+  expect_register(REG_CONTROL, 32'd1);
+  for (int i = 0; i < 8; i++)
+    void'(push_load(i % 2, pool[i], 0, 1'b0, EXPECT_MISS, "after reset"));
+  wait_idle(200);
+endtask

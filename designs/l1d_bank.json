@@ -46,7 +46,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=hazards",
+      "+test=cases",
+      "+test=regs",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=drain"
     ],
     "instance": "dut.u_bank0"
   },

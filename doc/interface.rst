@@ -196,8 +196,7 @@ A store with all byte enables low still looks up its line and responds. It chang
 Stores are never merged, and the response has no tag: the core pairs responses with its stores by order.
 
 The store queue holds four stores.
-``st_req_ready`` is high only while the queue has room.
-While no fill is in progress, ``st_req_ready`` and ``fill_ready`` take turns cycle by cycle (see Fills and evictions), so the store port then opens at most every other cycle. During a fill it opens in every cycle in which the queue has room.
+``st_req_ready`` is high while the queue has room, and a store is accepted in every such cycle, except while a fill waits at the fill port (see Fills and evictions).
 The queue drains at about one store in two cycles when its loads let it through; the bench measures the rate.
 A store that hits a clean line marks it dirty.
 
@@ -206,7 +205,8 @@ Fills and evictions
 
 A fill is accepted in the cycle in which ``fill_valid`` and ``fill_ready`` are both high.
 In any cycle, at most one of ``st_req_ready`` and ``fill_ready`` is high.
-While no fill is in progress and the store queue has room, the two take turns: each is high in every other cycle. ``fill_ready`` does not wait for ``fill_valid``, and the L2 must not wait for ``fill_ready`` to raise ``fill_valid``.
+``fill_ready`` rises in the cycle after a fill ends, and otherwise only for a fill that was offered and not taken in the cycle before, so a new fill is accepted at the earliest in the second cycle of its offer. The L2 must therefore raise ``fill_valid`` without waiting for ``fill_ready``, and hold it with ``fill_addr`` and ``fill_data`` until the fill is taken.
+While a fill waits and the store queue has room, the two ports take turns: each is high in every other cycle.
 Only one fill is in progress at a time, and ``fill_ready`` stays low from acceptance until the fill ends.
 
 If the fill's line is already present, the fill is discarded: nothing is written, the discard counter counts it and ``STATUS.FILL_DISCARDED`` is set.

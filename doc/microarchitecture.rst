@@ -123,6 +123,7 @@ Fills
 
 A fill is held in the fill buffer (address and 512 bits) at the east end of the top.
 The buffer takes the port's address and data, behind a clock gate, in every cycle in which the port is open.
+The port opens in the cycle after a fill ends and otherwise only for a fill that was offered and not taken in the cycle before, which a register at the port records. The store port is open in every other cycle with room, so it keeps its full rate while no fill waits, and the two take turns while both have work.
 The rest of the top sees the fill from the cycle after its acceptance, by a registered acceptance and a second copy of the line, so step 1 begins in the second cycle after the acceptance.
 
 1. Wait until no store to the fill's set has looked up or is looking up (an older store always makes progress, so this ends).

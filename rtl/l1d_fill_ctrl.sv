@@ -76,6 +76,8 @@ module l1d_fill_ctrl (
   logic         accept;
   logic         fill_open;
   logic         fill_turn;
+  logic         fill_waiting;
+  logic         finishing;
   logic         port_taken;
   logic         port_load;
   logic         port_clk;
@@ -322,12 +324,24 @@ module l1d_fill_ctrl (
     endcase
   end
 
-  // Store and fill ports take turns when both have room. A port that was open in this cycle yields
-  // the next one, so the store's ready never waits for the late fill_valid. In a cycle in which the
-  // fill port is open no store is accepted, and the room after the pop is the room. The turn is a
-  // copy of fill_ready for the logic here, so that the port's own register stays at the port.
+  // The fill port opens in the cycle after a fill ends, so the end shows at the port, and
+  // otherwise only for a fill that was offered and not taken in the last cycle, so the store port
+  // keeps its full rate while no fill waits. The offer is registered at the port, so the store's
+  // ready never waits for the late fill_valid. While both ports have work they take turns: a port
+  // that was open in this cycle yields the next one. In a cycle in which the fill port is open no
+  // store is accepted, and the room after the pop is the room. The turn is a copy of fill_ready
+  // for the logic here, so that the port's own register stays at the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_waiting <= 1'b0;
+    end else begin
+      fill_waiting <= fill_valid & ~fill_ready;
+    end
+  end
+
+  assign finishing = (state == FILL_DISCARD) | (state == WRITE_LINE);
   assign idle_next = ((state == FILL_IDLE) & ~accepted) | (state == FILL_DISCARD) | (state == WRITE_LINE);
-  assign open_next = up_next & idle_next & ~(store_room_after_pop & fill_turn);
+  assign open_next = up_next & idle_next & (fill_waiting | finishing) & ~(store_room_after_pop & fill_turn);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,7 +353,7 @@ module l1d_fill_ctrl (
       fill_ready <= open_next & ~accept;
       fill_open <= open_next;
       fill_turn <= open_next;
-      st_req_ready <= up_next & store_room_next & ~(idle_next & ~fill_turn);
+      st_req_ready <= up_next & store_room_next & ~open_next;
     end
   end
 

@@ -46,7 +46,26 @@ Size
 
 The statement of work planned about 20,000 cells per partition and 16,000 at the top, 96,000 in all.
 A count of the bank's units gave 7,000 to 8,500 cells, and the trial synthesis confirms the shortfall.
-The planned size is therefore corrected to the synthesized figures recorded in the run table (runs/), and the design is neither padded nor cut.
+The planned size is therefore corrected to the synthesized figures, and the design is neither padded nor cut.
+
+.. list-table:: Planned size, corrected by the trial synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Planned by the statement of work
+     - Synthesized (run T1, ``LB_ENTRIES`` 16)
+   * - Bank partition, each
+     - 20,000 cells
+     - 8,757 cells
+   * - Top
+     - 16,000 cells
+     - 20,072 cells
+   * - All levels
+     - 96,000 cells
+     - 55,100 cells
+
+Placement adds taps, port buffers, repair and hold cells, so the placed bank holds about 13,700 cells.
 The locked cell limits (40,000 for the bank and 32,000 for the top) are upper bounds on the synthesized netlist and stand.
 
 Clocks

@@ -6,3 +6,7 @@ B4,l1d_bank,signoff,58.8,0.0,-25.1,0,0,2274.1,RAMs left on the tree, sign-off: s
 B5,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,scan_en nets renamed, port buffers held and restored, scan_in timed for hold in the flow, 20 checks pass, the function checks, power and ir wait for the testbench
 B6,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,B5 layout with the 256x32 model named for the bench: 22 checks pass including bench (2.0 loads a cycle) and coverage, design, mutants, gatesim, power and ir open on the top's LB_ENTRIES override, record then written
 C1,l1d_cache,final,-189.3,-44636.4,10.7,0,0,5509.4,trial on a copy of the placed top, 563 pins of the turned RAMs have no access point, RAM pins cut to go on, flat insertion 449 ps and skew 58.6 ps at SS
+P1,l1d_cache,place,-375.1,-145343.0,44.9,,,,first complete RTL: store queue and fill state into bank 3 commands, same-cycle fill compare across the die, gated evict outputs
+P2,l1d_cache,place,-219.1,-56015.9,48.7,,,,bank commands from prepared registers, fill accepted at its port register, registered counter strobes
+P3,l1d_cache,place,-104.5,-4400.0,,,,,fill and evict ports split east and west, fill compared by set, evict outputs behind a valid register
+P4,l1d_cache,place,-78.2,-2858.7,24.3,,,,fill buffer clock-gated at the east port, per-chunk evict valid copies, registered fill compare inputs

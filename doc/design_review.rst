@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work before design work began, and again later by reading the plan for collisions of requests.
 Each finding below has the case that fails, its severity, the fix taken (or the reason for none), and the test or run that covers it.
 Test names are runs and directed tests of the top-level testbench (``tb/``) or case files in ``tests/cases/``.
-Findings R-1 to R-6 come from the second reading.
+Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protocol models (:doc:`protocol_models`).
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +100,13 @@ Findings R-1 to R-6 come from the second reading.
      - serious
      - A store or evict read that fails eight tries at its macro holds both load ports until it is done.
      - directed test ``store_starved_by_reads``, pipeline model
+   * - M-1
+     - The core's replay of line A misses before A's fill is written, so it requests A twice. A is written and a store makes it dirty. The L2 offers A again with its old copy and holds the offer. The fill of B evicts A and the L2 takes the eviction, then the held fill of A is taken and installs the old data clean, and the store is lost.
+     - serious
+     - A fill that is being offered while the eviction of its line is taken is marked at the port and discarded when taken. The L2 reads a fill's data when it raises ``fill_valid``.
+     - message model; case ``stale_fill_across_eviction`` (the testbench's L2 does not offer such a fill, so the bench does not reach the fix: listed as open)
+   * - M-2
+     - A stream of fills leaves no free tag copy in the gap cycles between them, and port 1's lookup drop always lands inside a fill, so a store's lookup waits for as long as fills keep arriving.
+     - minor
+     - None yet. The store waited 19 cycles in the bench. Holding ``fill_ready`` low once the lookup limit is reached, until the store has looked up, closes it in the pipeline model.
+     - pipeline model; case ``store_lookup_fill_stream`` (shows the wait, does not bound it)

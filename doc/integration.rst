@@ -28,7 +28,7 @@ L2 obligations
 The block relies on the L2 for the following.
 
 - An eviction must be taken without waiting for any fill, because the fill that made it cannot end before the eviction is taken.
-- A read of a line that the L2 receives after it took that line's eviction must return the evicted data. A read received earlier may return the L2's older copy, since the cache still holds the dirty line until the handshake and does not install a fill of a line that it holds.
+- The L2 must read a fill's data when it raises ``fill_valid`` and hold it until the fill is taken. A fill offered after the L2 took that line's eviction must carry the evicted data. A fill of the line that is already being offered when the eviction is taken carries an older copy, and the block discards it when it is taken, so the core's replay then misses and requests the line again.
 - A fill may carry a line that is already present. The block discards it and keeps its own copy.
 - ``fill_data`` and ``fill_addr`` must be held while ``fill_valid`` is high and ``fill_ready`` is low.
 

@@ -220,7 +220,8 @@ The new line is written clean.
 A fill does not wait for the eviction of an earlier fill, because there is none: an eviction is part of its fill.
 
 The L2 must take an eviction without waiting for a fill, since the fill that made it cannot end before it.
-An L2 read of a line that is requested after the L2 has taken that line's eviction must return the evicted data.
+The L2 reads a fill's data when it raises ``fill_valid``, so a fill offered after the L2 has taken the eviction of its line carries the evicted data.
+A fill that is still being offered in the cycle in which the L2 takes the eviction of the same line carries an older copy: it is discarded when it is taken, counted and flagged as a fill of a present line is, and nothing is written.
 
 Ordering where requests meet
 ----------------------------
@@ -247,6 +248,8 @@ Ordering where requests meet
      - A load accepted in the same cycle as the store, or in the cycle after the fill, or later, is not served from that buffer. The buffer entry is invalidated. A fill is compared a cycle later than a store because its port is at the far edge of the block; a line that a fill brings is not in the cache, so a load in the fill's own cycle can only miss.
    * - A fill to a line that is present
      - The fill is discarded and counted. Loads and stores see the cached copy.
+   * - A fill of line V offered while the eviction of V is taken
+     - The fill is discarded and counted when it is taken, because it was read before the eviction. A fill of V offered after the eviction is taken is installed.
    * - A fill to a set with a store to that set in the queue
      - The fill waits until every store to the set that has looked up its tag has responded. Stores to the set that have not looked up wait until the fill has ended. A store therefore never writes into a victim, and a victim is never evicted without an earlier store's bytes.
    * - A fill that replaces line V, and loads of V
@@ -325,7 +328,7 @@ An access takes about four ``reg_clk`` cycles from request to acknowledge.
    * - 11
      - ``DISCARD_COUNT``
      - RW
-     - fills discarded because their line was present
+     - fills discarded because their line was present, or because they were offered while their line's eviction was taken
    * - 12 to 15
      - reserved
      - RO

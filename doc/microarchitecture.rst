@@ -31,7 +31,7 @@ Cycle 0 is the cycle of acceptance.
    * - 0
      - The address is compared with every line-buffer entry. A load that misses the buffers reads its port's tag copy, and allocates a buffer entry. Two loads on both ports to one line share: port 0 owns the read and port 1 follows it. Readiness for cycle 1 is computed. Registers: valid, address, buffer hit, matched entry (one-hot), owner, sharer, allocated entry, and which new owner wins the array slot of cycle 2 if no load waits.
    * - 1
-     - An owner compares its tag word and registers hit and way. The allocated entry takes the hit. A buffer-hit load reads its entry's hit bit. The array slot of cycle 2 goes to a load that waited, else to the port-0 owner, else to the port-1 owner. A losing owner waits one cycle with its hit and way. The winner's set and allocated entry go to every bank's registers, and its way, as a one-hot enable gated by its hit, to a top register.
+     - An owner compares its tag word and registers hit and way. The allocated entry takes the hit. A buffer-hit load reads its entry's hit bit. The array slot of cycle 2 goes to a load that waited, else to the port-0 owner, else to the port-1 owner. A losing owner waits one cycle with its hit and way. An owner that misses the tags still takes its slot, which then goes unused. The winner's set and allocated entry go to every bank's registers, and its way, as a one-hot enable gated by its hit, to a top register.
    * - 2
      - The way enable from the top selects that way's macro in every bank, which reads the winner's set. Store, fill and evict accesses to the other ways go ahead. The top registers, into each bank, what each port takes in cycle 3.
    * - 3
@@ -94,7 +94,7 @@ The queue is a four-entry FIFO of address, data and byte enables, with a lookup 
 Stores are not merged.
 
 Lookup
-   The oldest new entry reads a tag copy in any cycle in which that copy is free and no fill reads it.
+   The oldest new entry reads a tag copy in any cycle in which that copy is free and no fill reads or writes it.
    A copy is free when its port accepts no load, when its load follows the other port's read, or when its load is to the same line as that port's previous load, that line's entry is still valid, no store is accepted in the cycle and no fill was accepted in the cycle before.
    The last rule stands in for a full buffer match, which arrives too late in cycle 0 to steer the tag address. A streaming port leaves its copy free three cycles in four.
    Copy 0 is tried first.
@@ -115,6 +115,7 @@ Array access
    In the next cycle, if the way's dirty bit was clear, the word is written back with it set.
    The store then responds with hit and leaves the queue.
    Only one update of a 256x32 word is in flight, because entries reach the arrays one at a time.
+   A store's start and its kept write are withheld in the cycles in which a fill reads or writes the 256x32 and the tags, so the two never meet at the macro.
 
 A store takes about two cycles at the arrays, so the queue drains at about one store in two cycles.
 
@@ -131,6 +132,8 @@ The rest of the top sees the fill from the cycle after its acceptance, by a regi
 3. Compare, in the cycle after the words are registered. A present line is discarded and the fill ends in the next cycle. Otherwise choose the victim: the lowest invalid way, else the pointer's way.
 4. If the victim is valid and dirty, read it from all four banks, load it into the evict buffer with its address, and offer it on the evict port until the L2 takes it. The evict read is held on until it meets no line read, so the banks read the same chunk once more in the next cycle. The port shows the buffer through one AND with a copy of the valid register for each bank's chunk. Step 5 begins in the second cycle after the L2 takes the line.
 5. Load each bank's fill register with its chunk and hold both load ports for four cycles (w1 to w4). Loads accepted before w1 have all read the arrays by w3. In w4 the tag word (with the new tag and valid in the victim way) is written to both copies, the chunk to the victim way in every bank, and the 256x32 word with the victim's dirty bit cleared and the pointer moved past the victim. Buffer entries of the victim and of the new line are invalidated. The fill ends.
+
+A fill that was being offered at the port in the cycle in which the L2 took the eviction of the same line is marked at the port, and discarded at its compare, because its data was read before the eviction.
 
 Stores to the fill's set do not look up from step 1 until the fill ends, and the tags and dirty bits of that set do not change in that time, so the words read in step 2 are still current in step 5.
 

@@ -20,6 +20,12 @@ Figures are marked with the run that produced them.
      - clock tree, routing, views and sign-off of the bank, from the RTL of P1 (record in ``runs/``)
    * - C1
      - trial of the top's clock tree, routing and GDS merge on a copy of its placement, with B5's views (record in ``runs/``)
+   * - C2
+     - the top with upright RAMs and placement regions, routed (record in ``runs/``)
+   * - C3
+     - the top with the band raised over the RAMs, routed and timed by sign-off (record in ``runs/``)
+   * - C5
+     - the top's final layout, with the fill buffer's clock gate tapped early and the evict drivers sized, signed off (record in ``runs/``)
 
 Bank partition
 --------------
@@ -223,8 +229,9 @@ Outline
 ~~~~~~~
 
 The top is a rectangle twice as wide as it is tall.
-The four banks stand in a row along the north edge, bank 0 at the west, and the top's logic lies in a band along the south edge.
-The row of banks sets the width, and the aspect ratio then sets the height and so the band.
+The four banks stand in a row along the north edge, bank 0 at the west edge, and the top's logic lies in a band along the south edge.
+The band is set by the upright RAMs and the wiring that passes over them, and the aspect ratio then sets the width.
+The row of banks is narrower than that width, and the rest of it is a column east of bank 3, which holds the fill and evict ports.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -239,63 +246,96 @@ The row of banks sets the width, and the aspect ratio then sets the height and s
    * - Channels between banks
      - 12 um at most, 11.988 um as placed
      - P1
-   * - Width, 4 x 103.788 + 3 x 12, on whole sites
-     - 451.170 um
-     - P1
-   * - Height, half the width on whole rows
-     - 225.720 um
-     - P1
-   * - Band below the banks
-     - 80.46 um
-     - P1
+   * - Row of banks, 4 x 103.788 + 3 x 12
+     - 451.152 um
+     -
+   * - Band, 84.0 (RAM) + 2 (keep-out) + 36 (wiring over the RAMs)
+     - 122.0 um
+     - C3
+   * - Height, 145.26 + 122.0 on whole rows
+     - 267.300 um
+     - C3
+   * - Width, twice the height on whole sites
+     - 534.600 um
+     - C3
+   * - East column, beyond bank 3
+     - 83.4 um
+     - C3
 
-The channels take the full 12 um, because the band is set by routing and every micrometre of width adds half a micrometre to it.
-A bank that the macro placer moves onto the routing grid is stepped back by one M5 track, so that no channel exceeds 12 um.
+The channels between banks take the full 12 um, and a bank that the macro placer moves onto the routing grid is stepped back by one M5 track, so that no channel exceeds 12 um.
 
 Band height
 ~~~~~~~~~~~
 
+A RAM blocks M1 to M4, so over it only M6 runs east and west.
 The heaviest east-west cut, between banks 1 and 2, carries about 1,400 wires (512 lane bits, 256 fill and 256 evict bits of banks 0 and 1, the store data, and about 230 address and control lines).
-The banks obstruct M1 to M6, so the cut has only the band.
-Over the band's 80.46 um the horizontal layers offer the tracks below, counted at the share that routing can use.
+It lies east of all three RAMs and has the whole band.
+At the shares of the horizontal tracks that routing can use, listed below, the band gives 22.9 wires per micrometre, so the cut needs 61 um, which the band exceeds by a factor of two.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 20 32
+   :widths: 16 16 20 48
 
    * - Layer
      - Pitch (um)
-     - Tracks
      - Share used
-     - Wires
+     - Wires per um of band
    * - M2
      - 0.036
-     - 2,235
      - 20%
-     - 447, as M2 serves the cells' pins
+     - 5.6, as M2 serves the cells' pins
    * - M4
      - 0.048
-     - 1,676
      - 50%
-     - 838
+     - 10.4
    * - M6
      - 0.064
-     - 1,257
      - 50%, less 12% of straps
-     - 553
+     - 6.9
 
-The 1,838 wires exceed the cut by 31%, and the cut needs 61 um of band at this density.
-Over a RAM only M6 runs east-west, so the RAMs are kept west of the cut.
-The congestion estimate of the top's placement in P1 puts its busiest 5% at 1.11 times the horizontal capacity, and the first global route has to confirm the band.
+Over the RAMs the cut west of the store and load logic carries the two ports' lanes into the rotator, the store port and the load addresses, about 780 wires.
+M6 over the 84 um of a RAM carries 577 of them, and the rest and the wiring of the line-buffer match, which lies at the RAMs' address pins, run in the band above the RAMs.
+The first routed layout (C2) left 24 um there, and global routing overflowed horizontally just above the tag copies, at 25 to 40% over the capacity of the worst cells.
+The band above the RAMs was therefore raised by half, to 36 um.
 
 RAMs
 ~~~~
 
-The two tag copies and the 256x32 lie turned (``R270``) along the south edge of the band, from the west corner, where the load ports and the tag compare are.
-Turned that way, their pins face north into the band, and they take 16.72 um and 8.36 um of its height instead of 84 and 42 um.
-They are placed west to east, tag copy 0, tag copy 1 and the 256x32, 2 um apart, and end at 214.0 um.
-The cut between banks 1 and 2 lies at 225.56 um, clear of all three.
-Their M4 supply stripes then run north-south, and the M6 straps reach them by stacked vias.
+The two tag copies and the 256x32 stand upright (``R0``) on the south edge of the band, west of the middle, where the load ports and the tag compare are.
+Their pins are on M4 along the west edge, with the address, enable and clock pins at the north end, the nearest to the load pins.
+Each RAM has a channel of 20 um to the west of it, which holds its pins' wiring and 16 um of rows, enough for the taps.
+From the west they are tag copy 0 at 20.0 um, tag copy 1 at 56.72 um and the 256x32 at 93.44 um, and they end at 101.8 um.
+The cut between banks 1 and 2 lies at 225.56 um, and the cut between banks 0 and 1, at 109.79 um, also passes east of them.
+The M5 straps run on over the RAMs and join their M4 supply stripes.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Global placement is steered by regions, each holding registers found by name and, where given, the gates between them and their pins.
+The regions are taken off after global placement, so that repair buffers, which join no region, are not pushed out of them by the legalizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Region
+     - Contents
+     - Place
+   * - east ports
+     - registers of the fill port, the evict buffer and its address, valid and show registers, the fill's set register for the line-buffer compare, and every gate from them to the evict outputs
+     - the 60 um at the east edge, up to the banks
+   * - register port
+     - the register port and its reset synchronizer
+     - 18 x 18 um at the southwest corner
+   * - fill chunk b
+     - the 128 bits of the fill buffer for bank b
+     - 30 um wide, centred 46% of the way from the east edge to bank b's pins
+
+The fill data has 1,071 - 590 - 35 = 446 ps from the port to the buffer, and the buffer then has about 530 ps to the bank's input register (the bank's input budget of 600 ps less the register's clock-to-output time).
+A chunk is therefore placed 446 / (446 + 530) = 46% of the way from the pins to its bank.
+The evict outputs have 530 ps of output delay, which leaves 506 ps from the register to the pin, so the evict registers and the gates that show the buffer stand at the pins.
+
+A region for the line-buffer match of cycle 0, with the gates of its fan-in, made the placed WNS worse in the placement trials of C2, because the match then spread over the region away from the tag address pins, and it was left out.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -309,48 +349,56 @@ Pins and layers
      - Place (height above the south edge)
    * - ``clk``, ``reg_clk``, resets, register port, scan
      - west
-     - 18.72 to 33.72 um, just north of the RAMs
+     - 2 to 17 um
    * - ``ld0_``, ``ld1_``, ``st_``
      - west
-     - 33.72 to 78.46 um
+     - 17 to 120 um
    * - ``fill_``, ``evict_``
      - east
-     - 0 to 78.46 um
+     - 0 to 120 um
 
-Pins keep 2 um from the RAMs and from the banks and use M4 and M6.
+Pins keep 2 um from the banks and use M4 and M6.
+The pin placer orders them by the placement.
 Signals are routed on M2 to M7, and only M7 crosses the banks.
 
 Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the southwest corner, far from most registers, so a trunk carries it to the middle of the band first.
-The trunk runs east at the height of the clock pin, just north of the RAMs, then north to half the band's height, with buffers (``BUFx12f``) evenly spaced at most 60 um apart and the last one at its end.
+The trunk runs east at the height of the clock pin, then north to half the band's height, with buffers (``BUFx12f``) evenly spaced at most 60 um apart and the last one at its end.
 From there a tree is built to the four bank clock pins, the top's registers and the three RAMs, balanced with no skew on purpose.
 The bank pins are balanced with the insertion that the bank's timing views give, and the tree is built to the same edges and clock wire estimate as the bank's.
+The fill buffer's clock gate drives 512 registers in the four chunk regions, so its output gets a tree of its own.
 ``reg_clk`` gets a tree of its own from its pin.
 
 Insertion is at most 595 ps and skew at most 100 ps, both measured flat from ``clk`` to every register and RAM of both levels.
-On a copy of the placed top (C1), with the RAM signal pins cut as described below, the trunk had four buffers over 232.7 um and the flat figures were:
 
-.. list-table:: Flat clock arrival of the top trial (C1, extracted)
+The gate of the fill buffer takes its clock from an early net of the tree, through three trunk buffers, so that its branch of 150 ps arrives with the rest.
+Hung on a leaf, as the builder left it, its 546 registers came 140 ps after the mean at SS (C3).
+The registers on port paths then stay within 22 ps of the mean at SS, against 5% of the period.
+
+.. list-table:: Flat clock arrival of the routed top (C5, extracted)
    :header-rows: 1
    :widths: 16 28 24 16 16
 
    * - Corner
      - Bank registers and RAMs
-     - Top registers
+     - Top registers and RAMs
      - Insertion
      - Skew
    * - SS
-     - 391 to 432 ps
-     - 426 to 449 ps
-     - 449 ps
-     - 58.6 ps
+     - 442 to 474 ps
+     - 416 to 449 ps
+     - 474 ps
+     - 58.3 ps
    * - FF
-     - 231 to 272 ps
-     - 266 to 285 ps
-     - 285 ps
-     - 53.9 ps
+     - 263 to 301 ps
+     - 258 to 282 ps
+     - 301 ps
+     - 42.8 ps
+
+The worst edge on any pin of the tree is 68.7 ps at SS and 58.7 ps at FF.
+The trunk has six buffers over 315.3 um, to (267.3, 61.0) um.
 
 Power grid
 ~~~~~~~~~~
@@ -358,17 +406,17 @@ Power grid
 The band has the bank's rails and M5 and M6 straps.
 M7 straps of 0.544 um at a pitch of 10.8 um run over the whole top, banks included, and are the top's supply pins.
 They join the banks' M6 supply pins with V6 cuts at a pitch of 0.078 um, because cuts closer than that break the spacing rule of the deck.
-The static drop at the top is limited to 2% and has not been analyzed yet.
+Sign-off reads a static drop of 0.35% (2.4 mV) at the top with the workload's power (C5), inside the top's share of 2%.
 
 Routing
 ~~~~~~~
 
 The top is routed on M2 to M7, and its GDS is merged with the bank's own.
-In C1 every pin of the turned RAMs (563) was left without an access point.
-Their pins are on M4, which runs east and west, and after the turn they face north against the macro's own M4 blockage, so neither a wire on M4 nor the M4 enclosure of a via can reach them.
-The RAMs therefore have to stand upright, with their pins facing east or west and the band raised to fit them, before the top can be routed.
-With the RAM signal pins cut from the copy, global routing used M4 and M6 at 43% and 42%, and left 727 edges over the capacity adjusted for detailed routing but none over the full capacity.
-Detailed routing then ended with no violation, and the GDS merge found every cell but the RAMs, which have no layout in the kit.
+With the RAMs upright every RAM pin has an access point.
+Global routing of the final layout (C5) leaves 305 edges over the capacity that is adjusted for detailed routing, by one or two tracks each, all horizontal (M4 226, M2 51, M6 28).
+They lie just below the banks' pin rows, under banks 1 and 2, and at the address pins of the tag copies.
+Detailed routing ends with no violation and 998 mm of global-route wire length.
+In C2, with 24 um over the RAMs, 2,480 edges were over, up to 7 tracks.
 
 Scan
 ----

@@ -55,8 +55,10 @@ step_inputs_2_2_floorplan_macro = $(PROJECT_DIR)/flow/$(1)/macros.tcl
 step_inputs_2_4_floorplan_pdn = $(PROJECT_DIR)/flow/$(1)/pdn.tcl
 step_inputs_3_1_place_gp_skip_io = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl $(wildcard $(PROJECT_DIR)/flow/$(1)/regions.tcl)
 step_inputs_3_2_place_iop = $(PROJECT_DIR)/flow/$(1)/pins.tcl
+step_inputs_3_4_place_resized = $(wildcard $(PROJECT_DIR)/flow/$(1)/release_regions.tcl)
 step_inputs_4_1_cts = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl $(PROJECT_DIR)/flow/scripts/cts_post.tcl \
-  $(wildcard $(PROJECT_DIR)/flow/$(1)/clock_trunk.tcl)
+  $(wildcard $(PROJECT_DIR)/flow/$(1)/clock_trunk.tcl $(PROJECT_DIR)/flow/$(1)/clock_gate_tap.tcl)
+step_inputs_5_1_grt = $(wildcard $(PROJECT_DIR)/flow/$(1)/route_margins.tcl)
 step_inputs_gds = $(if $(filter l1d_cache,$(1)),$(FLOW_WORK)/l1d_bank/l1d_bank_final.gds)
 step_words_4_1_cts = $(cts_options_$(1))
 step_then_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc

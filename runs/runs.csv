@@ -10,3 +10,9 @@ P1,l1d_cache,place,-375.1,-145343.0,44.9,,,,first complete RTL: store queue and 
 P2,l1d_cache,place,-219.1,-56015.9,48.7,,,,bank commands from prepared registers, fill accepted at its port register, registered counter strobes
 P3,l1d_cache,place,-104.5,-4400.0,,,,,fill and evict ports split east and west, fill compared by set, evict outputs behind a valid register
 P4,l1d_cache,place,-78.2,-2858.7,24.3,,,,fill buffer clock-gated at the east port, per-chunk evict valid copies, registered fill compare inputs
+P5,l1d_cache,place,-190.3,-5831.8,44.0,,,,upright RAMs 20 um apart and a 110.16 um band; regions for the east ports, the register port and four fill buffer chunks, taken off before repair
+C2,l1d_cache,grt,-63.6,,,2480,0,,P5 routed with a tree on the fill buffer's gated clock; overflow over the tag copies with 24 um above the RAMs; flow estimate
+P6,l1d_cache,place,-417.9,-7776.2,43.8,,,,band raised to 122.04 um (36 um over the RAMs) and outline to 534.6 x 267.3 um
+C3,l1d_cache,final,35.8,0.0,5.5,190,0,6109.8,P6 routed and timed by sign-off: port skew 140.2 ps behind the fill buffer's clock gate and 38 pins over the slew limit
+C4,l1d_cache,final,50.3,0.0,15.8,328,0,5739.4,gate wired early to the tree and 20% slew margin after global routing: port skew 22.4 ps; 118.5 ps edge at the gate's clock pin
+C5,l1d_cache,signoff,33.3,0.0,0.7,305,0,5716.3,three trunk buffers to the gate and evict drivers of at least BUFx4f: 26 checks pass; structure and crossings mended in the configuration; levels waits on the bank; flat 6.2 ps setup and 1.0 ps hold

@@ -290,7 +290,8 @@ def main():
         rams = [n for n in macros if macros[n]["master"] != "l1d_bank"]
         for name in rams:
             orient = ORIENTATIONS[macros[name]["orient"]]
-            check.expect(orient in ("R90", "R270", "MXR90", "MYR90"), "%s stands %s, not rotated" % (name, orient))
+            # the RAMs' pins are on M4, which runs east-west, so only an upright RAM keeps them reachable
+            check.expect(orient in ("R0", "MY", "MX", "R180"), "%s stands %s, not upright" % (name, orient))
             check.expect(box(macros[name], sizes, dbu)[1] - core[1] < slack, "%s is not on the south edge of the core" % name)
         corner = 0.25
         for name, pin in signal_pins.items():

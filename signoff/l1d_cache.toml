@@ -44,10 +44,17 @@ reason = "each reset is asynchronous and enters through its own two-flop synchro
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_reg_port.clk_ack", "u_reg_port.up"]
-reason = "four-phase request and acknowledge, and the clk side's up state, each through a two-flop synchronizer"
+from = ["u_reg_port.request", "u_reg_port.clk_ack", "u_tag_ctrl.init_done"]
+reason = "four-phase request and acknowledge, and the clk side's up state, which is the tag sweep's done register, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.clk_rdata"]
 reason = "held words, taken only after the synchronized request or acknowledge shows them settled"
+
+# address bits below the line and below the chunk
+[[allow]]
+what = "unread_input"
+names = ["fill_addr[0]", "fill_addr[1]", "fill_addr[2]", "fill_addr[3]", "fill_addr[4]", "fill_addr[5]",
+  "st_req_addr[0]", "st_req_addr[1]", "st_req_addr[2]", "st_req_addr[3]"]
+reason = "the interface ignores bits 5:0 of a fill's line address and bits 3:0 of a store's chunk address"

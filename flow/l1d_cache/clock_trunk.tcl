@@ -1,3 +1,16 @@
+# fill and evict outputs
+# These ports carry 10 fF, twice the others, and their drivers are held from the tree on and
+# can no longer be sized, so none is left weaker than a BUFx4f.
+foreach port [get_ports {fill_* evict_*} -filter "direction == output"] {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name [get_lib_cells -of_objects $cell]]
+  if {[regexp {BUFx(\d+)f?_ASAP7_75t_(\w)$} $name -> drive flavour] && $drive < 4} {
+    replace_cell $cell [get_lib_cells */BUFx4f_ASAP7_75t_$flavour]
+  }
+}
+
 source [file join [file dirname [info script]] ../scripts/cts_pre.tcl]
 
 set block [ord::get_db_block]
@@ -18,7 +31,8 @@ set end_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set end_y [expr {([$die yMin] + $band_top) / 2}]
 
 # The trunk runs east at the height of the pin, then north, with buffers evenly spaced and the
-# last one at the end.
+# last one at the end. Its nets take a suffix, because a netlist cannot hold a wire and a cell
+# of one name.
 set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
 set stages [expr {int(ceil(double($length) / ($::env(CLOCK_TRUNK_SPACING) * $dbu)))}]
 set step [expr {double($length) / $stages}]
@@ -37,7 +51,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   }
   set buffer [odb::dbInst_create $block $master "clk_trunk_$stage"]
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block "clk_trunk_$stage"]
+  set net [odb::dbNet_create $block "clk_trunk_${stage}_net"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
@@ -57,5 +71,17 @@ puts [format "clock_trunk: %d buffers over %.1f um to (%.1f, %.1f) um, %d sinks"
 set tree_nets [list [$net getName]]
 foreach port $::env(CLOCK_TREE_PORTS) {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+
+# The gated clock of the fill buffer reaches registers spread over the east half of the band,
+# and a clock gate's output gets a tree only when it is named here.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend tree_nets [[$iterm getNet] getName]
+      puts "clock_trunk: gated clock [[$iterm getNet] getName] of [$inst getName] gets a tree"
+    }
+  }
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]

@@ -23,8 +23,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/l1d_cache/pdn.tcl
 export TOP_ASPECT = 2.0
 export TOP_CHANNEL = 12
+export TOP_RAM_WEST = 20
 export TOP_RAM_CHANNEL = 20
-export TOP_RAM_ROUTING = 24
+export TOP_RAM_ROUTING = 36
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/l1d_cache/pins.tcl
@@ -34,7 +35,10 @@ export IO_PLACER_V = M5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/l1d_cache/regions.tcl
 export TOP_EAST_REGION = 60
 export TOP_CORNER_REGION = 18
+export TOP_FILL_SPLIT = 0.46
+export TOP_FILL_REGION = 30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/l1d_cache/release_regions.tcl
 export SCAN_CHAINS = clk scan_in[4] scan_out[4] reg_clk scan_in[5] scan_out[5]
 export SCAN_ASYNC_INPUTS = rst_n reg_rst_n
 export SCAN_BAND = 5
@@ -50,7 +54,7 @@ export TNS_END_PERCENT = 100
 # and the tree is built from there. Repair after the tree runs in POST_CTS_TCL, once the
 # constraints have been read again with the tree's arrivals.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/l1d_cache/clock_trunk.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/l1d_cache/clock_gate_tap.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/l1d_cache.sdc
 export CLOCK_WIRE_LAYER = M5
@@ -60,6 +64,9 @@ export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 60
 export CLOCK_TREE_PORTS = reg_clk
 export HOLD_SLACK_MARGIN = 15
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/l1d_cache/route_margins.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

@@ -65,7 +65,7 @@ foreach name [lsort -dictionary $rams] {
     lappend ordered $name
   }
 }
-set x [expr {$left + $::env(TOP_RAM_CHANNEL)}]
+set x [expr {$left + $::env(TOP_RAM_WEST)}]
 foreach name $ordered {
   lassign [size [$block findInst $name] $dbu] width height
   place_macro -macro_name $name -location [list $x $bottom] -orientation R0

@@ -1,34 +1,54 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 
-# band, RAM span and the free height of the east edge
+# top of the band
 set band_top [$die yMax]
-set east_top [$die yMax]
-set ram_top [$die yMin]
-set ram_east [$die xMin]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  set box [$inst getBBox]
-  if {[$master getName] eq "l1d_bank"} {
-    set band_top [expr {min($band_top, [$box yMin])}]
-    if {[$box xMax] >= [$die xMax]} {
-      set east_top [expr {min($east_top, [$box yMin])}]
-    }
-  } else {
-    set ram_top [expr {max($ram_top, [$box yMax])}]
-    set ram_east [expr {max($ram_east, [$box xMax])}]
+  if {[[$inst getMaster] getName] eq "l1d_bank"} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
   }
 }
 
-proc cells_of {patterns} {
+proc cells_of {block patterns} {
   set cells {}
-  foreach pattern $patterns {
-    lappend cells {*}[get_cells -quiet $pattern]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend cells $inst
+        break
+      }
+    }
   }
   return $cells
+}
+
+# gates that feed a net, back to the registers and ports
+proc fan_in {nets} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
+        lappend found $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
 }
 
 # Each region holds registers found by name and the logic between them and their ports. The
@@ -39,8 +59,7 @@ proc fence {block name cells boxes} {
   set group [odb::dbGroup_create $region $name]
   set area 0.0
   set count 0
-  foreach cell [lsort -unique $cells] {
-    set inst [sta::sta_to_db_inst $cell]
+  foreach inst [lsort -unique $cells] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
     $group addInst $inst
@@ -59,38 +78,51 @@ proc fence {block name cells boxes} {
 }
 
 # fill and evict port registers at the east edge
-# The evict outputs have 530 ps of output delay, so their registers and the gates that show
-# the buffer stand next to the pins. The fill port's registers take the 512 data bits, which
-# only then go west to the banks.
+# The evict outputs have 530 ps of output delay and the fill inputs 590 ps of input delay, so
+# their registers and the gates that show the evict buffer stand next to the pins. The 512 bits of the fill buffer are left out, because
+# each chunk is best placed between the pins and its own bank.
 set east [expr {[$die xMax] - round($::env(TOP_EAST_REGION) * $dbu)}]
-set registers [cells_of {u_fill_ctrl.buffer* u_fill_ctrl.port_* u_fill_ctrl.accepted* u_fill_ctrl.fill_ready*
-  u_fill_ctrl.u_port_gate* u_fill_ctrl.evict_buffer* u_fill_ctrl.evict_line_out* u_fill_ctrl.evict_shown*
-  u_fill_ctrl.evict_valid* u_fill_ctrl.evict_taken*}]
-set logic [get_cells -quiet [all_fanin -flat -only_cells -to [get_ports {evict_* fill_ready} -filter "direction == output"]]]
-fence $block east_ports [concat $registers $logic] [list [list $east [$die yMin] [$die xMax] $east_top]]
-
-# register port and reset synchronizers at the southwest corner, beside their pins
-set corner [round($::env(TOP_CORNER_REGION) * $dbu)]
-set registers [cells_of {u_reg_port.* u_reg_rst_sync.* u_rst_sync.*}]
-fence $block register_port $registers [list [list [$die xMin] [$die yMin] [expr {[$die xMin] + $corner - $halo}] \
-  [expr {[$die yMin] + $corner}]]]
-
-# cycle 0 of the loads between the west pins and the tag RAMs
-# The address goes from the west pins through the line-buffer match into the registers of
-# cycle 1, so the buffer tags and the match lie in the west column and over the RAMs.
-set registers [cells_of {u_line_buffers.entry_line* u_line_buffers.entry_valid* u_load_ctrl.s1_buffer*
-  u_load_ctrl.s1_alloc* u_load_ctrl.s1_owner* u_load_ctrl.s1_sharer* u_load_ctrl.s1_wait* u_load_ctrl.win_new*
-  u_load_ctrl.ld*_req_ready*}]
-set endpoints {}
-foreach cell [cells_of {u_load_ctrl.s1_buffer_match* u_load_ctrl.s1_alloc*}] {
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      lappend endpoints $pin
-    }
+set registers [cells_of $block {u_fill_ctrl.port_* u_fill_ctrl.accepted* u_fill_ctrl.fill_ready*
+  u_fill_ctrl.evict_buffer* u_fill_ctrl.evict_line_out* u_fill_ctrl.evict_shown* u_fill_ctrl.evict_valid*
+  u_fill_ctrl.evict_taken* u_line_buffers.fill_set_q*}]
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match evict_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    lappend outputs [$bterm getNet]
   }
 }
-set logic [get_cells -quiet [all_fanin -flat -only_cells -to $endpoints]]
-set column [expr {[$die xMin] + round($::env(TOP_RAM_CHANNEL) * $dbu) - $halo}]
-fence $block load_match [concat $registers $logic] [list \
-  [list [$die xMin] [expr {[$die yMin] + $corner}] $column $band_top] \
-  [list $column [expr {$ram_top + $halo}] [expr {$ram_east + $halo}] $band_top]]
+set logic [fan_in $outputs]
+fence $block east_ports [concat $registers $logic] [list [list $east [$die yMin] [$die xMax] $band_top]]
+
+# register port and its reset synchronizer at the southwest corner, beside their pins
+set corner [expr {round($::env(TOP_CORNER_REGION) * $dbu)}]
+set registers [cells_of $block {u_reg_port.* u_reg_rst_sync.*}]
+fence $block register_port $registers [list [list [$die xMin] [$die yMin] [expr {[$die xMin] + $corner}] \
+  [expr {[$die yMin] + $corner}]]]
+
+# fill buffer, chunk by chunk between the east pins and its bank
+# A chunk has the port's 446 ps after its input delay to reach the buffer, and about 530 ps
+# from the buffer to the bank's input register, so it is placed that share of the way from
+# the pins to the bank's pins.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "l1d_bank"} {
+    lappend banks [$inst getName]
+  }
+}
+set chunks [dict create]
+foreach inst [cells_of $block {u_fill_ctrl.buffer*}] {
+  if {[regexp {buffer\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    dict lappend chunks [expr {$bit / 128}] $inst
+  }
+}
+set half [expr {round($::env(TOP_FILL_REGION) * $dbu / 2)}]
+foreach name [lsort -dictionary $banks] {
+  set index [string index $name end]
+  set box [[$block findInst $name] getBBox]
+  set pins [expr {([$box xMin] + [$box xMax]) / 2}]
+  set middle [expr {round([$die xMax] - $::env(TOP_FILL_SPLIT) * ([$die xMax] - $pins))}]
+  set west [expr {max([$die xMin], $middle - $half)}]
+  set east [expr {min([$die xMax], $middle + $half)}]
+  fence $block fill_chunk_$index [dict get $chunks $index] [list [list $west [$die yMin] $east $band_top]]
+}

@@ -35,6 +35,7 @@ package l1d_model_pkg;
     bit [33:0]  line;
     longint     accepted;
     bit         discarded;
+    bit         stale;
     bit         victim_valid;
     bit [33:0]  victim_line;
     dirt_e      victim_dirt;
@@ -100,6 +101,10 @@ package l1d_model_pkg;
     bit          fill_busy;
     store_record stores [$];
 
+    // a fill offered while the eviction of its line was taken
+    bit          stale_offer;
+    bit [33:0]   stale_line;
+
     function new();
       reset();
     endfunction
@@ -117,6 +122,8 @@ package l1d_model_pkg;
       fill = null;
       fill_busy = 1'b0;
       stores.delete();
+      stale_offer = 1'b0;
+      stale_line = '0;
     endfunction
 
     function int lookup(bit [33:0] line);
@@ -159,14 +166,6 @@ package l1d_model_pkg;
 
     function bit fill_in_progress();
       return fill != null && fill_busy;
-    endfunction
-
-    // the L2 may not send this line yet
-    function bit evict_pending_line(bit [33:0] line);
-      if (!fill_in_progress())
-        return 1'b0;
-      return !fill.discarded && fill.victim_valid && !fill.taken
-             && fill.victim_line == line && fill.victim_dirt != CLEAN;
     endfunction
 
     // stores
@@ -334,7 +333,9 @@ package l1d_model_pkg;
       f.new_from = NEVER;
       f.last_old_seen = -1;
       f.first_new_seen = NEVER;
-      f.discarded = present(line);
+      f.stale = stale_offer && stale_line == line;
+      f.discarded = present(line) || f.stale;
+      stale_offer = 1'b0;
       fill_busy = 1'b1;
       fill = f;
       if (f.discarded)
@@ -404,12 +405,18 @@ package l1d_model_pkg;
       return "";
     endfunction
 
-    function string evict_taken(longint cycle);
+    // the L2 read the offered fill before it took the eviction, so a fill of
+    // the evicted line carries the older copy and must be discarded
+    function string evict_taken(longint cycle, bit fill_offered, bit [39:0] fill_address);
       if (fill == null)
         return "eviction taken that was never offered";
       if (!fill.offered)
         return "eviction taken that was never offered";
       fill.taken = 1'b1;
+      if (fill_offered && fill_address[39:6] == fill.victim_line) begin
+        stale_offer = 1'b1;
+        stale_line = fill.victim_line;
+      end
       if (cycle > fill.old_through)
         fill.old_through = cycle;
       return fill.window_check();

@@ -92,6 +92,9 @@ module l1d_fill_ctrl (
   logic [3:0]   way_valid;
   logic [3:0]   way_same;
   logic         present;
+  logic         stale_offer;
+  logic         stale_fill;
+  logic         discard;
   logic [1:0]   victim;
   logic         victim_all_valid;
   logic [25:0]  victim_tag;
@@ -143,6 +146,26 @@ module l1d_fill_ctrl (
     line <= port_line;
   end
 
+  // A fill that is offered while the L2 takes the eviction of its line was read before that
+  // eviction, so it carries the older copy. It is marked here and discarded once it is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_offer <= 1'b0;
+    end else if (accept) begin
+      stale_offer <= 1'b0;
+    end else if (evict_valid & evict_ready & fill_valid & (fill_addr[39:6] == evict_line_out[39:6])) begin
+      stale_offer <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_fill <= 1'b0;
+    end else if (accept) begin
+      stale_fill <= stale_offer;
+    end
+  end
+
   assign bank_fill_data = buffer;
 
   assign fill_active = state != FILL_IDLE;
@@ -169,6 +192,7 @@ module l1d_fill_ctrl (
   end
 
   assign present = |way_same;
+  assign discard = present | stale_fill;
   assign victim_all_valid = &way_valid;
 
   always_comb begin
@@ -279,7 +303,7 @@ module l1d_fill_ctrl (
         state_next = FILL_COMPARE;
       end
       FILL_COMPARE: begin
-        if (present) begin
+        if (discard) begin
           state_next = FILL_DISCARD;
         end else if (victim_evict) begin
           state_next = EVICT_ISSUE;
@@ -382,7 +406,7 @@ module l1d_fill_ctrl (
       evict_way_en <= {4{bank_evict_read}} & (4'b0001 << victim_way);
       evict_load <= state_next == EVICT_LOAD;
       victim_drop <= (state_next == WRITE_LINE) & victim_replaced;
-      ev_discard <= (state == FILL_COMPARE) & present;
+      ev_discard <= (state == FILL_COMPARE) & discard;
     end
   end
 

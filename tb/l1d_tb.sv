@@ -80,10 +80,7 @@ module l1d_tb;
   endfunction
 
   function automatic string hex_line(bit [33:0] line);
-    bit [39:0] address = {line, 6'd0};
-    string text;
-    text = $sformatf("%h", address);
-    return text;
+    return $sformatf("%h", {line, 6'd0});
   endfunction
 
   // clocks
@@ -155,9 +152,9 @@ module l1d_tb;
     quiesce(2000);
     if (errors == 0 && unchecked_bench_state() != "")
       fail(unchecked_bench_state());
-    $display("checked %0d loads (%0d around a fill, %0d pairs sharing a read, %0d pairs taking turns), %0d stores, %0d fills, %0d discarded fills, %0d evictions, %0d register accesses",
+    $display("checked %0d loads (%0d around a fill, %0d pairs sharing a read, %0d pairs taking turns), %0d stores, %0d fills, %0d discarded fills (%0d offered across their line's eviction), %0d evictions, %0d register accesses",
              events[EV_LOAD_RESPONSES], window_loads, shared_pairs, turn_pairs, events[EV_STORE],
-             events[EV_FILL_ENDED], events[EV_DISCARD_ENDED], events[EV_EVICT], reg_access_count);
+             events[EV_FILL_ENDED], events[EV_DISCARD_ENDED], stale_fills, events[EV_EVICT], reg_access_count);
     $display("run %s ended at cycle %0d", test_name, cycle);
     if (errors == 0)
       $display("BENCH PASS");

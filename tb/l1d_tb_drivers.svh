@@ -57,10 +57,10 @@ function automatic void drive_store();
   end
 endfunction
 
-// the L2 never sends a line whose eviction it has not taken yet
+// the L2 reads the line when it raises fill_valid and holds it until taken
 function automatic void drive_fill();
   if (fill_driven == null && fill_waiting.size() != 0)
-    if (may_present(fill_waiting[0], fill_chance) && !model.evict_pending_line(fill_waiting[0].addr[39:6])) begin
+    if (may_present(fill_waiting[0], fill_chance)) begin
       fill_driven = fill_waiting.pop_front();
       fill_driven_data = l2.read(fill_driven.addr[39:6]);
     end

@@ -232,6 +232,80 @@ task automatic evict_held();
   hazard_finish("evict_held");
 endtask
 
+task automatic stale_fill_held();
+  bit [39:0] lines [$];
+  bit [127:0] stored;
+  bit [31:0] discards;
+  tb_op held;
+  tb_op after;
+  longint at;
+  longint ready_at;
+  longint taken;
+  int evictions;
+  bit stale;
+  hazard_start("stale_fill_held");
+  for (int trial = 0; trial < 4; trial++) begin
+    bit [7:0] set = 8'(150 + trial);
+    fill_set(set, 26'he_1000, lines);
+    stored = rng.wide128();
+    void'(push_store(lines[0] + 40'h10, 16'hffff, stored, 0, 1'b0, EXPECT_HIT, "store to V"));
+    wait_idle(200);
+    reg_write_value(REG_STATUS, 32'd2);
+    reg_read(REG_DISCARD, discards);
+    evictions = evict_log_line.size();
+
+    // fill evicting V, then the L2's old copy of V
+    at = cycle + 4;
+    ready_at = at + 60;
+    stale = trial != 3;
+    if (trial != 1)
+      set_evict_ready(1'b0, at);
+    void'(push_fill(line_at(set, 26'he_2000), at, 1'b1, EXPECT_INSTALL, "fill evicting V"));
+
+    // trial 2 raises the copy in the cycle of the take, and trial 3 one cycle later with the evicted data
+    case (trial)
+      0: held = push_fill(lines[0], at + 2, 1'b1, EXPECT_DISCARD, "old copy of V held across the eviction");
+      1: held = push_fill(lines[0], at + 1, 1'b1, EXPECT_DISCARD, "old copy of V held across the eviction");
+      2: held = push_fill(lines[0], ready_at, 1'b1, EXPECT_DISCARD, "copy of V raised as the eviction is taken");
+      default: held = push_fill(lines[0], ready_at + 1, 1'b1, EXPECT_INSTALL, "copy of V raised after the eviction");
+    endcase
+    if (trial != 1)
+      set_evict_ready(1'b1, ready_at);
+    wait_idle(600);
+    evict_mode = EVICT_ALWAYS;
+
+    if (evict_log_line.size() != evictions + 1 || evict_log_line[$] != lines[0][39:6]) begin
+      fail($sformatf("set %h: V was not evicted once", set));
+      continue;
+    end
+    taken = evict_log_cycle[$];
+    if (trial != 1 && taken != ready_at)
+      fail($sformatf("set %h: the eviction of V was taken in cycle %0d, not in cycle %0d when evict_ready rose",
+                     set, taken, ready_at));
+    if (chunk_of(evict_log_data[$], 1) != stored)
+      fail($sformatf("set %h: the eviction of V carries %h in chunk 1, not the stored %h",
+                     set, chunk_of(evict_log_data[$], 1), stored));
+    if (held.accepted <= taken)
+      fail($sformatf("set %h: the copy of V was accepted in cycle %0d, before the eviction was taken in cycle %0d",
+                     set, held.accepted, taken));
+    expect_register(REG_DISCARD, discards + 32'(stale));
+    expect_register(REG_STATUS, stale ? 32'd3 : 32'd1);
+
+    // V again, now with the evicted data
+    if (stale) begin
+      void'(push_load(0, lines[0] + 40'h10, 0, 1'b0, EXPECT_MISS, "V after the discard"));
+      wait_idle(100);
+      void'(push_fill(lines[0], 0, 1'b0, EXPECT_INSTALL, "V with the evicted data"));
+      wait_idle(200);
+    end
+    after = push_load(1, lines[0] + 40'h10, 0, 1'b0, EXPECT_HIT, "V refilled");
+    wait_idle(100);
+    if (after.result != stored)
+      fail($sformatf("set %h: V refilled returned %h, expected the stored chunk %h", set, after.result, stored));
+  end
+  hazard_finish("stale_fill_held");
+endtask
+
 task automatic store_order();
   bit [39:0] present_line;
   bit [39:0] absent_line;
@@ -417,6 +491,7 @@ task automatic run_hazards();
   fill_victim_in_flight();
   store_to_victim();
   evict_held();
+  stale_fill_held();
   store_order();
   store_starved_by_reads();
   store_under_miss_stream();

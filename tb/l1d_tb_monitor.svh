@@ -75,6 +75,7 @@ longint      ready_early_cycle = -1;
 longint      window_loads = 0;
 longint      shared_pairs = 0;
 longint      turn_pairs = 0;
+longint      stale_fills = 0;
 
 // progress
 longint      load_driven_age [2] = '{0, 0};
@@ -231,6 +232,8 @@ function automatic void observe_fill_accept();
   fill_current_op = op;
   fill_active = 1'b1;
   fill_age = 0;
+  if (fill_current.stale)
+    stale_fills++;
   if (fill_current.discarded) begin
     count(EV_DISCARD_ACCEPTED);
     discard_flag_epoch++;
@@ -245,9 +248,11 @@ function automatic void observe_fill_accept();
   if (op != null) begin
     op.accepted = cycle;
     if (op.expected == EXPECT_INSTALL && fill_current.discarded)
-      fail($sformatf("fill of %h (%s) was expected to be installed, but its line is present", fill_addr, op.origin));
+      fail($sformatf("fill of %h (%s) was expected to be installed, but %s", fill_addr, op.origin,
+                     fill_current.stale ? "it was offered while the eviction of its line was taken" : "its line is present"));
     if (op.expected == EXPECT_DISCARD && !fill_current.discarded)
-      fail($sformatf("fill of %h (%s) was expected to be discarded, but its line is absent", fill_addr, op.origin));
+      fail($sformatf("fill of %h (%s) was expected to be discarded, but its line is absent and was not evicted while it was offered",
+                     fill_addr, op.origin));
   end
   fill_driven = null;
   fill_driven_age = 0;
@@ -390,7 +395,7 @@ function automatic void observe_evict();
     fail($sformatf("eviction of %h changed before evict_ready", evict_offered_addr));
   if (!evict_ready)
     return;
-  message = model.evict_taken(cycle);
+  message = model.evict_taken(cycle, fill_valid, fill_addr);
   if (message != "")
     fail(message);
   l2.write(evict_addr[39:6], evict_data);

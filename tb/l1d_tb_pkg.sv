@@ -167,6 +167,24 @@ package l1d_tb_pkg;
     return 1'b1;
   endfunction
 
+  function automatic int hex_digits(string word);
+    int digits = 0;
+    for (int i = 0; i < word.len(); i++)
+      if (word[i] != "_")
+        digits++;
+    return digits;
+  endfunction
+
+  // widest hexadecimal field of each operation, so that nothing is cut off silently
+  function automatic int field_width(string port, int position);
+    case (port)
+      "ld0", "ld1", "fill": return 10;
+      "st": return position == 2 ? 10 : position == 3 ? 4 : 32;
+      "evict_ready": return 1;
+      default: return 8;
+    endcase
+  endfunction
+
   function automatic bit [127:0] hex_value(string word);
     bit [127:0] value = '0;
     for (int i = 0; i < word.len(); i++) begin
@@ -208,6 +226,11 @@ package l1d_tb_pkg;
     for (int i = 2; i < needed; i++)
       if (!is_hex(words[i]) || (port.substr(0, 2) == "reg" && i == 2 && !is_decimal(words[i])))
         return $sformatf("field '%s' is not a number", words[i]);
+      else if (port.substr(0, 2) != "reg" || i != 2)
+        if (hex_digits(words[i]) > field_width(port, i))
+          return $sformatf("field '%s' has more than %0d digits", words[i], field_width(port, i));
+    if (port == "evict_ready" && words[2] != "0" && words[2] != "1")
+      return "evict_ready takes 0 or 1";
 
     first = hex_value(words[2]);
     case (port)
@@ -245,7 +268,7 @@ package l1d_tb_pkg;
         op.expected = last == "hit" ? EXPECT_HIT : EXPECT_MISS;
       else if (port == "fill" && (last == "install" || last == "discard"))
         op.expected = last == "install" ? EXPECT_INSTALL : EXPECT_DISCARD;
-      else if (port == "reg_read" && is_hex(last)) begin
+      else if (port == "reg_read" && is_hex(last) && hex_digits(last) <= 8) begin
         expected_word = hex_value(last);
         op.value = expected_word[31:0];
         op.check_value = 1'b1;

@@ -1,8 +1,12 @@
 name,figure,value
 l1d_bank,bench_cycles,4000
+l1d_bank,bench_fill_evict_rate,0.059
+l1d_bank,bench_fill_rate,0.091
 l1d_bank,bench_load_rate,2
-l1d_bank,bench_workload_end_ns,6768.2
-l1d_bank,bench_workload_start_ns,2484.2
+l1d_bank,bench_store_rate,0.5
+l1d_bank,bench_store_rate_dirty,0.5
+l1d_bank,bench_workload_end_ns,6770.3
+l1d_bank,bench_workload_start_ns,2486.3
 l1d_bank,cell_area_um2,2298.6
 l1d_bank,core_area_um2,15076.2
 l1d_bank,die_area_um2,15076.2
@@ -10,6 +14,7 @@ l1d_bank,excepted_endpoints,1
 l1d_bank,exceptions,3
 l1d_bank,hold_slack_ns,0.012565
 l1d_bank,period_ns,1.071
+l1d_bank,power_mw,18.8165
 l1d_bank,setup_slack_ns,0.074249
 l1d_bank,synth_cells,8753
 l1d_bank,timed_endpoints,13580

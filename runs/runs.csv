@@ -17,3 +17,4 @@ C3,l1d_cache,final,35.8,0.0,5.5,190,0,6109.8,P6 routed and timed by sign-off: po
 C4,l1d_cache,final,50.3,0.0,15.8,328,0,5739.4,gate wired early to the tree and 20% slew margin after global routing: port skew 22.4 ps; 118.5 ps edge at the gate's clock pin
 C5,l1d_cache,signoff,33.3,0.0,0.7,305,0,5716.3,three trunk buffers to the gate and evict drivers of at least BUFx4f: 26 checks pass; structure and crossings mended in the configuration; levels waits on the bank; flat 6.2 ps setup and 1.0 ps hold
 B7,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,whole sign-off PASS: 27 checks, coverage 100% lines and branches, mutants 96.7% and 80%, IR 0.55%
+C6,l1d_cache,signoff,36.4,0.0,13.3,305,0,5750.1,whole sign-off PASS after the fill-discard change: 29 checks, IR 0.35%, mutants 86.7% and 70%

@@ -19,3 +19,24 @@ l1d_bank,setup_slack_ns,0.074249
 l1d_bank,synth_cells,8753
 l1d_bank,timed_endpoints,13580
 l1d_bank,wire_length_um,173434
+l1d_cache,bench_cycles,4000
+l1d_cache,bench_fill_evict_rate,0.059
+l1d_cache,bench_fill_rate,0.091
+l1d_cache,bench_load_rate,2
+l1d_cache,bench_store_rate,0.5
+l1d_cache,bench_store_rate_dirty,0.5
+l1d_cache,bench_workload_end_ns,6770.3
+l1d_cache,bench_workload_start_ns,2486.3
+l1d_cache,cell_area_um2,5750.06
+l1d_cache,core_area_um2,142899
+l1d_cache,die_area_um2,142899
+l1d_cache,excepted_endpoints,302
+l1d_cache,exceptions,9
+l1d_cache,hold_slack_ns,0.013335
+l1d_cache,max_delays_ns,1.071
+l1d_cache,period_ns,1.071
+l1d_cache,power_mw,101.92
+l1d_cache,setup_slack_ns,0.036441
+l1d_cache,synth_cells,20061
+l1d_cache,timed_endpoints,20827
+l1d_cache,wire_length_um,918239

@@ -6,42 +6,46 @@ Four bank partitions (`l1d_bank`, each with four 256x128 data macros and a 16-en
 
 ![Routed bank partition](runs/l1d_bank.png)
 
-The routed bank partition (run B5): four way macros in the north, as two mirrored pairs around their channels, with the line-buffer slice and port registers along the south pin edge.
+The routed bank partition (run B5; the top is in runs/l1d_cache.png): four way macros in the north, as two mirrored pairs around their channels, with the line-buffer slice and port registers along the south pin edge.
 
 ## Status
 
-The design is **not signed off**, and RTL is not frozen.
-Figures below come from commit 188de4c and the runs named, which are recorded in `runs/` (table in `runs/runs.csv`).
+Both levels give SIGNOFF PASS from the sign-off command: the bank partition (run B7, 27 checks) and the top level (run C6, 29 checks), with nothing pending.
+The first revision is not yet handed off: the project's own checks (flat timing, clock tree and slew, SLVT share, hold cells, scan shift and the four-state reset run) have not all been seen to pass on the final layout, RTL is not frozen, and the late change (second revision) has not started.
+Figures below come from the runs named, recorded in `runs/` (table in `runs/runs.csv`), at commit c415096 or earlier.
 
 Closed:
-- RTL of both levels at full size, a self-checking testbench of twelve runs written from the interface specification, and a reference model. All twelve runs pass.
-- The bank partition is routed. Its sign-off (run B6) passes every layout, deck, timing and netlist check, and bench and coverage.
-- CI (`make test`) passes: function checks with mutants at both levels, the bank through global placement with its flow, floorplan and equivalence checks, and the early sign-off of both levels.
+- RTL of both levels at full size, a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). All runs pass.
+- The bank: routed, and signed off with 100% of lines and branches covered and 96.7% of mutants caught.
+- The top: routed with upright tag and 256x32 macros and signed off (run C6), 100% of lines and branches covered.
+- CI (`make test`) passes in about 9 minutes: function checks with mutants at both levels, the bank through global placement with its flow, floorplan and equivalence checks, and the early sign-off of both levels.
 
-Open (each stands in `signoff/pending` with its figure, or below):
-- The top is placed but not routed: its tag and 256x32 macros stood turned and their pins had no access, so its floorplan is being redone with upright macros.
-- The top's placed setup at SS misses the -54 ps placement target (P4: -78.2 ps).
-- The bank's gate simulation, power and IR checks ran before the bench built against the hardened bank and are rerun at the next sign-off.
-- The protocol models are being completed; `make model` runs them.
-- The late change (second revision) has not started.
+Open:
+- The top's placed slack with ideal clocks misses the -54 ps placement target (it meets setup after routing).
+- A stream of fills can delay a store's tag lookup without a proved bound (review item M-2).
+- The own checks (flat timing, clock tree and slew, SLVT share, hold cells, scan shift, reset) exist and fail on planted faults, but `make signoff` has not yet been run end to end on the final top.
+- The top's LEF and Liberty hand-off views are not built by `make handoff` yet.
+- The late change (hold uncertainty 10 ps, transition 75 ps) has not started.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | bench workload run, commit 188de4c |
+| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | bench workload run |
 | Store drain rate | stated, not bound | 0.50 a cycle | bench drain run |
 | Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load | all bench runs |
-| Bank setup WNS, func, SS | 0 ps | +74.2 ps | B5/B6 |
-| Bank hold WNS, worst mode and corner | 0 ps | +12.6 ps (func, FF) | B5/B6 |
-| Bank clock insertion at SS | about 250 ps of the 595 ps | 183 ps | B5 |
+| Bank setup and hold WNS, worst mode and corner | 0 ps | +74.2 ps, +12.6 ps | B7 |
+| Bank clock latency, skew at TT | about 250 ps of 595 ps | 183 ps, 23.3 ps | B7 |
 | Bank worst clock edge at SS | 75 ps (tree built to it) | 59.7 ps | B5 |
 | Bank hold cells | under 10% of cell area | 3.5% | B5 |
 | Bank SLVT cells | at most 25% | 0% | B5 |
-| Bank utilization | 52% | 52.9% | B5 |
-| Bank router and DRC violations | 0 | 0 and 0 | B5 |
-| Bank IR drop | 1% | not judged yet (flow estimate 0.42%) | B5 |
-| Top placed setup WNS, SS | -54 ps at placement, 0 routed | -78.2 ps | P4 |
-| Top flat insertion and skew | 595 ps, 100 ps | 449 ps, 58.6 ps (trial copy) | C1 |
-| Top IR drop | 2% | not judged yet | |
+| Bank utilization | 52% | 52.9% | B7 |
+| Bank IR drop | 1% | 0.55% | B7 |
+| Bank coverage, mutants | 90%, 85% and 70% | 100%, 96.7% and 80% | B7 |
+| Top setup and hold WNS at sign-off | 0 ps | +36.4 ps, +13.3 ps | C6 |
+| Top flat insertion and skew at SS | 595 ps, 100 ps | 474 ps, 58.3 ps | C5 |
+| Top worst clock-pin edge at SS | 75 ps | 68.7 ps | C5 |
+| Top hold cells | under 10% of cell area | 2.2% | C5 |
+| Top IR drop | 2% | 0.35% | C6 |
+| Top placed setup WNS, ideal clocks | -54 ps | -126 to -418 ps over the upright-RAM runs | P5, P6 |
 | Cells, all levels | planned 96,000, corrected | 55,100 synthesized | T1 |
 
 ## Layout of the repository

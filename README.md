@@ -11,7 +11,8 @@ The routed bank partition (run B5; the top is in runs/l1d_cache.png): four way m
 ## Status
 
 Both levels give SIGNOFF PASS from the sign-off command: the bank partition (run B7, 27 checks) and the top level (run C6, 29 checks), with nothing pending.
-The first revision is not yet handed off: the project's own checks (flat timing, clock tree and slew, SLVT share, hold cells, scan shift and the four-state reset run) have not all been seen to pass on the final layout, RTL is not frozen, and the late change (second revision) has not started.
+The project's own checks (flat timing across the levels, clock tree and slew, SLVT share, hold cells, scan shift and the four-state reset run) pass on those layouts (runs/own_checks_first.rst).
+The first revision is not yet handed off: RTL is not frozen, `make signoff` has not been run end to end from a clean checkout, and the late change (second revision) has not started.
 Figures below come from the runs named, recorded in `runs/` (table in `runs/runs.csv`), at commit c415096 or earlier.
 
 Closed:
@@ -23,7 +24,7 @@ Closed:
 Open:
 - The top's placed slack with ideal clocks misses the -54 ps placement target (it meets setup after routing).
 - A stream of fills can delay a store's tag lookup without a proved bound (review item M-2).
-- The own checks (flat timing, clock tree and slew, SLVT share, hold cells, scan shift, reset) exist and fail on planted faults, but `make signoff` has not yet been run end to end on the final top.
+- `make signoff` has not been run end to end from a clean checkout; the sign-off runs and own checks above were run stage by stage.
 - The top's LEF and Liberty hand-off views are not built by `make handoff` yet.
 - The late change (hold uncertainty 10 ps, transition 75 ps) has not started.
 
@@ -41,8 +42,9 @@ Open:
 | Bank IR drop | 1% | 0.55% | B7 |
 | Bank coverage, mutants | 90%, 85% and 70% | 100%, 96.7% and 80% | B7 |
 | Top setup and hold WNS at sign-off | 0 ps | +36.4 ps, +13.3 ps | C6 |
-| Top flat insertion and skew at SS | 595 ps, 100 ps | 474 ps, 58.3 ps | C5 |
-| Top worst clock-pin edge at SS | 75 ps | 68.7 ps | C5 |
+| Top flat insertion and skew at SS | 595 ps, 100 ps | 517.7 ps, 34.1 ps (nominal) | own check after C6 |
+| Flat setup and hold across the levels | 0 ps | +38.6 ps, +9.3 ps | own check after C6 |
+| Worst clock-pin edge at SS, flat | 75 ps | 62.3 ps | own check after C6 |
 | Top hold cells | under 10% of cell area | 2.2% | C5 |
 | Top IR drop | 2% | 0.35% | C6 |
 | Top placed setup WNS, ideal clocks | -54 ps | -126 to -418 ps over the upright-RAM runs | P5, P6 |

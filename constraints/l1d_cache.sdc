@@ -30,9 +30,13 @@ if {$mode ne "flow"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports reg_clk]
+# NO_DRIVING_CELLS is set when the hand-off timing views are written, because the view would
+# otherwise count the driver of the clock port into every arc.
+if {![info exists ::env(NO_DRIVING_CELLS)]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports reg_clk]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {fill_* evict_*} -filter "direction == output"]
 

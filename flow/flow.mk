@@ -170,25 +170,32 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),gds,6_report)))
 # the top's GDS takes in the bank's
 $(call level_work,l1d_cache)/keys/gds.key: $(FLOW_WORK)/l1d_bank/l1d_bank_final.gds
 
-# The bank's abstract and timing views of the routed database, each corner in a session of its
-# own, from constraints without driving cells. The typical view serves sign-off alone.
-BANK_VIEWS := $(addprefix $(FLOW_WORK)/l1d_bank/views/l1d_bank,.lef _slow.lib _fast.lib _typical.lib)
-$(BANK_VIEWS) &: $(FLOW_WORK)/l1d_bank/done/6_report $(PROJECT_DIR)/flow/scripts/views.tcl $(PROJECT_DIR)/flow/scripts/abstract.tcl \
-  $(PROJECT_DIR)/constraints/l1d_bank.sdc
-	mkdir -p $(FLOW_WORK)/l1d_bank/views
+# A level's abstract and timing views of the routed database, each corner in a session of its
+# own, from constraints without driving cells. The bank's serve the top, the top's the hand-off,
+# and the typical views serve sign-off alone.
+level_views = $(addprefix $(FLOW_WORK)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib)
+
+# $(call views_level,LEVEL)
+define views_level
+$(call level_views,$(1)) &: $(FLOW_WORK)/$(1)/done/6_report $(PROJECT_DIR)/flow/scripts/views.tcl $(PROJECT_DIR)/flow/scripts/abstract.tcl \
+  $(PROJECT_DIR)/constraints/$(1).sdc $(filter $(FLOW_WORK)/%,$(macro_libs_$(1)))
+	mkdir -p $(FLOW_WORK)/$(1)/views
 	for corner in slow fast typical; do \
-	  case $$corner in \
-	    slow) libs='$(call slow_libs,l1d_bank)';; \
-	    fast) libs='$(call fast_libs,l1d_bank)';; \
-	    typical) libs='$(call typical_libs,l1d_bank)';; \
+	  case $$$$corner in \
+	    slow) libs='$(call slow_libs,$(1))';; \
+	    fast) libs='$(call fast_libs,$(1))';; \
+	    typical) libs='$(call typical_libs,$(1))';; \
 	  esac; \
-	  NO_DRIVING_CELLS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(call orfs_results,l1d_bank)/6_final.odb \
-	    VIEW_SDC=$(PROJECT_DIR)/constraints/l1d_bank.sdc VIEW_OUT=$(FLOW_WORK)/l1d_bank/views PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(flow_run) $(PROJECT_DIR)/flow/scripts/views.tcl > $(FLOW_WORK)/l1d_bank/views/$$corner.log 2>&1 || exit 1; \
+	  NO_DRIVING_CELLS=1 VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" VIEW_ODB=$(call orfs_results,$(1))/6_final.odb \
+	    VIEW_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_OUT=$(FLOW_WORK)/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $$(flow_run) $(PROJECT_DIR)/flow/scripts/views.tcl > $(FLOW_WORK)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
 	done
 
-.PHONY: views-l1d_bank
-views-l1d_bank: $(BANK_VIEWS)
+.PHONY: views-$(1)
+views-$(1): $(call level_views,$(1))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call views_level,$(level))))
 
 # The floorplan check must fail on a placed bank with faults put in.
 $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank/l1d_bank_3_3_place_gp.def $(PROJECT_DIR)/scripts/check_floorplan.py \

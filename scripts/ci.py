@@ -6,8 +6,8 @@ import sys
 import time
 
 STEPS = [
-    ("function of the bank", "signoff run signoff/l1d_bank.toml --only lock,design,bench,mutants -j 8 --out build/ci/l1d_bank"),
-    ("function of the top", "signoff run signoff/l1d_cache.toml --only lock,design,bench,mutants -j 8 --out build/ci/l1d_cache"),
+    ("function and coverage of the bank", "signoff run signoff/l1d_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/l1d_bank"),
+    ("function and coverage of the top", "signoff run signoff/l1d_cache.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/l1d_cache"),
     ("bank through global placement, floorplan check and equivalence", "make ci-flow"),
     ("early sign-off of the placed bank", "signoff run signoff/l1d_bank.toml --early build/l1d_bank/l1d_bank_3_3_place_gp.def --out build/ci/l1d_bank_early"),
     ("bank views and top synthesis", "make views-l1d_bank synth-l1d_cache"),

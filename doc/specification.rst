@@ -152,3 +152,9 @@ Static IR drop is at most 3% of the supply on each rail in all, shared as 1% ins
 Each active 256x128 macro is counted at 1.4 mW and the 256x32 at 0.5 mW.
 A bank has M1 and M2 rails with M5 and M6 straps, which also cross its macros.
 The top adds M7 straps, which also cross the banks.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 6974bc8, after the first full pass signed off both levels.
+A later RTL change must name the report line, review item or failing test that calls for it, and is recorded with it among the run records (RTL freeze).

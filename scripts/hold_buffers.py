@@ -40,17 +40,13 @@ def main():
             cell_area = 0.0
             hold_area = 0.0
             hold_cells = collections.Counter()
-            for master, name in netlist.read_instances(path, level):
-                if not netlist.flavour(master):
-                    continue
+            for master, name, _ in netlist.logic_cells(path, level):
                 if master not in sizes:
                     raise netlist.NetlistError("no LEF size for %s" % master)
                 cell_area += sizes[master]
                 if pattern.search(name):
                     hold_area += sizes[master]
                     hold_cells[master] += 1
-            if not cell_area:
-                raise netlist.NetlistError("%s has no standard cells" % path)
             share = 100.0 * hold_area / cell_area
             shares.append((share, level))
             print("%s: %d hold cells (%s), %.1f of %.1f um2 of cells, %.2f%%" % (

@@ -49,6 +49,18 @@ def flavour(master):
     return found.group(1)
 
 
+def logic_cells(path, top):
+    """(master, name, flavour) of every logic standard cell in module top."""
+    cells = []
+    for master, name in read_instances(path, top):
+        kind = flavour(master)
+        if kind:
+            cells.append((master, name, kind))
+    if not cells:
+        raise NetlistError("%s has no standard cells" % path)
+    return cells
+
+
 def lef_sizes(paths):
     sizes = {}
     for path in paths:

@@ -30,14 +30,8 @@ def main():
     shares = []
     try:
         for level, path in netlist.level_netlists(args.levels, os.path.join(ROOT, "build")):
-            flavours = collections.Counter()
-            for master, _ in netlist.read_instances(path, level):
-                kind = netlist.flavour(master)
-                if kind:
-                    flavours[kind] += 1
+            flavours = collections.Counter(kind for _, _, kind in netlist.logic_cells(path, level))
             total = sum(flavours.values())
-            if not total:
-                raise netlist.NetlistError("%s has no standard cells" % path)
             share = 100.0 * flavours["SL"] / total
             shares.append((share, level))
             print("%s: %d standard cells, %s, SLVT %.1f%%" % (

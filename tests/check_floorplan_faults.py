@@ -4,9 +4,9 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
-import tempfile
+
+import fault_harness
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
 
@@ -43,16 +43,14 @@ FAULTS = [
 ]
 
 
-def run_check(folder, design, settings, lefs):
+def write_inputs(folder, design, settings):
     def_file = os.path.join(folder, "bank.def")
     config = os.path.join(folder, "config.mk")
     with open(def_file, "w") as out:
         out.write(design)
     with open(config, "w") as out:
         out.write(settings)
-    command = [sys.executable, CHECK, "--level", "l1d_bank", "--def", def_file, "--config", config, "--lef"] + lefs
-    result = subprocess.run(command, capture_output=True, text=True)
-    return result.returncode, result.stdout
+    return def_file, config
 
 
 def main():
@@ -64,27 +62,21 @@ def main():
 
     design = open(args.def_file).read()
     settings = open(args.config).read()
-    failed = 0
-    with tempfile.TemporaryDirectory() as folder:
-        code, output = run_check(folder, design, settings, args.lef)
-        if code != 0:
-            print("the unchanged bank fails the check:\n" + output)
-            return 1
-        for fault, expected in FAULTS:
-            name = fault.__name__.replace("_", " ")
-            changed_design, changed_settings = fault(design, settings)
-            if (changed_design, changed_settings) == (design, settings):
-                print("%s: the fault could not be put in" % name)
-                failed += 1
-                continue
-            code, output = run_check(folder, changed_design, changed_settings, args.lef)
-            found = [line for line in output.splitlines() if line.startswith("FAIL:") and expected in line]
-            if code == 1 and found:
-                print("%s: caught (%s)" % (name, found[0][6:]))
-            else:
-                print("%s: missed" % name)
-                failed += 1
-    return 1 if failed else 0
+
+    def put_in(fault, folder):
+        changed = fault(design, settings)
+        if changed == (design, settings):
+            return None
+        return write_inputs(folder, *changed)
+
+    def check(inputs, work):
+        if inputs is None:
+            os.makedirs(work)
+            inputs = write_inputs(work, design, settings)
+        def_file, config = inputs
+        return fault_harness.run_command([sys.executable, CHECK, "--level", "l1d_bank", "--def", def_file,
+                                          "--config", config, "--lef"] + args.lef)
+    return fault_harness.run(FAULTS, check, put_in, prefix="FAIL:")
 
 
 if __name__ == "__main__":

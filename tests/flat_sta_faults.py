@@ -8,9 +8,10 @@ import concurrent.futures
 import os
 import re
 import shutil
-import subprocess
 import sys
 import tempfile
+
+import fault_harness
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "flat_sta.py")
 SDC = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints", "l1d_cache.sdc")
@@ -20,8 +21,7 @@ SLOW_LOADS = 64
 
 
 def run(arguments):
-    result = subprocess.run([sys.executable, SCRIPT] + arguments, capture_output=True, text=True)
-    return result.returncode, result.stdout
+    return fault_harness.run_command([sys.executable, SCRIPT] + arguments)
 
 
 def session(args, mode, corner, report, **changed):
@@ -87,16 +87,7 @@ def main():
     parser.add_argument("--bank-spef", required=True)
     args = parser.parse_args()
 
-    passed, failed = [], []
-
-    def expect(name, code, output, words, extra=True, detail=""):
-        caught = [line for line in output.splitlines() if words in line]
-        if code == 1 and caught and extra:
-            print("%s: caught (%s)%s" % (name, caught[0], detail))
-            passed.append(name)
-        else:
-            print("%s: missed, exit %d%s:\n%s" % (name, code, detail, output))
-            failed.append(name)
+    tally = fault_harness.Tally()
 
     with tempfile.TemporaryDirectory() as folder, concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         # unchanged inputs
@@ -141,22 +132,20 @@ def main():
         results = {name: job.result() for name, job in jobs.items()}
 
         # the session itself
-        expect("bank parasitics missing", *results["parasitics missing"], "no bank parasitics")
-        expect("bank netlist cut short", *results["netlist cut"], "ended with code")
+        tally.expect("bank parasitics missing", *results["parasitics missing"], "no bank parasitics")
+        tally.expect("bank netlist cut short", *results["netlist cut"], "ended with code")
         if sdc == open(short_sdc).read():
-            print("short period: the fault could not be put in")
-            failed.append("short period")
+            tally.miss("short period", "the fault could not be put in")
         else:
             if results["short period"][0] != 0:
-                print("short period: no report:\n" + results["short period"][1])
-                failed.append("short period")
+                tally.miss("short period", "no report:\n" + results["short period"][1])
             else:
                 mixed = dict(reports)
                 mixed[("func", "SS")] = os.path.join(faulty, "short", "func_SS.rpt")
                 code, output = run(["timing"] + list(mixed.values()))
                 setup = re.search(r"worst setup slack (-?[\d.]+)", output)
                 worse = setup is not None and float(setup.group(1)) < base_setup - 500
-                expect("clock period cut tenfold", code, output, "ps in func SS", worse,
+                tally.expect("clock period cut tenfold", code, output, "ps in func SS", worse,
                        " worst setup %s ps, unchanged %.1f" % (setup.group(1) if setup else "?", base_setup))
 
         # reports that are cut, unreadable or absent
@@ -166,38 +155,35 @@ def main():
         with open(cut, "w") as out:
             out.write("\n".join(lines[:-1]) + "\n")
         code, output = run(["timing", cut] + [reports[key] for key in SESSIONS[1:]])
-        expect("report ends early", code, output, "ends early")
+        tally.expect("report ends early", code, output, "ends early")
         garbled = os.path.join(faulty, "garbled.rpt")
         with open(garbled, "w") as out:
             out.write("\n".join(lines[:2] + ["setup wns_ps none tns_ps 0 violations 0"] + lines[2:]) + "\n")
         code, output = run(["clock-slew", garbled] + [reports[key] for key in SESSIONS[1:]])
-        expect("report line unreadable", code, output, "cannot be read")
+        tally.expect("report line unreadable", code, output, "cannot be read")
         code, output = run(["clock-slew"] + [reports[key] for key in SESSIONS[:3]])
-        expect("report of a session absent", code, output, "no report for shift FF")
+        tally.expect("report of a session absent", code, output, "no report for shift FF")
 
         # the clock faults, in every bank
         if delayed is None:
-            print("clock faults: the faults could not be put in")
-            failed.append("clock faults")
+            tally.miss("clock faults", "the faults could not be put in")
         elif results["clock func"][0] or results["clock shift"][0]:
-            print("clock faults: no report:\n" + results["clock func"][1] + results["clock shift"][1])
-            failed.append("clock faults")
+            tally.miss("clock faults", "no report:\n" + results["clock func"][1] + results["clock shift"][1])
         else:
             clock_reports = [os.path.join(faulty, "clock", "func_SS.rpt"), os.path.join(faulty, "clock", "shift_SS.rpt")]
             arrivals, slews = sinks_and_slews(clock_reports[0])
             pin = "u_bank0/" + delayed
             later = arrivals.get(pin, 0.0) - base_arrivals.get(pin, 0.0)
             code, output = run(["clock-tree"] + clock_reports)
-            expect("register clocked through %d buffers" % DELAY_CELLS, code, output, "FAIL", later > 300,
+            tally.expect("register clocked through %d buffers" % DELAY_CELLS, code, output, "FAIL", later > 300,
                    " %s arrives %.1f ps later" % (pin, later))
             slow = max(slews.get("u_bank0/" + name, 0.0) for name in slowed)
             code, output = run(["clock-slew"] + clock_reports + [reports[("func", "FF")], reports[("shift", "FF")]])
-            expect("weak buffer on %d clock pins" % SLOW_LOADS, code, output, "clock pins over", slow > 75,
+            tally.expect("weak buffer on %d clock pins" % SLOW_LOADS, code, output, "clock pins over", slow > 75,
                    " slew %.1f ps at its loads" % slow)
 
         shutil.rmtree(faulty, ignore_errors=True)
-    print("%d passed, %d failed" % (len(passed), len(failed)))
-    return 1 if failed else 0
+    return tally.summary()
 
 
 if __name__ == "__main__":

@@ -2,19 +2,13 @@
 """The hold-cell area check must fail on a netlist with hold buffers put in, and on an
 unknown cell."""
 
-import argparse
 import os
 import re
-import subprocess
 import sys
-import tempfile
+
+import fault_harness
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "hold_buffers.py")
-
-
-def run_check(pairs):
-    result = subprocess.run([sys.executable, CHECK] + pairs, capture_output=True, text=True)
-    return result.returncode, result.stdout
 
 
 def hold_buffers_added(text):
@@ -38,38 +32,7 @@ FAULTS = [
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("levels", nargs=2, metavar="LEVEL=NETLIST", help="the bank's pair first")
-    args = parser.parse_args()
-
-    passed = failed = 0
-    code, output = run_check(args.levels)
-    if code != 0:
-        print("the unchanged netlists fail the check:\n" + output)
-        return 1
-    level, _, path = args.levels[0].partition("=")
-    with open(path) as netlist:
-        original = netlist.read()
-    with tempfile.TemporaryDirectory() as folder:
-        copy = os.path.join(folder, "faulty.v")
-        for fault, expected in FAULTS:
-            name = fault.__name__.replace("_", " ")
-            changed = fault(original)
-            if changed == original:
-                print("%s: the fault could not be put in" % name)
-                failed += 1
-                continue
-            with open(copy, "w") as out:
-                out.write(changed)
-            code, output = run_check(["%s=%s" % (level, copy), args.levels[1]])
-            if code == 1 and expected in output:
-                print("%s: caught (%s)" % (name, [line for line in output.splitlines() if expected in line][0]))
-                passed += 1
-            else:
-                print("%s: missed, exit %d:\n%s" % (name, code, output))
-                failed += 1
-    print("%d passed, %d failed" % (passed, failed))
-    return 1 if failed else 0
+    return fault_harness.run_on_levels(FAULTS, CHECK, __doc__)
 
 
 if __name__ == "__main__":

@@ -4,17 +4,11 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
-import tempfile
+
+import fault_harness
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "scan_shift.py")
-
-
-def run_check(netlist, work, jobs):
-    command = [sys.executable, CHECK, "--level", "l1d_bank", "--bank-netlist", netlist, "--work", work, "--jobs", str(jobs)]
-    result = subprocess.run(command, capture_output=True, text=True)
-    return result.returncode, result.stdout
 
 
 def scan_inputs(text):
@@ -59,34 +53,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    passed = failed = 0
     with open(args.bank_netlist) as netlist:
         original = netlist.read()
-    with tempfile.TemporaryDirectory() as folder:
-        code, output = run_check(os.path.abspath(args.bank_netlist), os.path.join(folder, "unchanged"), args.jobs)
-        if code != 0:
-            print("the unchanged bank fails the check:\n" + output)
-            return 1
-        for fault, expected in FAULTS:
-            name = fault.__name__.replace("_", " ")
-            changed = fault(original)
-            if changed == original:
-                print("%s: the fault could not be put in" % name)
-                failed += 1
-                continue
-            copy = os.path.join(folder, "faulty.v")
-            with open(copy, "w") as out:
-                out.write(changed)
-            code, output = run_check(copy, os.path.join(folder, name.replace(" ", "_")), args.jobs)
-            caught = [line for line in output.splitlines() if expected in line]
-            if code == 1 and caught:
-                print("%s: caught (%s)" % (name, caught[0]))
-                passed += 1
-            else:
-                print("%s: missed, exit %d:\n%s" % (name, code, output))
-                failed += 1
-    print("%d passed, %d failed" % (passed, failed))
-    return 1 if failed else 0
+
+    def check(copy, work):
+        netlist = os.path.abspath(args.bank_netlist) if copy is None else copy
+        return fault_harness.run_command([sys.executable, CHECK, "--level", "l1d_bank", "--bank-netlist", netlist,
+                                          "--work", work, "--jobs", str(args.jobs)])
+    return fault_harness.run(FAULTS, check, fault_harness.text_copy(original, "faulty.v"))
 
 
 if __name__ == "__main__":

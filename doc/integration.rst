@@ -53,3 +53,31 @@ Power
 
 Each active 256x128 macro draws about 1.4 mW and the 256x32 about 0.5 mW.
 The block's own static IR drop is held to 2% at the top and 1% inside each bank, 3% in all, counted from the chip grid's connections to the M7 straps. The drop in the chip grid above M7 is outside that budget.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the signed-off block in ``build/handoff``, with a SHA256SUMS file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``l1d_cache.gds``
+     - the merged layout, banks and macros included
+   * - ``l1d_cache.lef``
+     - abstract of the block, 534.6 x 267.3 um, pins and blockages up to M7
+   * - ``l1d_cache_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF, each written with one corner loaded and without driving cells on the ports
+   * - ``l1d_cache.v``, ``l1d_bank.v``
+     - final netlists of the top and of the bank partition, which the top instantiates four times
+   * - ``l1d_cache_SS.spef`` and the other corners, ``l1d_bank_SS.spef`` and the other corners
+     - extracted parasitics of each level, as sign-off read them
+   * - ``l1d_cache.sdc``
+     - the top's constraints, in func mode unless ``SIGNOFF_MODE`` names shift
+
+The constraints take the port budgets from the mean clock arrival at the registers once the tree is built, with the procedures that the sign-off command's SDC support file provides, which the first line sources from the command's install.
+The timing views leave out path exceptions given with ``-through`` or ``-to``, so they can be tighter than the block.
+The macros have a typical view only, so the figures that rest on them are estimates.

@@ -497,4 +497,205 @@ task automatic run_hazards();
   store_under_miss_stream();
   store_blocks_buffer();
   fill_discard();
+  evict_tries_hold();
+  lookup_starve_drop();
+  lb_allocation();
+  fill_write_drops_victim();
+endtask
+
+// every load of the list must be taken in the cycle it was offered, or the test lost its timing
+function automatic void check_taken_on_time(tb_op ops[$], longint last, string what);
+  foreach (ops[i])
+    if (ops[i].at <= last && ops[i].accepted != ops[i].at) begin
+      fail($sformatf("%s: load of %h offered in cycle %0d was accepted in cycle %0d", what, ops[i].addr,
+                     ops[i].at, ops[i].accepted));
+      return;
+    end
+endfunction
+
+// An eviction read that meets a line read on its way is retried, and only the eighth failed try
+// holds both load ports. Port 1 reads way 0 in every cycle while a fill evicts a dirty way-0 line.
+// The fill compares no earlier than the fifth cycle after its acceptance and eight tries take eight
+// cycles, so port 1 must stay ready up to the thirteenth. The trials alternate the cycle parity.
+task automatic evict_tries_hold();
+  bit [39:0] readers [$];
+  bit [39:0] lines [$];
+  tb_op stream [$];
+  tb_op fill;
+  longint at;
+  hazard_start("evict_tries_hold");
+  for (int i = 0; i < 40; i++)
+    readers.push_back(line_at(8'(i), 26'hf_0000 + 26'(i)));
+  preload(readers);
+  for (int trial = 0; trial < 4; trial++) begin
+    bit [7:0] set = 8'(200 + trial);
+    fill_set(set, 26'hf_1000, lines);
+    dirty_line(lines[0], trial);
+    wait_idle(200);
+    at = cycle + 4;
+    if ((at - init_end_cycle) % 2 != trial % 2)
+      at++;
+    stream.delete();
+    for (int i = 0; i < 60; i++)
+      stream.push_back(push_load(1, readers[(i + 7 * trial) % 40] + 40'(16 * (i % 4)), at + i, 1'b1, EXPECT_HIT,
+                                 "line read on way 0"));
+    fill = push_fill(line_at(set, 26'hf_2000), at + 10, 1'b1, EXPECT_INSTALL, "fill evicting a dirty way-0 line");
+    wait_idle(600);
+    if (events[EV_EVICT] == 0 || fill.responded < 0)
+      fail("the fill evicting a dirty way-0 line did not end with an eviction");
+    else
+      check_taken_on_time(stream, fill.accepted + 13, "line reads before the eighth failed evict read");
+  end
+  hazard_finish("evict_tries_hold");
+endtask
+
+// A store that finds both tag copies busy keeps port 1 ready for its first eight cycles in the
+// queue. Port 0 misses the buffers in every cycle and port 1 alternates between two buffered lines,
+// so both copies are read in every cycle.
+task automatic lookup_starve_drop();
+  bit [39:0] resident [$];
+  bit [39:0] pair [2];
+  bit [39:0] target;
+  tb_op stream [$];
+  tb_op store;
+  longint at;
+  hazard_start("lookup_starve_drop");
+  for (int i = 0; i < 40; i++)
+    resident.push_back(line_at(8'(i), 26'hf_4000 + 26'(i)));
+  pair[0] = line_at(8'd50, 26'hf_5000);
+  pair[1] = line_at(8'd51, 26'hf_5000);
+  target = line_at(8'd52, 26'hf_5000);
+  resident.push_back(pair[0]);
+  resident.push_back(pair[1]);
+  resident.push_back(target);
+  preload(resident);
+  repeat (3)
+    void'(resident.pop_back());
+  for (int trial = 0; trial < 4; trial++) begin
+    void'(push_load(1, pair[0], 0, 1'b0, EXPECT_HIT, "buffer the first line"));
+    void'(push_load(1, pair[1], 0, 1'b0, EXPECT_HIT, "buffer the second line"));
+    wait_idle(100);
+    at = cycle + 4;
+    stream.delete();
+    for (int i = 0; i < 40; i++) begin
+      void'(push_load(0, resident[(i + 11 * trial) % 40] + 40'(16 * (i % 4)), at + i, 1'b1, EXPECT_HIT,
+                      "tag read on copy 0"));
+      stream.push_back(push_load(1, pair[i % 2] + 40'(16 * (i % 4)), at + i, 1'b1, EXPECT_HIT,
+                                 "buffer hit reading copy 1"));
+    end
+    store = push_store(target + 40'(16 * trial), 16'hffff, rng.wide128(), at + 10 + trial, 1'b1, EXPECT_HIT,
+                       "store waiting for a tag copy");
+    wait_idle(600);
+    if (store.accepted != at + 10 + trial)
+      fail($sformatf("store offered to an empty queue in cycle %0d was accepted in cycle %0d", at + 10 + trial,
+                     store.accepted));
+    else
+      check_taken_on_time(stream, store.accepted + 7, "port 1 before the store had waited eight cycles");
+  end
+  hazard_finish("lookup_starve_drop");
+endtask
+
+// Port 0 allocates its even entries round robin and skips an entry that a load has allocated or
+// matched in the last five cycles. In round r, entry r takes line A in cycle T and the other seven
+// are matched in cycles T to T+4, so a new line in cycle T+5 finds no entry and A stays buffered.
+// Port 1 allocates its odd entries the same way, so eight lines loaded far apart all stay buffered.
+task automatic lb_allocation();
+  bit [39:0] lines [$];
+  bit [39:0] entry_line [8];
+  bit [39:0] first [$];
+  bit [39:0] later [$];
+  bit [39:0] incoming [$];
+  tb_op ops [$];
+  longint at;
+  int touch;
+  hazard_start("lb_allocation");
+  for (int i = 0; i < 8; i++) begin
+    lines.push_back(line_at(8'(60 + i), 26'hf_6000 + 26'(i)));
+    first.push_back(line_at(8'(70 + i), 26'hf_6000));
+    later.push_back(line_at(8'(80 + i), 26'hf_6000));
+  end
+  incoming = {first, later};
+  preload(lines);
+  preload(incoming);
+
+  at = cycle + 4;
+  for (int i = 0; i < 8; i++) begin
+    ops.push_back(push_load(0, lines[i], at + i, 1'b1, EXPECT_HIT, "allocate an even entry"));
+    entry_line[i] = lines[i];
+  end
+  wait_idle(100);
+  for (int round = 0; round < 8; round++) begin
+    at = cycle + 4;
+    touch = 0;
+    ops.push_back(push_load(0, first[round], at, 1'b1, EXPECT_HIT, "A into the pointer's entry"));
+    for (int k = 0; k < 8; k++) begin
+      if (k == round)
+        continue;
+      if (touch < 3)
+        ops.push_back(push_load(1, entry_line[k] + 40'h20, at + touch, 1'b1, EXPECT_HIT, "match an even entry"));
+      else
+        ops.push_back(push_load(0, entry_line[k] + 40'h10, at + touch - 2, 1'b1, EXPECT_HIT, "match an even entry"));
+      touch++;
+    end
+    ops.push_back(push_load(0, later[round], at + 5, 1'b1, EXPECT_HIT, "no entry is free"));
+    ops.push_back(push_load(1, first[round] + 40'h30, at + 12, 1'b1, EXPECT_HIT, "A again"));
+    entry_line[round] = first[round];
+    wait_idle(100);
+  end
+  check_taken_on_time(ops, cycle, "line-buffer allocation on port 0");
+  expect_register(REG_LB_HIT, 32'd64);
+  expect_register(REG_LINE_READ, 32'd24);
+
+  for (int round = 0; round < 2; round++) begin
+    int spacing = round == 0 ? 16 : 7;
+    reset_clk(4);
+    preload(lines);
+    ops.delete();
+    at = cycle + 4;
+    for (int i = 0; i < 8; i++)
+      ops.push_back(push_load(1, lines[i], at + spacing * i, 1'b1, EXPECT_HIT, "allocate an odd entry"));
+    for (int i = 0; i < 8; i++)
+      ops.push_back(push_load(1, lines[i] + 40'h10, at + 8 * spacing + 10 + spacing * i, 1'b1, EXPECT_HIT,
+                              "line still buffered"));
+    wait_idle(400);
+    check_taken_on_time(ops, cycle, "line-buffer allocation on port 1");
+    expect_register(REG_LB_HIT, 32'd8);
+    expect_register(REG_LINE_READ, 32'd8);
+  end
+  hazard_finish("lb_allocation");
+endtask
+
+// A fill's write drops the buffer entries of the line that it replaces and of no other line. Loads
+// of the victim or of a neighbour made between the fill's acceptance and its write allocate entries
+// that the set compare no longer drops.
+task automatic fill_write_drops_victim();
+  bit [39:0] lines [$];
+  bit [39:0] kept;
+  tb_op fill;
+  tb_op load;
+  hazard_start("fill_write_drops_victim");
+
+  // an invalid way is replaced, so the line with the same tag bits as that way's empty entry stays
+  kept = line_at(8'h73, 26'd0);
+  void'(push_fill(kept));
+  wait_idle(200);
+  fill = push_fill(line_at(8'h73, 26'd1), 0, 1'b0, EXPECT_INSTALL, "fill into an invalid way");
+  while (fill.accepted < 0)
+    @(posedge clk);
+  void'(push_load(0, kept, fill.accepted + 4, 1'b1, EXPECT_HIT, "buffered during the fill"));
+  wait_idle(200);
+  load = push_load(1, kept + 40'h10, 0, 1'b0, EXPECT_HIT, "still buffered after the fill");
+  wait_idle(100);
+  expect_register(REG_LB_HIT, 32'd1);
+  expect_register(REG_LINE_READ, 32'd1);
+
+  // a valid victim is dropped, so a later load of it misses
+  fill_set(8'h74, 26'hf_7000, lines);
+  fill = push_fill(line_at(8'h74, 26'hf_8000), 0, 1'b0, EXPECT_INSTALL, "fill replacing way 0");
+  while (fill.accepted < 0)
+    @(posedge clk);
+  void'(push_load(0, lines[0], fill.accepted + 4, 1'b1, EXPECT_HIT, "victim buffered during the fill"));
+  wait_idle(200);
+  void'(push_load(1, lines[0] + 40'h10, 0, 1'b0, EXPECT_MISS, "victim after the fill"));
+  hazard_finish("fill_write_drops_victim");
 endtask

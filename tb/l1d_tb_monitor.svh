@@ -70,6 +70,8 @@ longint      pair_ready_cycle = -1;
 
 bit [3:0]    ready_early = '0;
 longint      ready_early_cycle = -1;
+int          up_cycles = 0;
+bit          fill_offer_waiting = 1'b0;
 
 // what the checks have seen
 longint      window_loads = 0;
@@ -429,6 +431,19 @@ function automatic void check_ready_rules();
   end
 endfunction
 
+// The store port may only close for a full queue, a waiting fill or the open fill port. Ready is
+// registered, so the queue is counted before this cycle's request and response.
+function automatic void check_store_port();
+  bit fill_waited = fill_offer_waiting;
+  fill_offer_waiting = fill_valid && !fill_ready;
+  up_cycles = clk_state == CLK_UP && rst_n && rst_low_edges == 0 ? up_cycles + 1 : 0;
+  if (up_cycles < 2 || fill_waited || fill_ready || st_req_ready)
+    return;
+  if (store_flight_op.size() <= 3)
+    fail($sformatf("st_req_ready low with %0d stores outstanding and no fill waiting",
+                   store_flight_op.size()));
+endfunction
+
 function automatic void check_progress();
   bit blocked = evict_valid && !evict_ready;
   for (int p = 0; p < 2; p++) begin
@@ -479,6 +494,7 @@ always @(posedge clk) begin
   effect = rst_low_edges == 3;
   if (checks_on) begin
     check_quiet();
+    check_store_port();
     if (clk_state != CLK_UP)
       check_held_in_reset();
     observe_fill_end();

@@ -1,8 +1,11 @@
 realtime last_ack_rise_time = 0;
+longint  last_ack_rise_cycle = 0;
 
 always @(posedge reg_clk)
-  if (reg_ack && !reg_ack_before)
+  if (reg_ack && !reg_ack_before) begin
     last_ack_rise_time = $realtime;
+    last_ack_rise_cycle = cycle;
+  end
 
 task automatic present_through_reset(output tb_op held[$]);
   clear_traffic();
@@ -183,6 +186,71 @@ task automatic clk_reset_during_access(int delay, bit write, int length);
   reg_write_value(REG_CONTROL, 32'd1);
 endtask
 
+// A write held across a clk reset is performed once, before its acknowledge, so port-0 loads that
+// follow the acknowledge must all be counted on top of the written value. The access is repeated after
+// the initialization only when the reset takes effect just after the write and just before a reg_clk
+// edge, so the offsets step through the reg_clk cycle after the one in which the request is taken.
+task automatic clk_reset_during_counter_write(int delay, real offset_ns, int length);
+  bit [31:0] value;
+  bit [31:0] after;
+  bit done;
+  bit cleared;
+  realtime fall;
+  tb_op stream [$];
+  longint ack_cycle;
+  longint total;
+  longint after_ack;
+  longint low;
+  longint high;
+  reg_write_value(REG_LOAD0, 32'h1234);
+  fork
+    reg_access(1'b1, REG_LOAD0, 32'h5555, value, done, 1'b0);
+    begin
+      wait (reg_req);
+      repeat (delay)
+        @(posedge reg_clk);
+      #(offset_ns);
+      fall = $realtime;
+      assert_rst();
+      repeat (length)
+        @(posedge clk);
+      #(rng.range(1, 900) / 1000.0);
+      rst_n = 1'b1;
+      wait_clk_up(1000);
+      for (int i = 0; i < 300; i++)
+        stream.push_back(push_load(0, line_at(8'h41, 26'h7_8000) + 40'(i % 64), cycle + 1 + i, 1'b1,
+                                   EXPECT_MISS, "load after a write across a clk reset"));
+    end
+  join
+  ack_cycle = last_ack_rise_cycle;
+  cleared = last_ack_rise_time < init_end_time;
+  wait_idle(1000);
+  if (!done) begin
+    fail("register write not completed after a clk reset");
+    return;
+  end
+  reg_access(1'b0, REG_LOAD0, '0, after, done, 1'b0);
+  total = 0;
+  after_ack = 0;
+  foreach (stream[i]) begin
+    total += stream[i].accepted >= 0;
+    after_ack += stream[i].accepted > ack_cycle + 1;
+  end
+  low = cleared ? total : 32'h5555 + after_ack;
+  high = cleared ? total : 32'h5555 + total;
+  if (cleared)
+    $display("  write of LOAD0_COUNT acknowledged before the reset and cleared, %0d loads after it, reads %0h",
+             total, after);
+  else
+    $display("  write of LOAD0_COUNT acknowledged after the initialization, %0d loads, %0d after the acknowledge, reads %0h",
+             total, after_ack, after);
+  if (longint'(after) < low || longint'(after) > high)
+    fail($sformatf("LOAD0_COUNT written with 5555 across a clk reset reads %0h after %0d loads, %0d of them after the acknowledge, expected %0h to %0h",
+                   after, total, after_ack, low, high));
+  forget_register(REG_LOAD0);
+  reg_write_value(REG_LOAD0, 32'd0);
+endtask
+
 task automatic reg_reset_during_access(int delay, bit write, int length);
   bit [31:0] value;
   bit [31:0] previous;
@@ -251,6 +319,12 @@ task automatic run_resets();
   for (int delay = 0; delay < 12; delay++)
     for (int write = 0; write < 2; write++)
       clk_reset_during_access(delay, write, delay % 3 == 0 ? 4 : rng.range(5, 30));
+
+  $display("TEST clk reset in each reg_clk cycle of a counter write, with loads after it");
+  for (int step = 0; step < 24; step++)
+    clk_reset_during_counter_write(1, 4.0 + 0.25 * step, step % 3 == 0 ? 4 : rng.range(5, 30));
+  for (int delay = 0; delay < 3; delay += 2)
+    clk_reset_during_counter_write(delay, rng.range(1, 9900) / 1000.0, 4);
 
   $display("TEST reg_clk reset in each reg_clk cycle of a transfer");
   for (int delay = 0; delay < 12; delay++)

@@ -25,7 +25,8 @@ signoff-l1d_cache: signoff-l1d_bank final-l1d_cache
 level-checks: checks-l1d_bank checks-l1d_cache equivalence-l1d_bank equivalence-l1d_cache
 
 # hand-off views of the block: the merged GDS, the top's abstract and timing views, both levels'
-# final netlists and parasitics, and the constraints
+# final netlists and parasitics, and the constraints. The kit's extraction has one RC corner, so
+# each level's parasitics must be the same at every corner and are handed off once.
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff: views-l1d_cache
@@ -36,9 +37,10 @@ handoff: views-l1d_cache
 	cp build/l1d_cache/views/l1d_cache.lef build/l1d_cache/views/l1d_cache_*.lib $(HANDOFF)/
 	cp build/signoff/l1d_cache/layout/final.v $(HANDOFF)/l1d_cache.v
 	cp build/signoff/l1d_bank/layout/final.v $(HANDOFF)/l1d_bank.v
-	for corner in SS TT FF; do \
-	  cp build/signoff/l1d_cache/parasitics/$$corner.spef $(HANDOFF)/l1d_cache_$$corner.spef && \
-	  cp build/signoff/l1d_bank/parasitics/$$corner.spef $(HANDOFF)/l1d_bank_$$corner.spef || exit 1; \
+	for level in l1d_cache l1d_bank; do \
+	  cmp build/signoff/$$level/parasitics/SS.spef build/signoff/$$level/parasitics/TT.spef && \
+	  cmp build/signoff/$$level/parasitics/SS.spef build/signoff/$$level/parasitics/FF.spef && \
+	  cp build/signoff/$$level/parasitics/SS.spef $(HANDOFF)/$$level.spef || exit 1; \
 	done
 	cp constraints/l1d_cache.sdc $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS

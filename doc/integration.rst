@@ -73,8 +73,8 @@ Hand-off views
      - timing views at SS, TT and FF, each written with one corner loaded and without driving cells on the ports
    * - ``l1d_cache.v``, ``l1d_bank.v``
      - final netlists of the top and of the bank partition, which the top instantiates four times
-   * - ``l1d_cache_SS.spef`` and the other corners, ``l1d_bank_SS.spef`` and the other corners
-     - extracted parasitics of each level, as sign-off read them
+   * - ``l1d_cache.spef``, ``l1d_bank.spef``
+     - extracted parasitics of each level, as sign-off read them. The kit has one RC corner, so they serve every corner.
    * - ``l1d_cache.sdc``
      - the top's constraints, in func mode unless ``SIGNOFF_MODE`` names shift
 

@@ -1,0 +1,60 @@
+Mutants after the first sign-off
+================================
+
+The first whole sign-off of the top (C6) caught 26 of 30 mutants of the whole draw and 14 of 20 of the control draw, which is exactly the control bar.
+Each survivor was traced to the behaviour that it changes, and a test of the specified behaviour was added where the ports can see it.
+The draw does not move with bench edits, so the same mutants were run again with ``signoff run --only mutants`` at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Test or reason
+   * - top 18, 24
+     - port 1's line-buffer allocation pointer and free test
+     - caught by ``lb_allocation`` (eight port-1 loads must all stay buffered: LB_HIT_COUNT 8, LINE_READ_COUNT 8)
+   * - top 29
+     - the age count of line-buffer entry 4
+     - caught by ``lb_allocation``, port-0 rounds through all eight even entries (64 hits and 24 line reads expected, the mutant gives 59 and 29)
+   * - top 92
+     - bit 2 of the evict read's failed-try count
+     - caught by ``evict_tries_hold`` (port 1 stays ready up to 13 cycles after the fill is accepted, in both clock phases)
+   * - top 99
+     - the fill port's turn register reset from the register clock's reset
+     - caught by the monitor's store-port rule in the drain and random runs
+   * - top 103
+     - the store lookup's starvation compare
+     - caught by ``lookup_starve_drop`` (port 1 stays ready through the seventh cycle after the store is accepted)
+   * - top 104
+     - the fill's victim-replaced flag
+     - caught by ``fill_write_drops_victim``, part 1, from the start value that sign-off's seed gives. The other start value, which part 2 targets, was not run.
+   * - top 9
+     - survives: the gate clock of one line-buffer entry inverted
+     - The entry is written half a cycle early from registered enable and data, and a read in the write cycle is served from the line read, so only timing can see it.
+   * - top 102, 108
+     - survive: the register port's retry of a request withdrawn by a clk reset
+     - The mutant re-raises the request on the same edge and re-latches write, address and data, which the core must hold until ``reg_ack``. The test ``clk_reset_during_counter_write`` reaches the retry path but cannot tell the mutant apart, so it has not been seen to fail. 108 was reasoned the same way and not traced.
+   * - bank 18, 91, 94, 97, 104
+     - survive at the bank level
+     - Each needs commands that the top never gives: a fill write and an evict read in one cycle (18), byte enables changed between read and merge (91), a fill buffer load while the fill port is closed (94), evict data read after its first valid cycle (97), and way-2 reads in idle cycles whose data nobody uses (104).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C6
+     - after the tests
+   * - Top mutants, all and control
+     - 26/30, 14/20
+     - 29/30, 18/20
+   * - Bank mutants, all and control
+     - 29/30, 16/20
+     - 29/30, 16/20
+   * - Lines and branches covered (top)
+     - 100%, 100%
+     - 100% (649), 100% (270)
+   * - Bench simulation time, twelve runs
+     - 1.74 s
+     - 1.96 s

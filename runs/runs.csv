@@ -18,3 +18,7 @@ C4,l1d_cache,final,50.3,0.0,15.8,328,0,5739.4,gate wired early to the tree and 2
 C5,l1d_cache,signoff,33.3,0.0,0.7,305,0,5716.3,three trunk buffers to the gate and evict drivers of at least BUFx4f: 26 checks pass; structure and crossings mended in the configuration; levels waits on the bank; flat 6.2 ps setup and 1.0 ps hold
 B7,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,whole sign-off PASS: 27 checks, coverage 100% lines and branches, mutants 96.7% and 80%, IR 0.55%
 C6,l1d_cache,signoff,36.4,0.0,13.3,305,0,5750.1,whole sign-off PASS after the fill-discard change: 29 checks, IR 0.35%, mutants 86.7% and 70%
+S1,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,make signoff from a clean checkout at 744a57b: the same database and figures as B7; SIGNOFF PASS with 28 checks
+S1,l1d_cache,signoff,36.4,0.0,13.3,305,0,5750.1,make signoff from a clean checkout at 744a57b: the same database and figures as C6; SIGNOFF PASS with 30 checks; own checks and hand-off pass
+S2,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,make signoff again at b83fd4e in the S1 build after the mutant tests: layout stages up to date; SIGNOFF PASS with 28 checks
+S2,l1d_cache,signoff,36.4,0.0,13.3,305,0,5750.1,make signoff again at b83fd4e in the S1 build: SIGNOFF PASS with 30 checks; mutants 96.7% and 90%; own checks and hand-off pass

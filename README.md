@@ -6,49 +6,54 @@ Four bank partitions (`l1d_bank`, each with four 256x128 data macros and a 16-en
 
 ![Routed bank partition](runs/l1d_bank.png)
 
-The routed bank partition (run B5; the top is in runs/l1d_cache.png): four way macros in the north, as two mirrored pairs around their channels, with the line-buffer slice and port registers along the south pin edge.
+The routed bank partition (run B5, the same layout as S2; the top is in runs/l1d_cache.png): four way macros in the north, as two mirrored pairs around their channels, with the line-buffer slice and port registers along the south pin edge.
 
 ## Status
 
-Both levels give SIGNOFF PASS from the sign-off command: the bank partition (run B7, 27 checks) and the top level (run C6, 29 checks), with nothing pending.
-The project's own checks (flat timing across the levels, clock tree and slew, SLVT share, hold cells, scan shift and the four-state reset run) pass on those layouts (runs/own_checks_first.rst).
-The first revision is not yet handed off: RTL is not frozen, `make signoff` has not been run end to end from a clean checkout, and the late change (second revision) has not started.
-Figures below come from the runs named, recorded in `runs/` (table in `runs/runs.csv`), at commit c415096 or earlier.
+The first revision is signed off.
+`make signoff` rebuilt both levels from a clean checkout at commit 744a57b to GDS (run S1) and gave SIGNOFF PASS at the bank partition and at the top, and every own check passed.
+After directed tests were added, it ran again in the same build at commit b83fd4e (run S2), which found every layout stage up to date and repeated the sign-off, the own checks and the hand-off with the same verdicts.
+The RTL is frozen at commit 6974bc8 (runs/rtl_freeze.rst): a later RTL change needs a report line, review item or failing test that calls for it.
+Figures below come from run S2 (commit b83fd4e) unless another run is named: T1 and P1 were recorded at commit 73900e7, and P5, P6 and C5 at d3ee33f. Runs are recorded in `runs/` (table in `runs/runs.csv`).
 
 Closed:
 - RTL of both levels at full size, a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). All runs pass.
-- The bank: routed, and signed off with 100% of lines and branches covered and 96.7% of mutants caught.
-- The top: routed with upright tag and 256x32 macros and signed off (run C6), 100% of lines and branches covered.
-- CI (`make test`) passes in about 9 minutes: function checks with mutants at both levels, the bank through global placement with its flow, floorplan and equivalence checks, and the early sign-off of both levels.
+- Both levels routed with GDS, and signed off by the sign-off command (bank 28 checks, top 30 checks), from a clean checkout by `make signoff`.
+- The project's own checks on the final netlists and parasitics: flat timing across the levels in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold-cell area, scan shift through every chain, the four-state reset run, and the placement, floorplan and equivalence checks of both levels. Each was seen to fail on planted faults (`make check-selftest`).
+- Hand-off views from `make handoff`: merged GDS, the top's LEF and Liberty at SS, TT and FF, both levels' netlists and parasitics, and the constraints (see the integration notes, Hand-off views).
+- CI (`make test`) runs the lock, design, bench, coverage and mutant checks of both levels, the bank through global placement with its flow, floorplan and equivalence checks, and the early sign-off of both levels.
 
 Open:
 - The top's placed slack with ideal clocks misses the -54 ps placement target (it meets setup after routing).
 - A stream of fills can delay a store's tag lookup without a proved bound (review item M-2).
-- `make signoff` has not been run end to end from a clean checkout; the sign-off runs and own checks above were run stage by stage.
-- The top's LEF and Liberty hand-off views are not built by `make handoff` yet.
-- The late change (hold uncertainty 10 ps, transition 75 ps) has not started.
+- Three mutants of the top and five of the bank survive, for reasons listed in runs/mutants_second.rst. The reset test of the register port's retry path has not been seen to fail on a faulty design.
+- The macros have typical timing only, so the slack and power figures that rest on them are estimates.
+- The late change (second revision: hold uncertainty 10 ps, maximum transition 75 ps) has not started.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | bench workload run |
-| Store drain rate | stated, not bound | 0.50 a cycle | bench drain run |
-| Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load | all bench runs |
-| Bank setup and hold WNS, worst mode and corner | 0 ps | +74.2 ps, +12.6 ps | B7 |
-| Bank clock latency, skew at TT | about 250 ps of 595 ps | 183 ps, 23.3 ps | B7 |
-| Bank worst clock edge at SS | 75 ps (tree built to it) | 59.7 ps | B5 |
-| Bank hold cells | under 10% of cell area | 3.5% | B5 |
-| Bank SLVT cells | at most 25% | 0% | B5 |
-| Bank utilization | 52% | 52.9% | B7 |
-| Bank IR drop | 1% | 0.55% | B7 |
-| Bank coverage, mutants | 90%, 85% and 70% | 100%, 96.7% and 80% | B7 |
-| Top setup and hold WNS at sign-off | 0 ps | +36.4 ps, +13.3 ps | C6 |
-| Top flat insertion and skew at SS | 595 ps, 100 ps | 517.7 ps, 34.1 ps (nominal) | own check after C6 |
-| Flat setup and hold across the levels | 0 ps | +38.6 ps, +9.3 ps | own check after C6 |
-| Worst clock-pin edge at SS, flat | 75 ps | 62.3 ps | own check after C6 |
-| Top hold cells | under 10% of cell area | 2.2% | C5 |
-| Top IR drop | 2% | 0.35% | C6 |
+| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | S2, bench workload run |
+| Store drain rate | stated, not bound | 0.50 a cycle | S2, bench drain run |
+| Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load | S2, all bench runs |
+| Bank setup and hold WNS, worst mode and corner | 0 ps | +74.2 ps, +12.6 ps | S2 |
+| Bank clock latency (mean register arrival at SS) and skew | about 250 ps of 595 ps | 183 ps, 23.3 ps | S2 |
+| Bank hold cells | under 10% of cell area | 3.49% | S2 |
+| Bank utilization | 52% | 52.9% | S2 |
+| Bank IR drop | 1% | 0.55% | S2 |
+| Bank coverage, mutants | 90%, 85% and 70% | 100%, 96.7% and 80% | S2 |
+| Top setup and hold WNS at sign-off | 0 ps | +36.4 ps, +13.3 ps | S2 |
+| Top coverage, mutants | 90%, 85% and 70% | 100%, 96.7% and 90% | S2 |
+| Flat setup and hold across the levels | 0 ps | +38.6 ps, +9.3 ps | S2 |
+| Flat insertion and skew at SS | 595 ps, 100 ps | 517.7 ps, 34.1 ps (nominal) | S2 |
+| Worst clock-pin slew, flat | 75 ps at SS | 62.3 ps at SS, 54.7 ps at FF | S2 |
+| SLVT cells, each level | at most 25% | 0% | S2 |
+| Top hold cells | under 10% of cell area | 1.91% | S2 |
+| Top IR drop | 2% | 0.35% | S2 |
+| Top power on the workload | stated | 101.9 mW | S2 |
 | Top placed setup WNS, ideal clocks | -54 ps | -126 to -418 ps over the upright-RAM runs | P5, P6 |
 | Cells, all levels | planned 96,000, corrected | 55,100 synthesized | T1 |
+| Outline, bank | 1.4:1 at 52% | 103.788 x 145.260 um (15,076 um2) | P1 |
+| Outline, top | 2:1 | 534.6 x 267.3 um (142,899 um2) | C5 |
 
 ## Layout of the repository
 
@@ -67,8 +72,16 @@ Open:
 
 ## Use
 
-The test command is `make test`, which CI runs through `.ci/run`.
-It runs the sign-off command's lock, design, bench and mutant checks on both levels, the bank through global placement with its flow and floorplan checks and an equivalence proof, and the early sign-off of both levels.
+The test command is `make test`, which CI runs through `.ci/run` (about 10 minutes).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bank through global placement with its flow and floorplan checks and an equivalence proof, and the early sign-off of both levels.
+
+| Command | What it does | Time on 8 threads |
+|---|---|---|
+| `make signoff` | both levels from RTL to GDS, the sign-off command at each level, the own checks and the hand-off views | about an hour from a clean checkout (S1) |
+| `make handoff` | the hand-off views in `build/handoff` from the signed-off build | under a minute |
+| `make own-checks` | the own checks on what the last sign-off left in `build/signoff` | about 8 minutes |
+| `make check-selftest` | each own check on inputs with planted faults, which must fail | about 5 minutes |
+| `make model` | the two protocol models | about 3 minutes |
 
 The sign-off command `signoff` is required and is installed on the machine; the project configures it in `signoff/` and does not reimplement any of its checks.
 The synthesis, layout, simulation and equivalence programs, and their versions, are listed in `tools/README.rst`.

@@ -205,8 +205,16 @@ $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank/l1d_
 	touch $@
 
 # continuous integration: the bank through global placement, its checks and its equivalence
+# The placement check must fail on a placed bank with faults put in its constraints or database.
+$(FLOW_WORK)/l1d_bank/checks/placement_faults.passed: $(FLOW_WORK)/l1d_bank/done/3_3_place_gp $(PROJECT_DIR)/flow/scripts/checks.tcl \
+  $(PROJECT_DIR)/tests/placement_checks_faults.py $(PROJECT_DIR)/constraints/l1d_bank.sdc
+	python3 $(PROJECT_DIR)/tests/placement_checks_faults.py --odb $(call orfs_results,l1d_bank)/3_3_place_gp.odb \
+	  --sdc $(PROJECT_DIR)/constraints/l1d_bank.sdc --libs $(call slow_libs,l1d_bank) --openroad $(OPENROAD_EXE)
+	touch $@
+
 .PHONY: ci-flow
-ci-flow: checks-l1d_bank $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed equivalence-l1d_bank
+ci-flow: checks-l1d_bank $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed $(FLOW_WORK)/l1d_bank/checks/placement_faults.passed \
+  equivalence-l1d_bank
 
 .PHONY: FORCE
 FORCE:

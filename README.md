@@ -19,7 +19,7 @@ Figures below come from run S2 (commit b83fd4e) unless another run is named: T1 
 Closed:
 - RTL of both levels at full size, a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). All runs pass.
 - Both levels routed with GDS, and signed off by the sign-off command (bank 28 checks, top 30 checks), from a clean checkout by `make signoff`.
-- The project's own checks on the final netlists and parasitics: flat timing across the levels in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold-cell area, scan shift through every chain, the four-state reset run, and the placement, floorplan and equivalence checks of both levels. Each was seen to fail on planted faults (`make check-selftest`).
+- The project's own checks on the final netlists and parasitics: flat timing across the levels in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold-cell area, scan shift through every chain, the four-state reset run, and the placement, floorplan and equivalence checks of both levels. Each own check was seen to fail on planted faults: the checks on final netlists in `make check-selftest`, the placement and floorplan checks in CI. The equivalence proof is the equivalence program's own.
 - Hand-off views from `make handoff`: merged GDS, the top's LEF and Liberty at SS, TT and FF, both levels' netlists and parasitics, and the constraints (see the integration notes, Hand-off views).
 - CI (`make test`) runs the lock, design, bench, coverage and mutant checks of both levels, the bank through global placement with its flow, floorplan and equivalence checks, and the early sign-off of both levels.
 

@@ -33,6 +33,17 @@ def seventh_routing_layer(design, settings):
     return design, re.sub(r"MAX_ROUTING_LAYER = M6", "MAX_ROUTING_LAYER = M7", settings)
 
 
+def fifth_way_macro(design, settings):
+    return re.sub(r"(\n(\s*)- u_way0\.u_ram (fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \) \S+ ;))",
+                  r"\1\n\2- u_way4.u_ram \3", design, count=1), settings
+
+
+def outline_stretched(design, settings):
+    return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                  lambda m: "DIEAREA ( %s %s ) ( %s %d )" % (m.group(1), m.group(2), m.group(3), int(m.group(4)) * 12 // 10),
+                  design, count=1), settings
+
+
 # each fault with the words of the failure that it must cause
 FAULTS = [
     (mirrored_way_turned_back, "not mirrored pairs"),
@@ -40,6 +51,8 @@ FAULTS = [
     (chain_broken, "chain from scan_in"),
     (flip_flop_without_scan, "without scan"),
     (seventh_routing_layer, "MAX_ROUTING_LAYER is M7"),
+    (fifth_way_macro, "utilization"),
+    (outline_stretched, "has aspect"),
 ]
 
 

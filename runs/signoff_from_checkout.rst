@@ -57,6 +57,8 @@ In S2 the bank's figures and the own checks' lines were the same again, and the 
 What was not checked in full:
 
 - DRC ran on a sample of 10 um windows, as the sign-off command draws them for ASAP7: 36 of the bank's 165 and 292 of the top's 1,458.
+  Further draws on the same layouts with ``signoff run --only drc --seed N`` passed too: seeds 2 to 5 at the bank (36 windows each) and seed 2 at the top (292 windows, 59 minutes on 4 threads).
+  Draws can repeat a window, and the windows that no draw reached were not checked.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to every pin and held each cell's layout to its library's, and extracted no device. The macros are black boxes taken as their LEF pins, and the bank inside the top was traced to its pins.
 - The RAMs have typical timing and no power beyond the 1.4 mW and 0.5 mW figures given to sign-off, so slack, power and IR drop that rest on them are estimates.
 - IR drop was computed with ideal supplies over every supply pin shape of each level (the bank's M6 straps, the top's M7 straps), which is how the specification places the sources.

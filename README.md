@@ -28,6 +28,7 @@ Open:
 - A stream of fills can delay a store's tag lookup without a proved bound (review item M-2).
 - Three mutants of the top and five of the bank survive, for reasons listed in runs/mutants_second.rst. The reset test of the register port's retry path has not been seen to fail on a faulty design.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.
+- DRC is run on sampled 10 um windows, as the sign-off command draws them for ASAP7 (five draws at the bank, two at the top, all passing), and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
 - The late change (second revision: hold uncertainty 10 ps, maximum transition 75 ps) has not started.
 
 | Target | Limit | Measured | Run |

@@ -199,19 +199,19 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call views_level,$(level))))
 
 # The floorplan check must fail on a placed bank with faults put in.
 $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank/l1d_bank_3_3_place_gp.def $(PROJECT_DIR)/scripts/check_floorplan.py \
-  $(PROJECT_DIR)/tests/check_floorplan_faults.py
+  $(PROJECT_DIR)/tests/check_floorplan_faults.py $(PROJECT_DIR)/tests/fault_harness.py
 	python3 $(PROJECT_DIR)/tests/check_floorplan_faults.py --def $< --config $(PROJECT_DIR)/flow/l1d_bank/config.mk \
 	  --lef $(CELL_LEFS) $(macro_lefs_l1d_bank)
 	touch $@
 
-# continuous integration: the bank through global placement, its checks and its equivalence
 # The placement check must fail on a placed bank with faults put in its constraints or database.
 $(FLOW_WORK)/l1d_bank/checks/placement_faults.passed: $(FLOW_WORK)/l1d_bank/done/3_3_place_gp $(PROJECT_DIR)/flow/scripts/checks.tcl \
-  $(PROJECT_DIR)/tests/placement_checks_faults.py $(PROJECT_DIR)/constraints/l1d_bank.sdc
+  $(PROJECT_DIR)/tests/placement_checks_faults.py $(PROJECT_DIR)/tests/fault_harness.py $(PROJECT_DIR)/constraints/l1d_bank.sdc
 	python3 $(PROJECT_DIR)/tests/placement_checks_faults.py --odb $(call orfs_results,l1d_bank)/3_3_place_gp.odb \
 	  --sdc $(PROJECT_DIR)/constraints/l1d_bank.sdc --libs $(call slow_libs,l1d_bank) --openroad $(OPENROAD_EXE)
 	touch $@
 
+# continuous integration: the bank through global placement, its checks and its equivalence
 .PHONY: ci-flow
 ci-flow: checks-l1d_bank $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed $(FLOW_WORK)/l1d_bank/checks/placement_faults.passed \
   equivalence-l1d_bank

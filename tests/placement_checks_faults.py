@@ -3,7 +3,6 @@
 
 import argparse
 import os
-import shutil
 import subprocess
 
 import fault_harness
@@ -12,21 +11,21 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CHECK = os.path.join(ROOT, "flow", "scripts", "checks.tcl")
 
 
-# constraints
+# Each fault gives the constraints and a Tcl edit of the database, run on a copy when not empty.
 def query_matches_nothing(constraints):
-    return constraints + "\nset_false_path -from [get_ports no_such_port]\n"
+    return constraints + "\nset_false_path -from [get_ports no_such_port]\n", ""
 
 
 def input_without_delay(constraints):
-    return constraints + "\nunset_input_delay -clock [get_clocks clk] [get_ports rd_alloc]\n"
+    return constraints + "\nunset_input_delay -clock [get_clocks clk] [get_ports rd_alloc]\n", ""
 
 
 def output_without_delay(constraints):
-    return constraints + "\nunset_output_delay -clock [get_clocks clk] [get_ports scan_out]\n"
+    return constraints + "\nunset_output_delay -clock [get_clocks clk] [get_ports scan_out]\n", ""
 
 
-# database edits, as Tcl run on a copy
-MACRO_UNFIXED = """
+def macro_unfixed(constraints):
+    return constraints, """
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -35,7 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 """
 
-MACROS_OVERLAP = """
+
+def macros_overlap(constraints):
+    return constraints, """
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -48,7 +49,9 @@ set box [[lindex $macros 0] getBBox]
 [lindex $macros 1] setPlacementStatus FIRM
 """
 
-SUPPLY_PIN_LOOSE = """
+
+def supply_pin_loose(constraints):
+    return constraints, """
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -60,18 +63,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   break
 }
 """
-
-
-def macro_unfixed():
-    return MACRO_UNFIXED
-
-
-def macros_overlap():
-    return MACROS_OVERLAP
-
-
-def supply_pin_loose():
-    return SUPPLY_PIN_LOOSE
 
 
 FAULTS = [
@@ -105,22 +96,24 @@ def main():
         return done.returncode, done.stdout + done.stderr
 
     def put_in(fault, folder):
-        if fault.__code__.co_argcount:
-            changed = fault(constraints)
+        changed, edit = fault(constraints)
+        sdc = args.sdc
+        if changed != constraints:
             sdc = os.path.join(folder, "faulty.sdc")
             with open(sdc, "w") as out:
                 out.write(changed)
+        if not edit:
             return args.odb, sdc
         odb = os.path.join(folder, "faulty.odb")
         script = os.path.join(folder, "edit.tcl")
         with open(script, "w") as out:
-            out.write("read_db %s\n%s\nwrite_db %s\n" % (os.path.abspath(args.odb), fault(), odb))
+            out.write("read_db %s\n%s\nwrite_db %s\n" % (os.path.abspath(args.odb), edit, odb))
         done = subprocess.run([args.openroad, "-exit", "-no_init", "-threads", "1", script], cwd=folder,
                               capture_output=True, text=True)
         if done.returncode != 0 or not os.path.exists(odb):
             print(done.stdout + done.stderr)
             return None
-        return odb, args.sdc
+        return odb, sdc
 
     return fault_harness.run(FAULTS, check, put_in, prefix="check:")
 

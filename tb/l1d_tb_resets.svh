@@ -195,7 +195,6 @@ task automatic clk_reset_during_counter_write(int delay, real offset_ns, int len
   bit [31:0] after;
   bit done;
   bit cleared;
-  realtime fall;
   tb_op stream [$];
   longint ack_cycle;
   longint total;
@@ -210,7 +209,6 @@ task automatic clk_reset_during_counter_write(int delay, real offset_ns, int len
       repeat (delay)
         @(posedge reg_clk);
       #(offset_ns);
-      fall = $realtime;
       assert_rst();
       repeat (length)
         @(posedge clk);

@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.035]
+
+# outline at 52% utilization, 1.4:1 (103.788 x 145.260 um), from the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 15080

@@ -80,3 +80,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_load_rate"
 min = 1.9
+
+# outline at 2:1 over four banks with 12 um channels and the band (534.6 x 267.3 um), from the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 142900

@@ -111,10 +111,10 @@ $(call level_work,$(1))/$(1)_final.def: $(call level_work,$(1))/done/6_report
 $(call level_work,$(1))/$(1)_final.gds: $(call level_work,$(1))/done/gds
 	cp $(call orfs_results,$(1))/6_final.gds $$@
 
-# picture of the routed layout
-$(call level_work,$(1))/$(1)_final.png: $(call level_work,$(1))/$(1)_final.def $(PROJECT_DIR)/flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=300 PICTURE_LEFS='$(TECHNOLOGY_LEF) $(CELL_LEFS) $(macro_lefs_$(1))' PICTURE_DEF=$$< PICTURE_OUT=$$@ \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/scripts/picture.tcl
+# labelled picture of the routed layout, and for the top a small one with outlines alone
+$(call level_work,$(1))/$(1)_final.png: $(call level_work,$(1))/$(1)_final.def $(PROJECT_DIR)/flow/scripts/picture.py
+	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/flow/scripts/picture.py --def $$< --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(macro_lefs_$(1)) \
+	  --out $$@ $(if $(filter l1d_cache,$(1)),--width 1600 --small $(call level_work,$(1))/$(1)_final_small.png,--width 1000)
 
 # constraints, macros and supplies after global placement, in both modes
 $(call level_work,$(1))/checks/3_3_place_gp.passed: $(call level_work,$(1))/done/3_3_place_gp $(PROJECT_DIR)/flow/scripts/checks.tcl \

@@ -4,9 +4,9 @@ Kimzeyite-L1D is the 64 KB, 4-way, line-buffered level-one data cache of a mobil
 It has two load ports, one store port, 512-bit fill and evict ports to the L2, and a register port on its own 100 MHz clock.
 Four bank partitions (`l1d_bank`, each with four 256x128 data macros and a 16-entry line-buffer slice) sit in a row in the top level (`l1d_cache`, with two tag copies, a 256x32 of replacement and dirty bits, line-buffer match, arbitration, store queue and return crossbar).
 
-![Routed bank partition](runs/l1d_bank.png)
+![Routed top level](runs/l1d_cache_small.png)
 
-The routed bank partition (run B5, the same layout as S2; the top is in runs/l1d_cache.png): four way macros in the north, as two mirrored pairs around their channels, with the line-buffer slice and port registers along the south pin edge.
+The routed top level, 534.6 x 267.3 um: the four banks in a row along the north edge, the band of top logic below them with the two tag copies and the 256x32 near the west ports, and the fill and evict logic in the east column. Labelled pictures of both levels are in runs/l1d_cache.png and runs/l1d_bank.png.
 
 ## Status
 

@@ -2,8 +2,12 @@
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets of its level."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
 
 # Utilization is (standard cells + taps + macros) / core. The outline is sized from the
 # synthesized netlist with a growth allowance for taps, scan and repair, and repair moves the
@@ -32,20 +36,6 @@ TARGETS = {
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path):
@@ -209,7 +199,12 @@ def main():
     check = Check()
     design = read_def(args.def_file)
     settings = read_settings(args.config)
-    sizes = read_lef_sizes(args.lef)
+    try:
+        sizes = netlist.lef_sizes(args.lef)
+    except netlist.NetlistError as error:
+        print("FAIL: %s" % error)
+        print("%s: FAIL" % args.level)
+        return 1
     dbu = design["dbu"]
     die = design["die"]
     width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu

@@ -3,30 +3,52 @@ ifndef CHECKS_MK
 CHECKS_MK := 1
 PROJECT_DIR ?= $(CURDIR)
 CHECKS_WORK := $(PROJECT_DIR)/build/checks
+ECO_CHECKS_WORK := $(PROJECT_DIR)/build/checks/eco
 CHECK_THREADS ?= 4
 
-# The project's own checks read what the sign-off command leaves for each level.
+# The project's own checks read what the sign-off command leaves for each level, the first
+# revision's under LEVEL and the second's under LEVEL_eco.
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 TOP_NETLIST ?= $(SIGNOFF_OUT)/l1d_cache/layout/final.v
 BANK_NETLIST ?= $(SIGNOFF_OUT)/l1d_bank/layout/final.v
 TOP_SPEF ?= $(SIGNOFF_OUT)/l1d_cache/parasitics/{corner}.spef
 BANK_SPEF ?= $(SIGNOFF_OUT)/l1d_bank/parasitics/{corner}.spef
+TOP_DEF ?= $(SIGNOFF_OUT)/l1d_cache/layout/final.def
+BANK_DEF ?= $(SIGNOFF_OUT)/l1d_bank/layout/final.def
+TOP_SDC ?= $(PROJECT_DIR)/constraints/l1d_cache.sdc
+ECO_TOP_NETLIST ?= $(SIGNOFF_OUT)/l1d_cache_eco/layout/final.v
+ECO_BANK_NETLIST ?= $(SIGNOFF_OUT)/l1d_bank_eco/layout/final.v
+ECO_TOP_SPEF ?= $(SIGNOFF_OUT)/l1d_cache_eco/parasitics/{corner}.spef
+ECO_BANK_SPEF ?= $(SIGNOFF_OUT)/l1d_bank_eco/parasitics/{corner}.spef
+ECO_TOP_DEF ?= $(SIGNOFF_OUT)/l1d_cache_eco/layout/final.def
+ECO_BANK_DEF ?= $(SIGNOFF_OUT)/l1d_bank_eco/layout/final.def
+ECO_TOP_SDC ?= $(PROJECT_DIR)/eco/constraints/l1d_cache.sdc
 
 # Flat timing runs in the open sta. On the routed bank it gave sign-off's setup slack within
 # 0.2 ps, where openroad's hierarchical link left 1,540 nets of the flat design without parasitics.
 FLAT_STA ?= sta
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
-FLAT_REPORTS := $(foreach session,$(FLAT_SESSIONS),$(CHECKS_WORK)/flat/$(session).rpt)
+flat_reports = $(foreach session,$(FLAT_SESSIONS),$(1)/flat/$(session).rpt)
+FLAT_REPORTS := $(call flat_reports,$(CHECKS_WORK))
+ECO_FLAT_REPORTS := $(call flat_reports,$(ECO_CHECKS_WORK))
 FLAT_INPUTS := --top-netlist $(TOP_NETLIST) --bank-netlist $(BANK_NETLIST) --top-spef $(TOP_SPEF) --bank-spef $(BANK_SPEF)
+ECO_FLAT_INPUTS := --top-netlist $(ECO_TOP_NETLIST) --bank-netlist $(ECO_BANK_NETLIST) --top-spef $(ECO_TOP_SPEF) \
+  --bank-spef $(ECO_BANK_SPEF)
 
 # flat sessions, one per mode and corner, side by side
-$(FLAT_REPORTS) &: $(PROJECT_DIR)/scripts/flat_sta.py $(PROJECT_DIR)/scripts/flat_sta.tcl $(PROJECT_DIR)/constraints/l1d_cache.sdc FORCE
-	mkdir -p $(CHECKS_WORK)/flat
+# $(call flat_sessions,WORK,INPUTS,SDC,FORCE)
+define flat_sessions
+$(call flat_reports,$(1)) &: $(PROJECT_DIR)/scripts/flat_sta.py $(PROJECT_DIR)/scripts/flat_sta.tcl $(3) $(4)
+	mkdir -p $(1)/flat
 	printf '%s\n' $(subst _, ,$(FLAT_SESSIONS)) | paste -d ' ' - - | xargs -P $(CHECK_THREADS) -L 1 sh -c \
-	  'python3 $(PROJECT_DIR)/scripts/flat_sta.py session --tool $(FLAT_STA) --mode $$0 --corner $$1 \
-	    --report $(CHECKS_WORK)/flat/$$0_$$1.rpt $(FLAT_INPUTS)'
+	  'python3 $(PROJECT_DIR)/scripts/flat_sta.py session --tool $(FLAT_STA) --mode $$$$0 --corner $$$$1 \
+	    --report $(1)/flat/$$$$0_$$$$1.rpt --work $(1)/flat --sdc $(3) $(2)'
+endef
 
-.PHONY: flat-timing clock-tree clock-slew
+$(eval $(call flat_sessions,$(CHECKS_WORK),$(FLAT_INPUTS),$(TOP_SDC),FORCE))
+$(eval $(call flat_sessions,$(ECO_CHECKS_WORK),$(ECO_FLAT_INPUTS),$(ECO_TOP_SDC),FORCE))
+
+.PHONY: flat-timing clock-tree clock-slew flat-timing-eco clock-tree-eco clock-slew-eco
 flat-timing: $(FLAT_REPORTS)
 	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
 
@@ -36,33 +58,74 @@ clock-tree: $(FLAT_REPORTS)
 clock-slew: $(FLAT_REPORTS)
 	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^
 
+flat-timing-eco: $(ECO_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
+
+clock-tree-eco: $(ECO_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-tree $(filter %_SS.rpt,$^)
+
+# The second revision limits the transition on the clock paths, so every corner is held to it.
+clock-slew-eco: $(ECO_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
+
 # cell mix of each level
-.PHONY: slvt-share hold-buffers
+.PHONY: slvt-share hold-buffers slvt-share-eco hold-buffers-eco
 slvt-share:
 	python3 $(PROJECT_DIR)/scripts/slvt_share.py l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 
 hold-buffers:
 	python3 $(PROJECT_DIR)/scripts/hold_buffers.py l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 
+slvt-share-eco:
+	python3 $(PROJECT_DIR)/scripts/slvt_share.py l1d_bank=$(ECO_BANK_NETLIST) l1d_cache=$(ECO_TOP_NETLIST)
+
+# the ECO's added cells count against the hold-cell limit
+hold-buffers-eco:
+	python3 $(PROJECT_DIR)/scripts/hold_buffers.py l1d_bank=$(ECO_BANK_NETLIST) l1d_cache=$(ECO_TOP_NETLIST) \
+	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
+
+# instances that the ECO moved
+.PHONY: eco-moves
+eco-moves:
+	python3 $(PROJECT_DIR)/scripts/eco_moves.py --before l1d_bank=$(BANK_DEF) l1d_cache=$(TOP_DEF) \
+	  --after l1d_bank=$(ECO_BANK_DEF) l1d_cache=$(ECO_TOP_DEF)
+
 # scan chains of the final netlists
-.PHONY: scan-shift scan-shift-l1d_bank scan-shift-l1d_cache
-scan-shift-l1d_bank scan-shift-l1d_cache:
+.PHONY: scan-shift scan-shift-eco
+SCAN_LEVELS := l1d_bank l1d_cache
+
+$(addprefix scan-shift-,$(SCAN_LEVELS)):
 	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level $(subst scan-shift-,,$@) --top-netlist $(TOP_NETLIST) \
 	  --bank-netlist $(BANK_NETLIST) --jobs $(CHECK_THREADS)
 
-scan-shift: scan-shift-l1d_bank scan-shift-l1d_cache
+$(addprefix scan-shift-eco-,$(SCAN_LEVELS)):
+	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level $(subst scan-shift-eco-,,$@) --top-netlist $(ECO_TOP_NETLIST) \
+	  --bank-netlist $(ECO_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(ECO_CHECKS_WORK)/scan/$(subst scan-shift-eco-,,$@)
 
-# every check, after the sign-off command has run at both levels
-.PHONY: own-checks
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+scan-shift-eco: $(addprefix scan-shift-eco-,$(SCAN_LEVELS))
+
+# every check, after the sign-off command has run at both levels of a revision
+.PHONY: own-checks own-checks-eco
 own-checks: flat-timing clock-tree clock-slew slvt-share hold-buffers scan-shift
+own-checks-eco: flat-timing-eco clock-tree-eco clock-slew-eco slvt-share-eco hold-buffers-eco eco-moves scan-shift-eco
 
 # each check must fail on a copy of its input with a fault put in
-.PHONY: check-selftest
+.PHONY: check-selftest check-selftest-eco
 check-selftest:
 	python3 $(PROJECT_DIR)/tests/slvt_share_faults.py l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 	python3 $(PROJECT_DIR)/tests/hold_buffers_faults.py l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 	python3 $(PROJECT_DIR)/tests/scan_shift_faults.py --bank-netlist $(BANK_NETLIST) --jobs $(CHECK_THREADS)
 	python3 $(PROJECT_DIR)/tests/flat_sta_faults.py --tool $(FLAT_STA) --jobs $(CHECK_THREADS) $(FLAT_INPUTS)
+
+# the second revision's own checks: moved instances, the ECO's added cells, and the clock-pin
+# slew at the fast corner
+check-selftest-eco: $(ECO_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/tests/eco_moves_faults.py --before l1d_bank=$(BANK_DEF) l1d_cache=$(TOP_DEF) \
+	  --after l1d_bank=$(ECO_BANK_DEF) l1d_cache=$(ECO_TOP_DEF)
+	python3 $(PROJECT_DIR)/tests/hold_buffers_faults.py l1d_bank=$(ECO_BANK_NETLIST) l1d_cache=$(ECO_TOP_NETLIST) \
+	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
+	python3 $(PROJECT_DIR)/tests/clock_slew_faults.py $(filter %func_FF.rpt,$^) $(filter-out %func_FF.rpt,$^)
 
 .PHONY: FORCE
 FORCE:

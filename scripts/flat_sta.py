@@ -23,7 +23,8 @@ FAMILIES = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 # the specification's clock targets, measured flat from the clk port
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
-# the tree is built to this transition at the slow corner
+# The tree is built to this transition at the slow corner. Where the constraints limit the clock
+# paths' transition, every corner is held to it.
 CLOCK_SLEW_LIMIT_PS = 75.0
 
 
@@ -245,15 +246,16 @@ def clock_slew(args):
         print("%s %s: %d clock tree pins, worst slew %.1f ps at %s (%s)" % (mode, corner, len(pins), worst[1], worst[0], worst[2]))
         if corner not in worst_at or worst[1] > worst_at[corner][0]:
             worst_at[corner] = (worst[1], mode)
-        if corner == "SS":
+        if corner in args.corners:
             over = sorted((p for p in pins if p[1] > args.limit), key=lambda pin: -pin[1])
             if over:
                 faults.append("%d clock pins over %.0f ps in %s %s, worst %s" % (
                     len(over), args.limit, mode, corner, ", ".join("%s %.1f" % (p[0], p[1]) for p in over[:5])))
     for fault in faults:
         print("FAIL: %s" % fault)
-    print("clock_slew: %s, worst clock-pin slew %.1f ps at SS (limit %.0f), %.1f ps at FF" % (
-        "FAIL" if faults else "PASS", worst_at["SS"][0], args.limit, worst_at["FF"][0]))
+    figures = ["%.1f ps at %s%s" % (worst_at[corner][0], corner, " (limit %.0f)" % args.limit if corner in args.corners else "")
+               for corner in CORNERS]
+    print("clock_slew: %s, worst clock-pin slew %s" % ("FAIL" if faults else "PASS", ", ".join(figures)))
     return 1 if faults else 0
 
 
@@ -290,6 +292,7 @@ def main():
     judge = commands.add_parser("clock-slew", help="slew at every pin of the clock trees")
     judge.add_argument("reports", nargs="+")
     judge.add_argument("--limit", type=float, default=CLOCK_SLEW_LIMIT_PS)
+    judge.add_argument("--corners", nargs="+", choices=CORNERS, default=["SS"], help="the corners held to the limit")
     judge.set_defaults(run=clock_slew)
 
     args = parser.parse_args()

@@ -1,4 +1,4 @@
-"""Instances of a gate-level Verilog netlist, and the sizes of their LEF masters."""
+"""Instances of a gate-level Verilog netlist or of a DEF, and the sizes of their LEF masters."""
 
 import os
 import re
@@ -62,6 +62,7 @@ def logic_cells(path, top):
 
 
 def lef_sizes(paths):
+    """(width, height) in um of every MACRO in the LEF files."""
     sizes = {}
     for path in paths:
         if not os.path.isfile(path):
@@ -73,8 +74,41 @@ def lef_sizes(paths):
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
                 elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = float(words[1]) * float(words[3])
+                    sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def def_components(path):
+    """{name: (master, x, y, orientation)} of every component in a DEF, with None for the place
+    of an unplaced one."""
+    if not os.path.isfile(path):
+        raise NetlistError("no DEF at %s" % path)
+    with open(path) as design:
+        text = design.read()
+    found = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, flags=re.M | re.S)
+    if not found:
+        raise NetlistError("%s has no COMPONENTS section" % path)
+    components = {}
+    for statement in found.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise NetlistError("%s: cannot read the component '%s'" % (path, " ".join(words)[:80]))
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        name = words[1].replace("\\", "")
+        components[name] = (words[2],) + ((int(place.group(1)), int(place.group(2)), place.group(3)) if place else (None, None, None))
+    if len(components) != int(found.group(1)):
+        raise NetlistError("%s declares %s components and lists %d" % (path, found.group(1), len(components)))
+    return components
+
+
+def verdict(check, faults, figure):
+    """Prints the faults and the check's last line, and gives its exit code."""
+    for fault in faults:
+        print("FAIL: %s" % fault)
+    print("%s: %s, %s" % (check, "FAIL" if faults else "PASS", figure))
+    return 1 if faults else 0
 
 
 def level_netlists(pairs, build):

@@ -42,12 +42,9 @@ def main():
         print("slvt_share: FAIL, %s" % error)
         return 1
 
-    for fault in faults:
-        print("FAIL: %s" % fault)
     worst = max(shares)
-    print("slvt_share: %s, at most %.1f%% SLVT cells (%s), limit %.0f%% per level" % (
-        "FAIL" if faults else "PASS", worst[0], worst[1], args.limit))
-    return 1 if faults else 0
+    figure = "at most %.1f%% SLVT cells (%s), limit %.0f%% per level" % (worst[0], worst[1], args.limit)
+    return netlist.verdict("slvt_share", faults, figure)
 
 
 if __name__ == "__main__":

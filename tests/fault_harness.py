@@ -74,17 +74,24 @@ def run(faults, check, put_in, prefix=""):
     return tally.summary()
 
 
-def run_on_levels(faults, script, description):
-    """Faults in the bank's netlist, for a check that takes LEVEL=NETLIST pairs."""
+def run_on_levels(faults, script, description, file_name="faulty.v", option=None, reference=None):
+    """Faults in the bank's file, for a check that takes LEVEL=FILE pairs, after option where one
+    is named. The pairs given after reference go to the check unchanged."""
     parser = argparse.ArgumentParser(description=description)
-    parser.add_argument("levels", nargs=2, metavar="LEVEL=NETLIST", help="the bank's pair first")
-    args = parser.parse_args()
+    parser.add_argument(option or "levels", nargs=2, metavar="LEVEL=FILE", help="the bank's pair first")
+    if reference:
+        parser.add_argument(reference, nargs=2, required=True, metavar="LEVEL=FILE")
+    args = vars(parser.parse_args())
+    pairs = args[(option or "levels").lstrip("-")]
 
-    level, _, path = args.levels[0].partition("=")
-    with open(path) as netlist:
-        original = netlist.read()
+    level, _, path = pairs[0].partition("=")
+    with open(path) as text:
+        original = text.read()
 
     def check(copy, work):
-        pairs = args.levels if copy is None else ["%s=%s" % (level, copy), args.levels[1]]
-        return run_command([sys.executable, script] + pairs)
-    return run(faults, check, text_copy(original, "faulty.v"))
+        command = [sys.executable, script] + ([option] if option else [])
+        command += pairs if copy is None else ["%s=%s" % (level, copy), pairs[1]]
+        if reference:
+            command += [reference] + args[reference.lstrip("-")]
+        return run_command(command)
+    return run(faults, check, text_copy(original, file_name))

@@ -24,23 +24,98 @@ signoff-l1d_cache: signoff-l1d_bank final-l1d_cache
 # placement, floorplan and equivalence checks of each level
 level-checks: checks-l1d_bank checks-l1d_cache equivalence-l1d_bank equivalence-l1d_cache
 
-# hand-off views of the block: the merged GDS, the top's abstract and timing views, both levels'
-# final netlists and parasitics, and the constraints. The kit's extraction has one RC corner, so
-# each level's parasitics must be the same at every corner and are handed off once.
-HANDOFF := build/handoff
+# Hand-off views of each revision, each in a folder of its own: the merged GDS, the top's
+# abstract and timing views, both levels' final netlists and parasitics, and self-contained
+# constraints for each mode and corner. The kit's extraction has one RC corner, so each level's
+# parasitics must be the same at every corner and are handed off once. The constraints are then
+# read flat with the netlists and parasitics, each at its own corner, and the slacks set beside
+# sign-off's.
+HANDOFF := $(FLOW_WORK)/handoff
+HANDOFF_WORK := $(FLOW_WORK)/checks/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_INPUTS := $(addprefix $(PROJECT_DIR)/scripts/,handoff_sdc.py handoff_sdc.tcl flat_sta.py) $(PROJECT_DIR)/constraints/l1d_cache.sdc
+handoff_view_SS := slow
+handoff_view_TT := typical
+handoff_view_FF := fast
+
+# $(call handoff_copy,TARGET,SOURCE)
+define handoff_copy
+$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# The port delays are resolved from the tree's arrival at the corner, which is much earlier at
+# FF than at SS, so a file serves its own corner alone.
+# $(call handoff_constraints,REVISION,SIGN-OFF SUFFIX,BANK FOLDER,TOP CONSTRAINTS,CORNER)
+define handoff_constraints
+$(HANDOFF)/$(1)/l1d_cache_%_$(5).sdc: $(FLOW_WORK)/signoff/l1d_cache$(2)/layout/final.odb \
+  $(FLOW_WORK)/signoff/l1d_cache$(2)/parasitics/$(5).spef $(3)/views/l1d_bank_$(handoff_view_$(5)).lib $(HANDOFF_INPUTS) $(4)
+	mkdir -p $$(@D)
+	python3 $(PROJECT_DIR)/scripts/handoff_sdc.py --mode $$* --corner $(5) --sdc $(4) --odb $$< --spef $$(word 2,$$^) \
+	  --bank-lib $$(word 3,$$^) --work $(HANDOFF_WORK)/$(1) --out $$@
+endef
+
+# $(call handoff_revision,REVISION,SIGN-OFF SUFFIX,TOP FOLDER,BANK FOLDER,TOP CONSTRAINTS)
+define handoff_revision
+$(eval handoff_files_$(1) := $(addprefix $(HANDOFF)/$(1)/,l1d_cache.gds l1d_cache.lef l1d_cache_slow.lib l1d_cache_fast.lib \
+  l1d_cache_typical.lib l1d_cache.v l1d_bank.v l1d_cache.spef l1d_bank.spef $(foreach session,$(HANDOFF_SESSIONS),l1d_cache_$(session).sdc) \
+  timing.txt))
+
+$(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache.gds,$(3)/l1d_cache_final.gds)
+$(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache$(view),$(3)/views/l1d_cache$(view))))
+$(foreach level,l1d_cache l1d_bank,$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(level).v,$(FLOW_WORK)/signoff/$(level)$(2)/layout/final.v)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(1),$(2),$(4),$(5),$(corner))))
+
+$(HANDOFF)/$(1)/%.spef: $(addprefix $(FLOW_WORK)/signoff/%$(2)/parasitics/,SS.spef TT.spef FF.spef)
+	cmp $$(word 1,$$^) $$(word 2,$$^)
+	cmp $$(word 1,$$^) $$(word 3,$$^)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# flat readings, each mode at each corner with that corner's constraints
+$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) &: \
+  $(addprefix $(HANDOFF)/$(1)/,l1d_cache.v l1d_bank.v l1d_cache.spef l1d_bank.spef $(foreach session,$(HANDOFF_SESSIONS),l1d_cache_$(session).sdc)) \
+  $(addprefix $(PROJECT_DIR)/scripts/,handoff_timing.py handoff_sdc.py flat_sta.py flat_sta.tcl)
+	mkdir -p $(HANDOFF_WORK)/$(1)/flat
+	printf '%s\n' $(subst _, ,$(HANDOFF_SESSIONS)) | paste -d ' ' - - | xargs -P $(CHECK_THREADS) -L 1 sh -c \
+	  'python3 $(PROJECT_DIR)/scripts/handoff_timing.py read --tool $(FLAT_STA) --mode $$$$0 --corner $$$$1 \
+	    --sdc $(HANDOFF)/$(1)/l1d_cache_$$$${0}_$$$$1.sdc --report $(HANDOFF_WORK)/$(1)/flat/$$$${0}_$$$$1.rpt \
+	    --work $(HANDOFF_WORK)/$(1)/flat --top-netlist $(HANDOFF)/$(1)/l1d_cache.v --bank-netlist $(HANDOFF)/$(1)/l1d_bank.v \
+	    --top-spef $(HANDOFF)/$(1)/l1d_cache.spef --bank-spef $(HANDOFF)/$(1)/l1d_bank.spef'
+
+$(HANDOFF)/$(1)/timing.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) \
+  $(FLOW_WORK)/signoff/l1d_bank$(2)/report.json $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json $(PROJECT_DIR)/scripts/handoff_timing.py
+	python3 $(PROJECT_DIR)/scripts/handoff_timing.py compare --revision $(1) --out $$@ \
+	  --reports $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) \
+	  --signoff $(FLOW_WORK)/signoff/l1d_bank$(2)/report.json $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json || { rm -f $$@; exit 1; }
+
+# files of an earlier set of views leave the folder, so that it holds what SHA256SUMS lists
+$(HANDOFF)/$(1)/SHA256SUMS: $(handoff_files_$(1))
+	rm -f $(filter-out $(handoff_files_$(1)) $(HANDOFF)/$(1)/SHA256SUMS,$(wildcard $(HANDOFF)/$(1)/*))
+	cd $(HANDOFF)/$(1) && sha256sum $(notdir $(handoff_files_$(1))) > SHA256SUMS
+
+.PHONY: handoff-$(1) handoff-selftest-$(1)
+handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
+	cat $(HANDOFF)/$(1)/timing.txt
+
+# the comparison must fail on readings with a fault put in
+handoff-selftest-$(1): $(HANDOFF)/$(1)/timing.txt
+	python3 $(PROJECT_DIR)/tests/handoff_timing_faults.py --signoff $(FLOW_WORK)/signoff/l1d_bank$(2)/report.json \
+	  $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json --reports $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt)
+endef
+
+# the first revision, and the ECO's second once its sign-off has run
+$(eval $(call handoff_revision,rev1,,$(FLOW_WORK)/l1d_cache,$(FLOW_WORK)/l1d_bank,$(PROJECT_DIR)/constraints/l1d_cache.sdc))
+ifneq ($(wildcard $(FLOW_WORK)/signoff/l1d_cache_eco/layout/final.v),)
+$(eval $(call handoff_revision,rev2,_eco,$(FLOW_WORK)/eco/l1d_cache,$(FLOW_WORK)/eco/l1d_bank,$(PROJECT_DIR)/eco/constraints/l1d_cache.sdc))
+else
+.PHONY: handoff-rev2
+handoff-rev2:
+	@echo "handoff-rev2: no second-revision sign-off in $(FLOW_WORK)/signoff/l1d_cache_eco, nothing written"
+endif
+
 .PHONY: handoff
-handoff: views-l1d_cache
-	test -f build/signoff/l1d_cache/layout/final.v -a -f build/signoff/l1d_bank/layout/final.v
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp build/l1d_cache/l1d_cache_final.gds $(HANDOFF)/l1d_cache.gds
-	cp build/l1d_cache/views/l1d_cache.lef build/l1d_cache/views/l1d_cache_*.lib $(HANDOFF)/
-	cp build/signoff/l1d_cache/layout/final.v $(HANDOFF)/l1d_cache.v
-	cp build/signoff/l1d_bank/layout/final.v $(HANDOFF)/l1d_bank.v
-	for level in l1d_cache l1d_bank; do \
-	  cmp build/signoff/$$level/parasitics/SS.spef build/signoff/$$level/parasitics/TT.spef && \
-	  cmp build/signoff/$$level/parasitics/SS.spef build/signoff/$$level/parasitics/FF.spef && \
-	  cp build/signoff/$$level/parasitics/SS.spef $(HANDOFF)/$$level.spef || exit 1; \
-	done
-	cp constraints/l1d_cache.sdc $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+handoff: handoff-rev1 handoff-rev2

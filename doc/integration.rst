@@ -57,7 +57,11 @@ The block's own static IR drop is held to 2% at the top and 1% inside each bank,
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the signed-off block in ``build/handoff``, with a SHA256SUMS file.
+Both steppings are delivered, each from its own revision of the block.
+The first revision serves the first stepping and the second serves the second stepping, which adopts the 10 ps hold uncertainty and the 75 ps transition limit.
+The second revision is an ECO of the first's routed databases.
+``make handoff`` writes the views of each revision in a folder of its own with a SHA256SUMS file, ``build/handoff/rev1`` and ``build/handoff/rev2``.
+``make handoff-rev1`` and ``make handoff-rev2`` write one revision alone, and the second is written only once its sign-off has run.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +79,75 @@ Hand-off views
      - final netlists of the top and of the bank partition, which the top instantiates four times
    * - ``l1d_cache.spef``, ``l1d_bank.spef``
      - extracted parasitics of each level, as sign-off read them. The kit has one RC corner, so they serve every corner.
-   * - ``l1d_cache.sdc``
-     - the top's constraints, in func mode unless ``SIGNOFF_MODE`` names shift
+   * - ``l1d_cache_func_SS.sdc`` to ``l1d_cache_shift_FF.sdc``
+     - the top's constraints, self-contained, one file for each mode (func, shift) and corner (SS, TT, FF)
+   * - ``timing.txt``
+     - worst setup and hold slack of each mode and corner, read flat with that corner's constraints, the netlists and the parasitics, beside sign-off's figures
 
-The constraints take the port budgets from the mean clock arrival at the registers once the tree is built, with the procedures that the sign-off command's SDC support file provides, which the first line sources from the command's install.
+The revisions differ as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - rev1
+     - rev2
+   * - Hold uncertainty on ``clk`` and ``reg_clk``
+     - 5 ps
+     - 10 ps
+   * - Maximum transition
+     - 100 ps on the design
+     - 75 ps on the design and on the clock paths
+   * - Cells
+     - those of the layout flow
+     - the first revision's, with cells resized and data-path cells added by the ECO, and at most 3% of the instances moved
+
+The ECO keeps the clock tree's structure, the macros, the pins and the outlines, so the abstract is the same in both revisions.
+
+The constraints are written by ``scripts/handoff_sdc.py`` from the top's constraints of the revision.
+The project's constraints count the port delays from the mean clock arrival at the registers, through procedures of the sign-off command's support file.
+For the hand-off they are read on the final database and parasitics once for each mode and corner, with that corner's libraries and bank view.
+Each such delay is then written to count from the clock edge at the port, with the arrival at a reference register near the mean added to an input delay and taken off an output delay, so no support file is sourced.
+The late arrival goes into the ``-max`` delays and the early arrival into the ``-min`` delays.
+The reference registers and their arrivals stand in each file's first lines.
+A derate that the constraints put on every instance of a RAM is given on its library cell, so that the banks' RAMs take it too where the netlists are read flat.
+
+The clock tree is faster at the fast corner, so the same budget gives different numbers at each corner, and each file must be read at its own corner only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 20 18 18
+
+   * - Corner
+     - Constraints
+     - Timing view
+     - ``clk`` arrival in rev1, late and early
+     - ``reg_clk`` arrival in rev1, late and early
+   * - SS
+     - ``l1d_cache_func_SS.sdc``, ``l1d_cache_shift_SS.sdc``
+     - ``l1d_cache_slow.lib``
+     - 528.9 and 457.8 ps
+     - 94.0 and 78.4 ps
+   * - TT
+     - ``l1d_cache_func_TT.sdc``, ``l1d_cache_shift_TT.sdc``
+     - ``l1d_cache_typical.lib``
+     - 390.0 and 339.6 ps
+     - 65.2 and 54.8 ps
+   * - FF
+     - ``l1d_cache_func_FF.sdc``, ``l1d_cache_shift_FF.sdc``
+     - ``l1d_cache_fast.lib``
+     - 310.4 and 271.0 ps
+     - 48.9 and 41.3 ps
+
+The 430 ps input budget of the load and store ports, for example, is written as 958.9 ps at SS and 740.4 ps at FF.
+A file read at another corner is off by the difference in arrival, and is too tight on input setup and output hold where the tree is faster than the file assumes.
+Read flat at FF, the SS files of rev1 give -5.4 ps setup and -113.2 ps hold (819 endpoints), against 213.1 ps and 12.6 ps from the FF files.
+
+``timing.txt`` must agree with sign-off within 2 ps for every mode and corner, against the lower of the two levels' figures, since sign-off times each level alone.
+Where the bank's figure is that of a path at one of its ports, sign-off times it against the bank's own port budget.
+Read flat, that path runs through the top's logic instead, so the reading is held to the top's figure.
+In rev1 this applies to setup in func mode at TT and FF.
+
 The timing views leave out path exceptions given with ``-through`` or ``-to``, so they can be tighter than the block.
 The macros have a typical view only, so the figures that rest on them are estimates.

@@ -20,7 +20,7 @@ Closed:
 - RTL of both levels at full size, a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). All runs pass.
 - Both levels routed with GDS, and signed off by the sign-off command (bank 28 checks, top 30 checks), from a clean checkout by `make signoff`.
 - The project's own checks on the final netlists and parasitics: flat timing across the levels in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold-cell area, scan shift through every chain, the four-state reset run, and the placement, floorplan and equivalence checks of both levels. Each own check was seen to fail on planted faults: the checks on final netlists in `make check-selftest`, the placement and floorplan checks in CI. The equivalence proof is the equivalence program's own.
-- Hand-off views from `make handoff`: merged GDS, the top's LEF and Liberty at SS, TT and FF, both levels' netlists and parasitics, and the constraints (see the integration notes, Hand-off views).
+- Hand-off views from `make handoff`: merged GDS, the top's LEF and Liberty at SS, TT and FF, both levels' netlists and parasitics, and self-contained constraints for each mode and corner. In rev1 each constraints file, read flat at its own corner, agrees with sign-off within 2 ps, and the comparison was seen to fail on planted faults (`make handoff-selftest-rev1`; see the integration notes, Hand-off views).
 - CI (`make test`) runs the lock, design, bench, coverage and mutant checks of both levels, the bank through global placement with its flow, floorplan and equivalence checks, and the early sign-off of both levels.
 
 Open:
@@ -79,7 +79,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 | Command | What it does | Time on 8 threads |
 |---|---|---|
 | `make signoff` | both levels from RTL to GDS, the sign-off command at each level, the own checks and the hand-off views | about an hour from a clean checkout (S1) |
-| `make handoff` | the hand-off views in `build/handoff` from the signed-off build | under a minute |
+| `make handoff` | the hand-off views of each revision in `build/handoff` from the signed-off build, and their flat timing at every corner | about 4 minutes a revision |
 | `make own-checks` | the own checks on what the last sign-off left in `build/signoff` | about 8 minutes |
 | `make check-selftest` | each own check on inputs with planted faults, which must fail | about 5 minutes |
 | `make model` | the two protocol models | about 3 minutes |

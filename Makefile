@@ -1,5 +1,6 @@
 # layout flow, synthesis, equivalence and own-check rules
 include tools/tools.mk
+include eco/eco.mk
 -include model/murphi/model.mk
 
 SIGNOFF_THREADS ?= 8

@@ -10,17 +10,32 @@ SIGNOFF_THREADS ?= 8
 test:
 	python3 scripts/ci.py
 
-# every level from a clean checkout to GDS, the sign-off command at each level, then the project's
-# own checks and the hand-off views
-.PHONY: signoff signoff-l1d_bank signoff-l1d_cache level-checks
-signoff: signoff-l1d_cache
-	$(MAKE) -k level-checks own-checks handoff
+# every level of both revisions from a clean checkout to GDS, the sign-off command at each, then
+# the project's own checks of both revisions and their hand-off views
+.PHONY: signoff signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
+signoff: signoff-l1d_cache signoff-l1d_cache_eco
+	$(MAKE) -k level-checks own-checks own-checks-eco handoff
 
 signoff-l1d_bank: final-l1d_bank views-l1d_bank
 	signoff run signoff/l1d_bank.toml --out build/signoff/l1d_bank -j $(SIGNOFF_THREADS)
 
 signoff-l1d_cache: signoff-l1d_bank final-l1d_cache
 	signoff run signoff/l1d_cache.toml --out build/signoff/l1d_cache -j $(SIGNOFF_THREADS)
+
+# The ECO of a level reads the parasitics that the first revision's sign-off extracted.
+signoff-l1d_bank_eco: signoff-l1d_bank views-eco-l1d_bank
+	signoff run signoff/l1d_bank_eco.toml --out build/signoff/l1d_bank_eco -j $(SIGNOFF_THREADS)
+
+signoff-l1d_cache_eco: signoff-l1d_cache signoff-l1d_bank_eco views-eco-l1d_cache
+	signoff run signoff/l1d_cache_eco.toml --out build/signoff/l1d_cache_eco -j $(SIGNOFF_THREADS)
+
+# the release bars at every level of both revisions, after make signoff
+RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco
+.PHONY: release
+release:
+	for config in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out build/release/$$config -j $(SIGNOFF_THREADS) || exit 1; \
+	done
 
 # placement, floorplan and equivalence checks of each level
 level-checks: checks-l1d_bank checks-l1d_cache equivalence-l1d_bank equivalence-l1d_cache

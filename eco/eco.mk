@@ -29,6 +29,7 @@ eco_setting = $(shell sed -n 's/^export $(2) = //p' $(PROJECT_DIR)/flow/$(1)/con
 ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 0
 ECO_MOVE_PERCENT := 3
+ECO_ROUNDS ?= 6
 
 # what a round reads
 eco_key_files = $(call eco_base,$(1))/6_final.odb $(call eco_parasitics,$(1))/SS.spef $(call eco_parasitics,$(1))/FF.spef \
@@ -49,21 +50,25 @@ eco_run = { ECO_SDC=$(ECO_DIR)/constraints/$(1).sdc ECO_SLOW_LIBS='$(call eco_li
 define eco_level
 $(ECO_WORK)/$(1)/keys/eco.key: $(call eco_base_done,$(1)) $(call eco_parasitics,$(1))/SS.spef $(call eco_parasitics,$(1))/FF.spef \
   $(eco_inputs_$(1)) FORCE
-	@$$(call content_key,$$@,$(call eco_key_files,$(1)),$(FLOW_DONT_USE) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MOVE_PERCENT))
+	@$$(call content_key,$$@,$(call eco_key_files,$(1)),$(FLOW_DONT_USE) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MOVE_PERCENT) $(ECO_ROUNDS))
 
 # The first round starts from the signed-off parasitics. Where the check on parasitics extracted
-# afresh still finds a miss, a second round repairs it from those.
+# afresh still finds a miss, the next round repairs it from those, up to ECO_ROUNDS rounds. Nets
+# that a round reroutes through crowded channels can come out several times longer than before,
+# so a round can leave new slew misses on them.
 $(ECO_WORK)/$(1)/done/eco: $(ECO_WORK)/$(1)/keys/eco.key
 	rm -rf $(ECO_WORK)/$(1)/results $(ECO_WORK)/$(1)/reports $(ECO_WORK)/$(1)/logs $(ECO_WORK)/$(1)/objects
 	mkdir -p $(ECO_WORK)/$(1)/reports
 	@echo "eco round 1 of $(1)"
 	@$$(call eco_run,$(1),eco,1,ECO_ODB=$(call eco_base,$(1))/6_final.odb \
 	  ECO_SLOW_SPEF=$(call eco_parasitics,$(1))/SS.spef ECO_FAST_SPEF=$(call eco_parasitics,$(1))/FF.spef)
-	@$$(call eco_run,$(1),check,1,ECO_ODB=$(call eco_results,$(1))/6_1_fill.odb) || { \
-	  echo "eco round 2 of $(1)"; \
-	  $$(call eco_run,$(1),eco,2,ECO_ODB=$(call eco_results,$(1))/6_1_fill.odb \
-	    ECO_SLOW_SPEF=$(ECO_WORK)/$(1)/reports/check_1.spef ECO_FAST_SPEF=$(ECO_WORK)/$(1)/reports/check_1.spef) && \
-	  $$(call eco_run,$(1),check,2,ECO_ODB=$(call eco_results,$(1))/6_1_fill.odb); }
+	@round=1; until $$(call eco_run,$(1),check,$$$$round,ECO_ODB=$(call eco_results,$(1))/6_1_fill.odb); do \
+	  if [ $$$$round -ge $(ECO_ROUNDS) ]; then echo "eco: $(1) missed its targets after $$$$round rounds"; exit 1; fi; \
+	  previous=$$$$round; round=$$$$((round + 1)); \
+	  echo "eco round $$$$round of $(1)"; \
+	  $$(call eco_run,$(1),eco,$$$$round,ECO_ODB=$(call eco_results,$(1))/6_1_fill.odb \
+	    ECO_SLOW_SPEF=$(ECO_WORK)/$(1)/reports/check_$$$$previous.spef ECO_FAST_SPEF=$(ECO_WORK)/$(1)/reports/check_$$$$previous.spef) || exit 1; \
+	done
 	$$(call orfs,$(1)) WORK_HOME=$(ECO_WORK)/$(1) FLOW_VARIANT=eco $(eco_orfs_$(1)) do-6_report do-gds
 	cp $(call eco_results,$(1))/6_final.def $(ECO_WORK)/$(1)/$(1)_final.def
 	cp $(call eco_results,$(1))/6_final.gds $(ECO_WORK)/$(1)/$(1)_final.gds

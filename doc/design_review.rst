@@ -104,9 +104,9 @@ Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protoc
      - The core's replay of line A misses before A's fill is written, so it requests A twice. A is written and a store makes it dirty. The L2 offers A again with its old copy and holds the offer. The fill of B evicts A and the L2 takes the eviction, then the held fill of A is taken and installs the old data clean, and the store is lost.
      - serious
      - A fill that is being offered while the eviction of its line is taken is marked at the port and discarded when taken. The L2 reads a fill's data when it raises ``fill_valid``.
-     - message model; case ``stale_fill_across_eviction`` (the testbench's L2 does not offer such a fill, so the bench does not reach the fix: listed as open)
+     - message model; directed test ``stale_fill_held``, and cases ``stale_fill_across_eviction`` and ``eviction_held_fills_wait``, in which the testbench's L2 raises the victim's fill before, in and after the cycle of the take, and holds the eviction for up to 200 cycles while fills wait
    * - M-2
      - A stream of fills leaves no free tag copy in the gap cycles between them, and port 1's lookup drop always lands inside a fill, so a store's lookup waits for as long as fills keep arriving.
      - minor
-     - None yet. The store waited 19 cycles in the bench. Holding ``fill_ready`` low once the lookup limit is reached, until the store has looked up, closes it in the pipeline model.
-     - pipeline model; case ``store_lookup_fill_stream`` (shows the wait, does not bound it)
+     - Cycles in which a fill of its set holds the store back count towards the lookup limit, and once the limit is reached the fill port stays closed until the store has looked up. The lookup then comes within 81 cycles, and the store responds within 61 cycles of the later of its acceptance and the previous store's response (:doc:`microarchitecture`, Store queue; :doc:`interface`, Stores).
+     - pipeline model (lookup bound); bench assertion of the store response bound; case ``store_lookup_fill_stream``

@@ -200,6 +200,11 @@ The store queue holds four stores.
 The queue drains at about one store in two cycles when its loads let it through; the bench measures the rate.
 A store that hits a clean line marks it dirty.
 
+Under any traffic on the other ports, a store responds (``st_resp_valid``) at most 61 cycles after its acceptance or after the previous store's response, whichever is later.
+Cycles in which ``evict_valid`` is high and ``evict_ready`` is low are not counted, because the store can wait for a fill of its set that waits for the L2.
+A store that meets no other request responds 8 cycles after its acceptance with a hit, and 4 cycles after with a miss.
+A reset of the ``clk`` side drops the stores in the queue without a response (see Resets).
+
 Fills and evictions
 -------------------
 
@@ -208,6 +213,10 @@ In any cycle, at most one of ``st_req_ready`` and ``fill_ready`` is high.
 ``fill_ready`` rises in the cycle after a fill ends, and otherwise only for a fill that was offered and not taken in the cycle before, so a new fill is accepted at the earliest in the second cycle of its offer. The L2 must therefore raise ``fill_valid`` without waiting for ``fill_ready``, and hold it with ``fill_addr`` and ``fill_data`` until the fill is taken.
 While a fill waits and the store queue has room, the two ports take turns: each is high in every other cycle.
 Only one fill is in progress at a time, and ``fill_ready`` stays low from acceptance until the fill ends.
+
+A store that has waited eight cycles for its tag lookup closes the fill port until it has looked up, and the port can open again at the latest in the cycle of the store's response.
+In that time ``fill_ready`` stays low, ``st_req_ready`` is high whenever the queue has room, and a fill that ends raises ``fill_ready`` up to four cycles later than it would otherwise.
+This keeps a stream of fills to the store's set from holding the store back without a bound.
 
 If the fill's line is already present, the fill is discarded: nothing is written, the discard counter counts it and ``STATUS.FILL_DISCARDED`` is set.
 The cached copy is kept because it can hold newer stores.
@@ -258,6 +267,8 @@ Ordering where requests meet
      - It misses until the fill has written the line.
    * - A store to a line whose fill is in progress
      - It misses if it looks up before the fill's write, and hits after it. A store to the fill's set does not look up while the fill is in progress.
+   * - A store, and a stream of fills to its set
+     - The store looks up between two fills, and responds within the bound given under Stores. Whether it hits depends on whether a fill of the stream replaces its line first, and is free.
    * - Register writes and the counters in one cycle
      - The write wins: the counter takes the written value.
    * - A register access during a ``clk`` reset

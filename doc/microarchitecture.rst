@@ -62,7 +62,7 @@ A shared pair is only accepted when both ports are ready, which means w(a-1) = 0
 Ready of a port is also dropped for one cycle, decided one cycle ahead, when:
 
 - a fill reads tag copy 0 (port 0),
-- a store has waited eight cycles for a tag lookup (port 1, so that copy 1 is free). This is decided before the eighth cycle's grant is known, so the ready also drops when that grant comes,
+- a store has waited eight cycles for a tag lookup and no fill of its set holds it back (port 1, so that copy 1 is free). This is decided before the eighth cycle's grant is known, so the ready also drops when that grant comes, and it drops again in every later cycle until the lookup,
 
 and both ports are held low:
 
@@ -101,7 +101,41 @@ Lookup
    A copy is read for every accepted load, also for one that leaves it to a store, so that its enable does not wait for the compare.
    A store to a set that has a fill in progress does not look up.
    The compare follows one cycle later.
-   After eight cycles without a lookup, port 1's ready drops for one cycle so that copy 1 becomes free.
+   After eight cycles without a lookup, port 1's ready drops so that copy 1 becomes free (see Array slot and ready).
+   Cycles in which a fill of the entry's set holds it back count towards the eight.
+   From the same decision a register in the queue closes the fill port, also when a fill of the set holds the entry back in that cycle, because a stream of fills to the set could otherwise cover every cycle in which the drop frees a copy.
+   The register is fed from registers alone, so it is cleared by the compare that follows the lookup rather than by the late grant, and ``fill_ready`` follows it a cycle later. ``fill_ready`` is therefore low from the second cycle after the eighth through the second cycle after the lookup.
+
+Lookup bound
+   Counted from the cycle in which an entry becomes the oldest new one (cycle 0), and leaving out the cycles in which the L2 holds off an eviction, the entry looks up within the cycles below.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 52 24 24
+
+      * - Part
+        - No older store
+        - Three older stores
+      * - cycle in which the blocking fill ends its wait
+        - 8
+        - 54
+      * - cycles from there to the fill's tag write
+        - 25
+        - 25
+      * - cycles until port 1's drop frees copy 1
+        - 2
+        - 2
+      * - lookup at the latest in cycle
+        - 35
+        - 81
+
+   Port 1's drop is decided in every cycle from cycle 7 in which no fill of the set holds the entry back, and a fill holds it back only from the second cycle after its acceptance.
+   A fill accepted in cycle 7 or 8 therefore comes too late, and the closed port lets no later one in, so only a fill of the set accepted by cycle 6 can block the lookup.
+   That fill ends its wait in cycle 8 at the earliest, and not before the older looked-up stores of its set have left the queue.
+   A store at the arrays takes at most 16 cycles while it stays below eight failed tries (a read, seven failed writes each followed by a cycle with the kept chunk, and the write), and at most 20 once the load ports are held, after which the next store meets no line read.
+   Three older stores, the first reading in cycle 1, take at most 16, 16 and 20 cycles, so the last leaves the queue in cycle 53.
+   From the end of its wait the fill needs four cycles to read its tags, compare and issue the evict read, twelve for the evict read (eight failed tries, three more from loads accepted before the hold, and the read), four to load and hand over the victim, and five for the window and the write.
+   Port 1's drop is decided in the cycle after the tag write and frees copy 1 in the next.
 
 Array access
    Only the oldest entry reaches the arrays, from the second cycle after its compare.
@@ -125,6 +159,7 @@ Fills
 A fill is held in the fill buffer (address and 512 bits) at the east end of the top.
 The buffer takes the port's address and data, behind a clock gate, in every cycle in which the port is open.
 The port opens in the cycle after a fill ends and otherwise only for a fill that was offered and not taken in the cycle before, which a register at the port records. The store port is open in every other cycle with room, so it keeps its full rate while no fill waits, and the two take turns while both have work.
+While a store's lookup keeps the port closed (see Store queue), the store port is open in every cycle with room, and a fill that ends in that time opens the fill port once the store has looked up, so that its end still shows at the port.
 The rest of the top sees the fill from the cycle after its acceptance, by a registered acceptance and a second copy of the line, so step 1 begins in the second cycle after the acceptance.
 
 1. Wait until no store to the fill's set has looked up or is looking up (an older store always makes progress, so this ends).

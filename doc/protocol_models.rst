@@ -84,13 +84,20 @@ Fields that no later cycle reads are undefined, which keeps idle loads, entries 
      - A cached line that differs from the L2's copy is dirty, or its dirty bit is written in that cycle. An absent line is current in the L2. A clean victim matches the L2.
    * - starvation
      - Neither the store queue nor the fill goes 16 cycles without a step, not counting cycles in which the L2 holds off an eviction.
+   * - lookup bound
+     - The oldest new store waits at most ``LOOKUP_BOUND`` cycles for its tag lookup, not counting cycles in which the L2 holds off an eviction.
 
 The design's limit of eight cycles or tries before a port hold is reduced in the model, because only a few loads can be in flight and the holds would otherwise be unreachable.
 The pipeline model is run in three sizes, which ``make model`` derives from the constants at the top of the file.
 
+The lookup bound of each size is the least that holds: one cycle less fails with a counterexample.
+It is made of the same parts as the design's bound (:doc:`microarchitecture`, Store queue). Once the store has waited the lookup limit the fill port is closed, so one fill of its set at most holds it back. That fill first waits for the older looked-up stores of its set, each of which reaches the arrays within its try limit, then reads its tags, reads its victim within its try limit and writes. The store then looks up after port 1's next drop.
+In the ``pipeline`` size the counterexample to a bound of 18 has one older store that keeps the fill waiting for 6 cycles, the fill's 12 cycles from its tag read to its write, and 2 more cycles to the drop. One of these 20 cycles is an offer that the L2 holds off, which is not counted.
+The design has up to three older stores, a limit of eight tries and its own cycle timing, which make the parts 54, 25 and 2 cycles (81 in all, or 35 without an older store).
+
 .. list-table:: Sizes of the pipeline model
    :header-rows: 1
-   :widths: 22 10 10 14 14 14 16
+   :widths: 20 8 8 12 12 10 12 18
 
    * - Size
      - Sets
@@ -98,6 +105,7 @@ The pipeline model is run in three sizes, which ``make model`` derives from the 
      - Loads in flight
      - Store queue
      - Limits
+     - Lookup bound
      - Covers
    * - ``pipeline``
      - 1
@@ -105,6 +113,7 @@ The pipeline model is run in three sizes, which ``make model`` derives from the 
      - 2
      - 2
      - 2
+     - 19
      - stores, fills and holds in one set
    * - ``pipeline_three_loads``
      - 1
@@ -112,6 +121,7 @@ The pipeline model is run in three sizes, which ``make model`` derives from the 
      - 3
      - 1
      - 1
+     - 12
      - waits and the ready rules
    * - ``pipeline_two_sets``
      - 2
@@ -119,6 +129,7 @@ The pipeline model is run in three sizes, which ``make model`` derives from the 
      - 1
      - 2
      - 2
+     - 15
      - stores and fills in different sets
 
 Every size has one way, one chunk per line (a single bank), two line-buffer entries (one per port) and one data bit.
@@ -141,14 +152,15 @@ These later changes are not modelled:
 - the store lookup's free-copy rule by the same line as the port's previous load;
 - a store at the arrays from the second cycle after its compare, with its command prepared a cycle ahead, and the next entry's read in the cycle of the head's write;
 - the fill's compare in the cycle after the registered tag words, the discard ending a cycle later, the held evict read and step 5 starting in the second cycle after the eviction handshake;
-- the lookup-wait drop of port 1 decided before the eighth cycle's grant.
+- the lookup-wait drop of port 1 decided before the eighth cycle's grant, and repeated in every later cycle until the lookup, where the model drops the ready once in every limit;
+- the fill port closed from the second cycle after the lookup limit and opened again in the third cycle after the lookup, because the hold and ``fill_ready`` are registers, where the model refuses fills from the cycle after the limit until the lookup, and a fill end that the closed port shows late.
 
 An allocation written in cycle 1, with the last cycle's allocations matched as extra entries, behaves as the model's entry that is written at the end of cycle 0, and the model's ``pending`` bit is a check only.
 
 Results
 -------
 
-The figures below were produced by ``make model`` on 4 threads.
+The figures below were produced by ``make model`` with ``MODEL_THREADS=3``.
 
 .. list-table::
    :header-rows: 1
@@ -161,19 +173,19 @@ The figures below were produced by ``make model`` on 4 threads.
    * - ``messages``
      - 1,766,781
      - 8,630,288
-     - 15
+     - 17
    * - ``pipeline``
-     - 1,837,621
-     - 5,649,529
-     - 32
+     - 3,861,853
+     - 10,419,461
+     - 84
    * - ``pipeline_three_loads``
-     - 1,800,954
-     - 5,935,790
-     - 39
+     - 1,808,754
+     - 5,943,846
+     - 51
    * - ``pipeline_two_sets``
-     - 2,848,654
-     - 7,966,387
-     - 60
+     - 5,366,384
+     - 13,262,193
+     - 141
 
 With the rules that the models contain, no check fails.
 Each of those rules was first found missing by a counterexample, listed below, and each counterexample was seen again when its rule was taken out of a copy of the model.
@@ -205,8 +217,10 @@ Findings
      - A store to line 0 waits while a fill of its set is in progress. In the cycle after the fill's w4, both ports accept loads that miss the buffers, so neither tag copy is free, and the L2's next fill of the set is accepted. Port 1's drop at the lookup limit falls inside a fill each time, where it does not help. With fills of lines 0 and 1 in turn, the store never looks up.
      - When the lookup limit is reached, ``fill_ready`` stays low until the oldest new store has looked up.
 
-The fourth rule is in :doc:`microarchitecture` (Line buffers).
+The fourth rule is in :doc:`microarchitecture` (Line buffers), and the fifth in :doc:`microarchitecture` (Store queue).
 The others are decisions of the models that the specification does not yet state.
+
+With the fifth rule taken out of a copy of the ``pipeline`` size, the starvation check fails after 20 cycles, and with that check's limit raised to 40 the lookup bound fails after 23 cycles. The store to line 0 waits through fills of lines 1 and 0, each accepted in the cycle after the last one's w4.
 
 Decisions
 ---------
@@ -239,4 +253,4 @@ Tests
    * - ``lb_match_and_reallocate.case``
      - entry matched and reallocated in one cycle
    * - ``store_lookup_fill_stream.case``
-     - store lookup starved by a stream of fills. The case format has no bound for a store's response, so the run's printed response cycle shows the wait.
+     - store lookup starved by a stream of fills, checked against the store response bound (:doc:`interface`, Stores)

@@ -4,6 +4,10 @@ package l1d_model_pkg;
   localparam int WAYS = 4;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
+  // most cycles from the later of a store's acceptance and the previous store's response to its
+  // response, leaving out the cycles in which evict_valid is high and evict_ready low
+  localparam int STORE_RESPONSE_BOUND = 61;
+
   // a store with no byte enabled may or may not set the dirty bit
   typedef enum bit [1:0] {CLEAN, DIRTY, MAYBE_DIRTY} dirt_e;
 

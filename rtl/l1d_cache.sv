@@ -143,6 +143,7 @@ module l1d_cache (
   logic                  lookup_grant;
   logic                  lookup_copy;
   logic                  lookup_drop_next;
+  logic                  lookup_starved;
   logic                  store_set_busy;
   logic                  store_write_busy;
   logic                  store_start_allowed_next;
@@ -485,6 +486,7 @@ module l1d_cache (
     .tag0_rdata       (tag0_rdata),
     .tag1_rdata       (tag1_rdata),
     .lookup_drop_next (lookup_drop_next),
+    .lookup_starved   (lookup_starved),
     .fill_active      (fill_active),
     .fill_set         (fill_set),
     .fill_set_busy    (store_set_busy),
@@ -525,6 +527,7 @@ module l1d_cache (
     .store_room_after_pop (store_room_after_pop),
     .store_set_busy      (store_set_busy),
     .store_write_busy    (store_write_busy),
+    .store_lookup_starved (lookup_starved),
     .accepted            (fill_accepted),
     .fill_active         (fill_active),
     .fill_set            (fill_set),

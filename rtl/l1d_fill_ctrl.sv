@@ -14,6 +14,7 @@ module l1d_fill_ctrl (
 
   input  logic         store_set_busy,
   input  logic         store_write_busy,
+  input  logic         store_lookup_starved,
   output logic         accepted,
   output logic         fill_active,
   output logic [7:0]   fill_set,
@@ -78,6 +79,7 @@ module l1d_fill_ctrl (
   logic         fill_turn;
   logic         fill_waiting;
   logic         finishing;
+  logic         end_held;
   logic         port_taken;
   logic         port_load;
   logic         port_clk;
@@ -365,7 +367,17 @@ module l1d_fill_ctrl (
 
   assign finishing = (state == FILL_DISCARD) | (state == WRITE_LINE);
   assign idle_next = ((state == FILL_IDLE) & ~accepted) | (state == FILL_DISCARD) | (state == WRITE_LINE);
-  assign open_next = up_next & idle_next & (fill_waiting | finishing) & ~(store_room_after_pop & fill_turn);
+  assign open_next = up_next & idle_next & (fill_waiting | finishing | end_held) & ~(store_room_after_pop & fill_turn) & ~store_lookup_starved;
+
+  // The port stays closed while a store waits too long for its tag lookup. A fill that ends in that
+  // time opens the port once the store has looked up, so that the end still shows at the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_held <= 1'b0;
+    end else begin
+      end_held <= (end_held | finishing) & ~open_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

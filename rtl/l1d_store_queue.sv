@@ -19,6 +19,7 @@ module l1d_store_queue (
   input  logic [127:0] tag0_rdata,
   input  logic [127:0] tag1_rdata,
   output logic         lookup_drop_next,
+  output logic         lookup_starved,
 
   input  logic         fill_active,
   input  logic [7:0]   fill_set,
@@ -88,8 +89,10 @@ module l1d_store_queue (
   logic [3:0]   compare_match;
   logic         compare_hit;
   logic [1:0]   compare_way;
+  logic         lookup_pending;
   logic         lookup_wait_q;
   logic [2:0]   starve_count;
+  logic         lookup_limit;
 
   array_state_t array_state;
   array_state_t array_next;
@@ -175,7 +178,8 @@ module l1d_store_queue (
   // tag lookup, oldest new entry first
   assign lookup_index = head + issued_all[1:0];
   assign lookup_set = entry_addr[lookup_index][9:2];
-  assign lookup_request = (issued_all != count) & ~(fill_active & (lookup_set == fill_set));
+  assign lookup_pending = issued_all != count;
+  assign lookup_request = lookup_pending & ~(fill_active & (lookup_set == fill_set));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,7 +187,7 @@ module l1d_store_queue (
       lookup_wait_q <= 1'b0;
     end else begin
       compare_valid <= lookup_grant;
-      lookup_wait_q <= lookup_request & ~lookup_grant;
+      lookup_wait_q <= lookup_pending & ~lookup_grant;
     end
   end
 
@@ -210,9 +214,11 @@ module l1d_store_queue (
     end
   end
 
-  // After eight cycles without a free tag copy, port 1 gives up its copy for a cycle. The count runs
-  // on the registered wait, so the drop is decided before this cycle's grant is known.
-  assign lookup_drop_next = lookup_request & lookup_wait_q & (starve_count >= 3'd6);
+  // After eight cycles without a lookup, port 1 gives up its copy for a cycle. The count runs on the
+  // registered wait, so the drop is decided before this cycle's grant is known. Cycles in which a
+  // fill of the entry's set blocks it also count.
+  assign lookup_limit = lookup_wait_q & (starve_count >= 3'd6);
+  assign lookup_drop_next = lookup_request & lookup_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,6 +227,18 @@ module l1d_store_queue (
       starve_count <= '0;
     end else if (starve_count != 3'd7) begin
       starve_count <= starve_count + 3'd1;
+    end
+  end
+
+  // A stream of fills to the entry's set can cover every cycle in which port 1's drop frees a copy,
+  // so from the drop on the fill port stays closed until the lookup. The flag is set with the drop
+  // and cleared by the compare after the grant, so that only registers feed it and it can cross to
+  // the fill port in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_starved <= 1'b0;
+    end else begin
+      lookup_starved <= ~compare_valid & (lookup_starved | lookup_limit);
     end
   end
 

@@ -21,6 +21,11 @@ const
   -- counting cycles in which the L2 holds off an eviction
   STALL_LIMIT: 16;
 
+  -- cycles that the oldest new store may wait for its tag lookup, not
+  -- counting cycles in which the L2 holds off an eviction. The bound is
+  -- exact for this size, and one cycle less fails.
+  LOOKUP_BOUND: 19;
+
 type
   Set: 0..SETS-1;
   Way: 0..WAYS-1;
@@ -37,6 +42,7 @@ type
   Tries: 0..TRY_LIMIT;
   LookupWait: 0..LOOKUP_LIMIT;
   Stall: 0..STALL_LIMIT;
+  LookupCycles: 0..LOOKUP_BOUND + 1;
   Cycle: 0..6;
   WindowCycle: 1..WINDOW;
   ValueSet: array [Value] of boolean;
@@ -108,6 +114,7 @@ var
   store_count: StoreCount;
   lookup_wait: LookupWait;
   lookup_starved: boolean;
+  lookup_cycles: LookupCycles;
   store_tries: Tries;
 
   -- fill and evict
@@ -261,6 +268,7 @@ begin
   store_count := 0;
   lookup_wait := 0;
   lookup_starved := false;
+  lookup_cycles := 0;
   store_tries := 0;
 
   fill_state := FILL_IDLE;
@@ -631,6 +639,7 @@ begin
   if !exists j: StoreSlot do j < store_count & store_queue[j].phase = STORE_NEW endexists then
     lookup_wait := 0;
     lookup_starved := false;
+    lookup_cycles := 0;
   endif;
   for j: StoreSlot do
     if j < store_count & store_queue[j].phase = STORE_NEW & !lookup_done then
@@ -652,8 +661,14 @@ begin
         endif;
         lookup_wait := 0;
         lookup_starved := false;
-      elsif lookup_wait < LOOKUP_LIMIT then
-        lookup_wait := lookup_wait + 1;
+        lookup_cycles := 0;
+      else
+        if lookup_wait < LOOKUP_LIMIT then
+          lookup_wait := lookup_wait + 1;
+        endif;
+        if !(fill_state = FILL_OFFER & !evict_ready) & lookup_cycles <= LOOKUP_BOUND then
+          lookup_cycles := lookup_cycles + 1;
+        endif;
       endif;
     endif;
   endfor;
@@ -949,6 +964,9 @@ begin
   wait_owed := wait_next;
 end;
 endruleset;
+
+invariant "store lookup within its bound"
+  lookup_cycles <= LOOKUP_BOUND;
 
 -- a line that differs from the L2's copy must be dirty, or have its dirty
 -- bit written in this cycle by the store at the head of the queue

@@ -7,8 +7,8 @@ MODEL_TIMEOUT ?= 600
 RUMUR ?= rumur
 
 # pipeline sizes besides the model's own, as constant=value pairs
-model_pipeline_three_loads := MAX_LOADS=3 STORE_DEPTH=1 LOOKUP_LIMIT=1 TRY_LIMIT=1
-model_pipeline_two_sets := SETS=2 LINES=3 MAX_LOADS=1
+model_pipeline_three_loads := MAX_LOADS=3 STORE_DEPTH=1 LOOKUP_LIMIT=1 TRY_LIMIT=1 LOOKUP_BOUND=12
+model_pipeline_two_sets := SETS=2 LINES=3 MAX_LOADS=1 LOOKUP_BOUND=15
 
 .PHONY: model model-rumur
 

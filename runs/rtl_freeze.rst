@@ -24,7 +24,7 @@ Changes after the first complete RTL
    * - 6974bc8
      - A fill that is held at the port while the L2 takes the eviction of the same line is discarded at its compare.
      - Review item M-1, found by the protocol models (stale_fill_across_eviction), and the directed test stale_fill_held.
-   * - pending
+   * - a63d5df
      - Cycles in which a fill of its set holds the oldest new store back count towards the lookup limit, and from the decision of port 1's drop a register in the store queue keeps the fill port closed until the store has looked up. A fill that ends in that time raises ``fill_ready`` once the store has looked up.
      - Review item M-2, found by the pipeline model. Without the hold a copy of that model fails the new lookup bound after 23 cycles, and with it the bound holds at 19 cycles, the least for the model's size. In a simulation built for the worst case a store looked up in cycle 35 and responded 61 cycles after its acceptance, which are the derived bounds, and random traffic with up to three older stores reached a lookup in cycle 69 of the 81 allowed. The bench passes with its longest store response at 31 cycles, and the fill and store rates of the drain run are unchanged.
 

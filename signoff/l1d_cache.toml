@@ -58,3 +58,9 @@ what = "unread_input"
 names = ["fill_addr[0]", "fill_addr[1]", "fill_addr[2]", "fill_addr[3]", "fill_addr[4]", "fill_addr[5]",
   "st_req_addr[0]", "st_req_addr[1]", "st_req_addr[2]", "st_req_addr[3]"]
 reason = "the interface ignores bits 5:0 of a fill's line address and bits 3:0 of a store's chunk address"
+
+# planted faults
+[[fault]]
+name = "reg_retry_kept"
+patch = "tests/faults/reg_retry_kept.patch"
+fails = "bench:run/test=resets"

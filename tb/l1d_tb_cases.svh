@@ -52,6 +52,7 @@ task automatic run_case_file(string name);
   end
 
   hazard_start(name);
+  refetch_ops.delete();
   start = cycle + 4;
   foreach (ops[i]) begin
     ops[i].at += start;
@@ -60,7 +61,7 @@ task automatic run_case_file(string name);
       OP_LOAD1: load_waiting[1].push_back(ops[i]);
       OP_STORE: store_waiting.push_back(ops[i]);
       OP_FILL: fill_waiting.push_back(ops[i]);
-      OP_EVICT_READY: control_waiting.push_back(ops[i]);
+      OP_EVICT_READY, OP_EVICT_HOLD, OP_REFETCH: control_waiting.push_back(ops[i]);
       default: registers.push_back(ops[i]);
     endcase
   end
@@ -74,9 +75,17 @@ task automatic run_case_file(string name);
       $display("  %s accepted in %0d, %s in %0d", ops[i].origin, ops[i].accepted - start,
                ops[i].hit ? "hit" : "miss", ops[i].responded - start);
     else if (ops[i].kind == OP_FILL)
-      $display("  %s accepted in %0d, ended in %0d", ops[i].origin, ops[i].accepted - start,
-               ops[i].responded - start);
+      $display("  %s accepted in %0d, %s in %0d", ops[i].origin, ops[i].accepted - start,
+               fill_outcome(ops[i]), ops[i].responded - start);
+  foreach (refetch_ops[i])
+    $display("  %s of %h raised in %0d, eviction taken in %0d, accepted in %0d, %s in %0d", refetch_ops[i].origin,
+             refetch_ops[i].addr, refetch_ops[i].at - start, refetch_ops[i].evict_taken - start,
+             refetch_ops[i].accepted - start, fill_outcome(refetch_ops[i]), refetch_ops[i].responded - start);
 endtask
+
+function automatic string fill_outcome(tb_op op);
+  return op.discarded ? "discarded" : "ended";
+endfunction
 
 task automatic run_cases();
   int list = $fopen({CASE_FOLDER, "cases.list"}, "r");

@@ -44,7 +44,7 @@ endfunction
 function automatic bit traffic_waiting();
   return load_waiting[0].size() != 0 || load_waiting[1].size() != 0 || store_waiting.size() != 0
          || fill_waiting.size() != 0 || load_driven[0] != null || load_driven[1] != null
-         || store_driven != null || fill_driven != null;
+         || store_driven != null || fill_driven != null || refetch_cycle >= 0;
 endfunction
 
 function automatic bit idle();
@@ -86,6 +86,8 @@ endtask
 task automatic quiesce(int limit);
   if (evict_mode != EVICT_LEVEL || !evict_level)
     evict_mode = EVICT_ALWAYS;
+  evict_hold_cycles = 0;
+  refetch_on = 1'b0;
   wait_idle(limit);
 endtask
 

@@ -24,12 +24,15 @@ tb_op        load_flight_op [2][$];
 int          load_flight_latency [2][$];
 bit          load_flight_paired [2][$];
 tb_op        store_flight_op [$];
+longint      store_head_from = 0;
+int          store_head_wait = 0;
 fill_record  fill_current;
 tb_op        fill_current_op;
 bit          fill_active = 1'b0;
 bit          evict_offered = 1'b0;
 bit [39:0]   evict_offered_addr;
 bit [511:0]  evict_offered_data;
+longint      evict_offer_cycle = -1;
 longint      pair_response [2][longint];
 
 // evictions taken by the L2, for directed tests
@@ -114,6 +117,7 @@ function automatic void flush_clk_side();
     pair_response[p].delete();
   end
   store_flight_op.delete();
+  store_head_wait = 0;
   fill_active = 1'b0;
   fill_current = null;
   evict_offered = 1'b0;
@@ -123,6 +127,9 @@ function automatic void flush_clk_side();
   pair_ready_cycle = -1;
   store_age = 0;
   fill_age = 0;
+  take_cycle = -1;
+  refetch_cycle = -1;
+  refetch_op = null;
   events_at_reset = events;
   lb_state = control_write_busy ? -1 : 1;
   reset_counter_anchors();
@@ -219,6 +226,10 @@ function automatic void observe_store_accept();
   if (op == null)
     op = new(OP_STORE, cycle, st_req_addr);
   op.accepted = cycle;
+  if (store_flight_op.size() == 0) begin
+    store_head_from = cycle;
+    store_head_wait = 0;
+  end
   store_flight_op.push_back(op);
   store_driven = null;
   store_driven_age = 0;
@@ -249,6 +260,7 @@ function automatic void observe_fill_accept();
   end
   if (op != null) begin
     op.accepted = cycle;
+    op.discarded = fill_current.discarded;
     if (op.expected == EXPECT_INSTALL && fill_current.discarded)
       fail($sformatf("fill of %h (%s) was expected to be installed, but %s", fill_addr, op.origin,
                      fill_current.stale ? "it was offered while the eviction of its line was taken" : "its line is present"));
@@ -365,6 +377,8 @@ function automatic void observe_store_response();
     return;
   end
   op = store_flight_op.pop_front();
+  store_head_from = cycle;
+  store_head_wait = 0;
   message = model.store_response(st_resp_hit, cycle, s);
   if (message != "")
     fail(message);
@@ -392,6 +406,7 @@ function automatic void observe_evict();
     evict_offered = 1'b1;
     evict_offered_addr = evict_addr;
     evict_offered_data = evict_data;
+    evict_offer_cycle = cycle;
   end
   else if (evict_addr != evict_offered_addr || evict_data != evict_offered_data)
     fail($sformatf("eviction of %h changed before evict_ready", evict_offered_addr));
@@ -406,6 +421,9 @@ function automatic void observe_evict();
   evict_log_cycle.push_back(cycle);
   count(EV_EVICT);
   evict_offered = 1'b0;
+  take_cycle = -1;
+  if (refetch_op != null && refetch_op.evict_taken < 0)
+    refetch_op.evict_taken = cycle;
 endfunction
 
 // a fill keeps both load ports not ready for four cycles around its write
@@ -476,6 +494,19 @@ function automatic void check_progress();
     fail("fill_ready low for 800 cycles");
 endfunction
 
+// The oldest store responds at most STORE_RESPONSE_BOUND cycles after the later of its acceptance and
+// the previous response, leaving out cycles in which the L2 holds an offered eviction. This cycle is
+// counted before its response is seen.
+function automatic void check_store_bound();
+  if (store_flight_op.size() == 0 || cycle <= store_head_from || evict_valid && !evict_ready)
+    return;
+  store_head_wait++;
+  if (store_head_wait == STORE_RESPONSE_BOUND + 1)
+    fail($sformatf("store to %h accepted in cycle %0d has no response %0d cycles after cycle %0d, above the bound of %0d",
+                   store_flight_op[0].addr, store_flight_op[0].accepted, STORE_RESPONSE_BOUND,
+                   store_head_from, STORE_RESPONSE_BOUND));
+endfunction
+
 function automatic bit [3:0] readies();
   return {ld0_req_ready, ld1_req_ready, st_req_ready, fill_ready};
 endfunction
@@ -498,6 +529,8 @@ always @(posedge clk) begin
     if (clk_state != CLK_UP)
       check_held_in_reset();
     observe_fill_end();
+    if (clk_state == CLK_UP)
+      check_store_bound();
     observe_store_accept();
     observe_fill_accept();
     observe_load_accept(0);

@@ -1,7 +1,7 @@
 package l1d_tb_pkg;
 
   typedef enum int {
-    OP_LOAD0, OP_LOAD1, OP_STORE, OP_FILL, OP_EVICT_READY, OP_REG_WRITE, OP_REG_READ
+    OP_LOAD0, OP_LOAD1, OP_STORE, OP_FILL, OP_EVICT_READY, OP_EVICT_HOLD, OP_REFETCH, OP_REG_WRITE, OP_REG_READ
   } op_kind_e;
 
   typedef enum int {EXPECT_ANY, EXPECT_HIT, EXPECT_MISS, EXPECT_INSTALL, EXPECT_DISCARD} expect_e;
@@ -114,7 +114,9 @@ package l1d_tb_pkg;
     longint     accepted;
     longint     responded;
     bit         hit;
+    bit         discarded;
     bit [127:0] result;
+    longint     evict_taken;
 
     function new(op_kind_e kind, longint at, bit [39:0] addr = '0);
       this.kind = kind;
@@ -124,6 +126,7 @@ package l1d_tb_pkg;
       this.origin = "";
       this.accepted = -1;
       this.responded = -1;
+      this.evict_taken = -1;
     endfunction
   endclass
 
@@ -202,6 +205,35 @@ package l1d_tb_pkg;
     return value;
   endfunction
 
+  // evict_hold N: the L2 takes each eviction N cycles after it is offered (0 ends the mode)
+  // refetch K: the L2 raises a fill of each evicted line K cycles before it takes the eviction
+  function automatic string parse_l2_mode(string words[$], string origin, output tb_op op);
+    string number;
+    bit negative;
+    op = null;
+    if (words.size() != 3)
+      return $sformatf("'%s' needs one field", words[1]);
+    number = words[2];
+    negative = number.len() > 1 && number[0] == "-";
+    if (negative)
+      number = number.substr(1, number.len() - 1);
+    if (words[1] == "refetch" && words[2] == "off") begin
+      op = new(OP_REFETCH, words[0].atoi());
+      op.check_value = 1'b0;
+    end
+    else if (!is_decimal(number) || number.len() > 4 || (negative && words[1] == "evict_hold"))
+      return $sformatf("field '%s' of %s is not a %snumber of cycles", words[2], words[1],
+                       words[1] == "refetch" ? "signed " : "");
+    else begin
+      op = new(words[1] == "refetch" ? OP_REFETCH : OP_EVICT_HOLD, words[0].atoi());
+      op.value = negative ? -32'(number.atoi()) : 32'(number.atoi());
+      op.check_value = 1'b1;
+    end
+    op.exact = 1'b1;
+    op.origin = origin;
+    return "";
+  endfunction
+
   // one line of a case file, with the cycle taken relative to the case start
   function automatic string parse_case_line(string words[$], string origin, output tb_op op);
     string port;
@@ -212,6 +244,8 @@ package l1d_tb_pkg;
     if (words.size() < 2 || !is_decimal(words[0]))
       return "expected a cycle number and an operation";
     port = words[1];
+    if (port == "evict_hold" || port == "refetch")
+      return parse_l2_mode(words, origin, op);
     case (port)
       "ld0", "ld1": needed = 3;
       "st": needed = 5;

@@ -178,6 +178,19 @@ task automatic run_random();
     end
   end
 
+  // the L2 holds each eviction and may send the victim again around the take
+  l2_random = 1'b1;
+  $display("phase 3: the L2 holds evictions and refetches victims, load %0d%%, store %0d%%, fill %0d%%",
+           load_percent, store_percent, fill_percent);
+  repeat (6000) begin
+    random_step(load_percent, store_percent, fill_percent);
+    @(posedge clk);
+  end
+  l2_random = 1'b0;
+  evict_hold_cycles = 0;
+  refetch_on = 1'b0;
+  $display("%0d refetches raised, %0d skipped while another fill was offered", refetch_ops.size(), refetches_skipped);
+
   random_running = 1'b0;
   load_chance = '{100, 100};
   store_chance = 100;

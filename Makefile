@@ -4,6 +4,8 @@ include eco/eco.mk
 -include model/murphi/model.mk
 
 SIGNOFF_THREADS ?= 8
+# for example --record, after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
 
 # continuous integration
 .PHONY: test
@@ -17,17 +19,17 @@ signoff: signoff-l1d_cache signoff-l1d_cache_eco
 	$(MAKE) -k level-checks own-checks own-checks-eco handoff
 
 signoff-l1d_bank: final-l1d_bank views-l1d_bank
-	signoff run signoff/l1d_bank.toml --out build/signoff/l1d_bank -j $(SIGNOFF_THREADS)
+	signoff run signoff/l1d_bank.toml --out build/signoff/l1d_bank -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-l1d_cache: signoff-l1d_bank final-l1d_cache
-	signoff run signoff/l1d_cache.toml --out build/signoff/l1d_cache -j $(SIGNOFF_THREADS)
+	signoff run signoff/l1d_cache.toml --out build/signoff/l1d_cache -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # The ECO of a level reads the parasitics that the first revision's sign-off extracted.
 signoff-l1d_bank_eco: signoff-l1d_bank views-eco-l1d_bank
-	signoff run signoff/l1d_bank_eco.toml --out build/signoff/l1d_bank_eco -j $(SIGNOFF_THREADS)
+	signoff run signoff/l1d_bank_eco.toml --out build/signoff/l1d_bank_eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-l1d_cache_eco: signoff-l1d_cache signoff-l1d_bank_eco views-eco-l1d_cache
-	signoff run signoff/l1d_cache_eco.toml --out build/signoff/l1d_cache_eco -j $(SIGNOFF_THREADS)
+	signoff run signoff/l1d_cache_eco.toml --out build/signoff/l1d_cache_eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # the release bars at every level of both revisions, after make signoff
 RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco

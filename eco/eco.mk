@@ -29,6 +29,8 @@ eco_setting = $(shell sed -n 's/^export $(2) = //p' $(PROJECT_DIR)/flow/$(1)/con
 ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 0
 ECO_MOVE_PERCENT := 3
+# the transition limit of the ECO's constraints, for the clock buffers that the round sizes
+ECO_MAX_SLEW := 75
 ECO_ROUNDS ?= 6
 
 # what a round reads
@@ -38,7 +40,7 @@ eco_key_files = $(call eco_base,$(1))/6_final.odb $(call eco_parasitics,$(1))/SS
 
 # $(call eco_run,LEVEL,SCRIPT,ROUND,VARIABLES)
 eco_run = { ECO_SDC=$(ECO_DIR)/constraints/$(1).sdc ECO_SLOW_LIBS='$(call eco_libs,$(1),slow)' ECO_FAST_LIBS='$(call eco_libs,$(1),fast)' \
-  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVE_PERCENT=$(ECO_MOVE_PERCENT) \
+  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVE_PERCENT=$(ECO_MOVE_PERCENT) \
   ECO_SIGNAL_LAYERS=$(call eco_setting,$(1),MIN_ROUTING_LAYER)-$(call eco_setting,$(1),MAX_ROUTING_LAYER) \
   ECO_CLOCK_LAYERS=$(call eco_setting,$(1),MIN_CLK_ROUTING_LAYER)-$(call eco_setting,$(1),MAX_ROUTING_LAYER) \
   ECO_RESULTS=$(call eco_results,$(1)) ECO_REPORTS=$(ECO_WORK)/$(1)/reports ECO_FIRST_STATE=$(ECO_WORK)/$(1)/reports/first_state.tcl \
@@ -50,7 +52,7 @@ eco_run = { ECO_SDC=$(ECO_DIR)/constraints/$(1).sdc ECO_SLOW_LIBS='$(call eco_li
 define eco_level
 $(ECO_WORK)/$(1)/keys/eco.key: $(call eco_base_done,$(1)) $(call eco_parasitics,$(1))/SS.spef $(call eco_parasitics,$(1))/FF.spef \
   $(eco_inputs_$(1)) FORCE
-	@$$(call content_key,$$@,$(call eco_key_files,$(1)),$(FLOW_DONT_USE) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MOVE_PERCENT) $(ECO_ROUNDS))
+	@$$(call content_key,$$@,$(call eco_key_files,$(1)),$(FLOW_DONT_USE) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MOVE_PERCENT) $(ECO_ROUNDS) $(ECO_MAX_SLEW))
 
 # The first round starts from the signed-off parasitics. Where the check on parasitics extracted
 # afresh still finds a miss, the next round repairs it from those, up to ECO_ROUNDS rounds. Nets

@@ -27,6 +27,42 @@ proc cell_state {block} {
   return $state
 }
 
+# clock buffers sized up in place
+# A clock buffer whose net reaches a pin over the margin under the limit at the slow corner gets
+# the smallest stronger buffer of its Vt that brings every load under it, or the strongest one.
+# Only its size changes: the tree keeps its cells, places and sinks.
+set clock_target [expr {$::env(ECO_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net eq "" || [net_slew $sta_net] <= $clock_target} continue
+  set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set master [get_lib_cells -of_objects $cell]
+  if {![get_property $master is_buffer]} continue
+  set name [get_name $master]
+  set vt [lindex [split $name _] end]
+  set was $name
+  set before [net_slew $sta_net]
+  foreach candidate [sta::find_equiv_cells $master] {
+    set other [get_name $candidate]
+    if {![string match BUFx* $other] || [string match *xp* $other] || [lindex [split $other _] end] ne $vt} continue
+    if {[get_property $candidate area] <= [get_property $master area]} continue
+    replace_cell $cell $other
+    set name $other
+    if {[net_slew $sta_net] <= $clock_target} break
+  }
+  puts [format "eco: clock buffer %s from %s to %s, slew %.1f to %.1f ps" [get_full_name $cell] $was $name $before [net_slew $sta_net]]
+}
+
 # clock tree frozen
 # Every cell that drives a clock net keeps its size and place, and no clock net gets a buffer.
 set held {}

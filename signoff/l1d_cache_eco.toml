@@ -73,3 +73,9 @@ reason = "the interface ignores bits 5:0 of a fill's line address and bits 3:0 o
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+
+# planted faults
+[[fault]]
+name = "reg_retry_kept"
+patch = "tests/faults/reg_retry_kept.patch"
+fails = "bench:run/test=resets"

@@ -68,8 +68,8 @@ Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protoc
    * - DR-11
      - After the freeze clock buffers may only be resized in place, so a trunk edge above 75 ps with its driver at full size could not be mended.
      - minor
-     - The tree is built to 75 ps at SS from the first revision.
-     - the project's clock-slew measurement on the first revision's layout
+     - The tree is built to 75 ps at SS from the first revision. Where a clock net is still over the limit in the second revision, the ECO sizes its buffer up in place.
+     - the project's clock-slew measurement on the first revision's layout at SS, and on the second revision's at SS and FF
    * - R-1
      - A fill replaces V in way 2 and writes tags and data in cycle W, with ready low only in W. A load of V accepted in W-1 compares against the old tags, hits way 2, and reads it after W, returning the new line's bytes as a hit of V.
      - serious
@@ -93,7 +93,7 @@ Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protoc
    * - R-5
      - The hit-way deadline of 0.98 ns at the macro pins leaves 6 ps, since the latest arrival is 1.071 - 0.035 - 0.050 = 0.986 ns, while 5% OCV on the path alone costs about 49 ps. Both levels can pass alone and fail flat by up to 140 ps.
      - serious
-     - The macro-pin deadline is 0.83 ns and the bank pins 0.42 ns, held by both levels' constraints from the first synthesis (:doc:`floorplan`, Budgets).
+     - The macro-pin deadline is 0.83 ns and the bank pins 0.42 ns, held by both levels' constraints from the first synthesis (:doc:`floorplan`, Boundary budgets).
      - bank and top placed timing (runs/), flat timing at sign-off
    * - R-6
      - A loop of loads misses the buffers and reads way 0 in every cycle. A store to another line in way 0 looks up at once but loses its array access to a line read in every cycle, for as long as the loop runs.

@@ -25,7 +25,11 @@ Figures are marked with the run that produced them.
    * - C3
      - the top with the band raised over the RAMs, routed and timed by sign-off (record in ``runs/``)
    * - C5
-     - the top's final layout, with the fill buffer's clock gate tapped early and the evict drivers sized, signed off (record in ``runs/``)
+     - the top's final floorplan and scripts, with the fill buffer's clock gate tapped early and the evict drivers sized, timed and checked by sign-off (record in ``runs/``)
+   * - C6
+     - C5's floorplan and scripts rebuilt from synthesis on the frozen RTL, whole sign-off passes (record in ``runs/``)
+   * - S2
+     - ``make signoff`` of both levels, repeated in the build of a clean checkout: the layouts of B7 and C6, signed off at both levels with the project's own checks (record in ``runs/``)
 
 Bank partition
 --------------
@@ -111,7 +115,7 @@ Once the tree stands, the constraints are read again, so that the port delays co
 Hold is repaired to a margin of 15 ps, because flat timing reads hold a few picoseconds worse inside a block and the second revision adds 5 ps of hold uncertainty.
 The port buffers are held from then on, and an input that repair has stripped of its buffer gets one again.
 
-.. list-table:: Clock tree of the routed bank (B5, extracted)
+.. list-table:: Clock tree of the routed bank (B5, the layout that B7 and S2 signed off, extracted)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -167,8 +171,9 @@ Power grid
      - 5.4
      - straps, the bank's supply pins
 
-The static drop inside the bank is limited to 1% and has not been signed off, because the workload that gives the activity does not run yet.
-The flow's own analysis, at the fast corner's 0.77 V with its default activity, reads 0.41% on VDD and 0.42% on VSS (B5), which is no sign-off figure.
+The static drop inside the bank is limited to 1%.
+Sign-off reads 0.55% with the workload's activity (B7, and the same in S2).
+It rests on the macros' stated power, so it is an estimate.
 
 The rails at the south and north edges, and the stacked vias that join them to the M5 straps, reach 23 nm past the outline.
 The abstract's blockages are cut back to the outline, or they would cover every pin on the edge.
@@ -355,10 +360,15 @@ Pins and layers
      - 17 to 120 um
    * - ``fill_``, ``evict_``
      - east
-     - 0 to 120 um
+     - 0 to 265.3 um
 
-Pins keep 2 um from the banks and use M4 and M6.
-The pin placer orders them by the placement.
+The pin script gives each group a range of its edge, and the pin placer orders the pins within it by the placement, on M4 and M6.
+On the west edge the ranges run from 2 um above the south edge to 2 um below the banks, and the corner group takes the lowest 15 um.
+The script would start them above a RAM on that edge, but tag copy 0 stands 20 um in.
+On the east edge the range runs from the south edge to 2 um below the lowest bank that reaches that edge.
+No bank does, because the east column lies beyond bank 3, so the range is the whole east edge but the last 2 um.
+
+In the signed-off layout (S2) 866 of the 1,108 fill and evict pins lie below 120 um, 236 between 120 and 134 um, and the six address bits that the design does not read (``fill_addr[5:0]``) at about 265 um, the north end of the range.
 Signals are routed on M2 to M7, and only M7 crosses the banks.
 
 Clock tree
@@ -397,8 +407,8 @@ The registers on port paths then stay within 22 ps of the mean at SS, against 5%
      - 301 ps
      - 42.8 ps
 
-The worst edge on any pin of the tree is 68.7 ps at SS and 58.7 ps at FF.
-The trunk has six buffers over 315.3 um, to (267.3, 61.0) um.
+The worst edge on any pin of the tree is 68.7 ps at SS and 58.7 ps at FF, and the trunk has six buffers over 315.3 um, to (267.3, 61.0) um (C5).
+The final layout (C6, on C5's floorplan and scripts) reads at most 517.7 ps of insertion and 34.1 ps of skew flat at SS with nominal delays, and 62.3 ps at SS and 54.7 ps at FF on the worst clock pin (S2).
 
 Power grid
 ~~~~~~~~~~
@@ -406,14 +416,15 @@ Power grid
 The band has the bank's rails and M5 and M6 straps.
 M7 straps of 0.544 um at a pitch of 10.8 um run over the whole top, banks included, and are the top's supply pins.
 They join the banks' M6 supply pins with V6 cuts at a pitch of 0.078 um, because cuts closer than that break the spacing rule of the deck.
-Sign-off reads a static drop of 0.35% (2.4 mV) at the top with the workload's power (C5), inside the top's share of 2%.
+Sign-off reads a static drop of 0.35% (2.4 mV) at the top with the workload's power (C5, and 0.35% again in S2), inside the top's share of 2%.
+Like the bank's, it rests on the macros' stated power and is an estimate.
 
 Routing
 ~~~~~~~
 
 The top is routed on M2 to M7, and its GDS is merged with the bank's own.
 With the RAMs upright every RAM pin has an access point.
-Global routing of the final layout (C5) leaves 305 edges over the capacity that is adjusted for detailed routing, by one or two tracks each, all horizontal (M4 226, M2 51, M6 28).
+Global routing of C5 leaves 305 edges over the capacity that is adjusted for detailed routing, by one or two tracks each, all horizontal (M4 226, M2 51, M6 28), and the final layout (C6, S2) leaves 305 as well.
 They lie just below the banks' pin rows, under banks 1 and 2, and at the address pins of the tag copies.
 Detailed routing ends with no violation and 998 mm of global-route wire length.
 In C2, with 24 um over the RAMs, 2,480 edges were over, up to 7 tracks.
@@ -444,6 +455,8 @@ After the first global placement the chains are stitched by location, in rows of
      - ``scan_in[5]``, ``scan_out[5]``
      - 78 on ``reg_clk``
 
+The final layouts hold 15,665 flip-flops on the six chains, 2,920 in each bank and 3,985 in the top, and every chain shifts (S2).
+
 The first stage of a synchronizer is a flip-flop loaded from an asynchronous input or from a register of the other clock.
 Its second stage always follows it in the chain, so that no chain ends on a first stage.
-``scan_en`` drives its 2,941 pins in the bank, and 3,637 at the top, through a buffer tree of at most 24 loads a buffer, built by halving the sinks by location.
+``scan_en`` drives its 2,941 pins in the bank, and 3,637 at the top (P1), through a buffer tree of at most 24 loads a buffer, built by halving the sinks by location.

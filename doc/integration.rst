@@ -9,7 +9,7 @@ Placement and pins
 
 The block is a 2:1 rectangle using M1 to M7.
 Load and store pins lie on the west edge, next to the load-store unit.
-Fill and evict pins lie on the east edge, towards the L2.
+Fill and evict pins lie on the east edge, towards the L2, and may take the whole of it (:doc:`floorplan`, Top level, Pins and layers).
 The clock, both resets, the register port and the scan pins lie at the southwest corner, where the core's clock spine ends.
 The chip grid connects to the block's M7 straps from above.
 

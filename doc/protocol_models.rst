@@ -217,15 +217,16 @@ Findings
      - A store to line 0 waits while a fill of its set is in progress. In the cycle after the fill's w4, both ports accept loads that miss the buffers, so neither tag copy is free, and the L2's next fill of the set is accepted. Port 1's drop at the lookup limit falls inside a fill each time, where it does not help. With fills of lines 0 and 1 in turn, the store never looks up.
      - When the lookup limit is reached, ``fill_ready`` stays low until the oldest new store has looked up.
 
-The fourth rule is in :doc:`microarchitecture` (Line buffers), and the fifth in :doc:`microarchitecture` (Store queue).
-The others are decisions of the models that the specification does not yet state.
+The specification now states each rule in the design's own timing.
+The first is in :doc:`interface` (Fills and evictions) and :doc:`microarchitecture` (Fills), the fourth in :doc:`microarchitecture` (Line buffers), and the second, third and fifth in :doc:`microarchitecture` (Store queue).
 
 With the fifth rule taken out of a copy of the ``pipeline`` size, the starvation check fails after 20 cycles, and with that check's limit raised to 40 the lookup bound fails after 23 cycles. The store to line 0 waits through fills of lines 1 and 0, each accepted in the cycle after the last one's w4.
 
 Decisions
 ---------
 
-These points are not fixed by the specification, and the models take them as follows.
+These points were not fixed by the specification when the models were written, and the models take them as follows.
+The specification has since taken the first (:doc:`microarchitecture`, Load pipeline) and the fifth (:doc:`microarchitecture`, Store queue).
 
 - An owner that misses the tags still takes the array slot of its cycle 2, so the ready rule's count of owed reads is exact.
 - A load accepted in the same cycle as a store to its bytes sees the old data.

@@ -158,3 +158,74 @@ RTL freeze
 
 The RTL of both levels is frozen at commit 6974bc8, after the first full pass signed off both levels.
 A later RTL change must name the report line, review item or failing test that calls for it, and is recorded with it among the run records (RTL freeze).
+One such change has been made, the bound on a store's tag lookup under a stream of fills (review item M-2, commit a63d5df).
+
+Second revision
+---------------
+
+Each stepping of the core gets a revision of its own.
+The first stepping tapes out with the first revision, which is the design as frozen.
+The second stepping adopts two tighter targets, because characterization of the previous core's first stepping showed min-delay fails and slow-edge aging at the low-voltage bin.
+The hold uncertainty of both clocks rises to 10 ps, and the maximum transition falls to 75 ps on the clock paths as well as on the data paths (Timing targets).
+All other targets stay as they are.
+
+The second revision is an ECO on the routed databases of the first, made level by level.
+The bank is done first, and the top then reads the second revision's bank views.
+The first revision's RTL, constraints and layout scripts are left as they are, so that make still builds its databases.
+The late change needs no RTL or test change, and the ECO has no patch.
+
+The ECO may:
+
+- resize cells, and size a clock buffer up in place where its net is over the transition limit
+- add data-path cells, such as hold and slew buffers
+- move at most 3% of the instances of a level
+- reroute the nets of the cells that it adds, resizes or moves
+
+It keeps:
+
+- the clock tree's structure: every cell that drives a clock net keeps its place and its sinks, and no clock net gets a buffer
+- the macros, the ports, the pins and their order, and the outlines, and the abstract written from the ECO's database must equal the first revision's
+- the logic, and the result must be equivalent to the first revision's final netlist
+
+The result must meet setup at SS, and hold at SS and FF with the new uncertainty, with no pin over 75 ps at either corner, on parasitics extracted afresh.
+A round that misses is followed by another, which starts from the last round's database and parasitics, up to six rounds.
+The cells that the ECO adds count against the hold-cell limit together with the hold cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Place
+   * - ECO round and its check
+     - ``eco/eco.tcl`` (the round), ``eco/check.tcl`` (timing and slew on fresh parasitics), ``eco/load.tcl``, and the make rules in ``eco/eco.mk`` (``make eco-LEVEL``, ``make views-eco-LEVEL``)
+   * - Constraints
+     - ``eco/constraints/l1d_bank.sdc`` and ``eco/constraints/l1d_cache.sdc``, which read the first revision's constraints and add the late change
+   * - Sign-off configurations
+     - ``signoff/l1d_bank_eco.toml`` and ``signoff/l1d_cache_eco.toml``, with the same locked limits, the ECO's constraints in both modes, and a ``[frozen]`` table that holds the ports, pins, pin order, outline, clock tree and logic to the first revision's final layout
+   * - Own checks
+     - ``make own-checks-eco``: flat timing, flat insertion and skew, clock-pin slew at SS and FF, SLVT share, hold cells with the cells that the ECO added, moved instances, and scan shift. ``make check-selftest-eco`` plants faults for the checks that only the second revision has.
+   * - Results
+     - ``build/eco/LEVEL``, and sign-off in ``build/signoff/LEVEL_eco``
+
+``make signoff`` builds and signs off every level of both revisions, runs the own checks of both and writes the hand-off views of each revision.
+``make release`` then runs the release bars at every level of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 26 38
+
+   * - Stepping
+     - Revision
+     - Hand-off folder
+     - Written by
+   * - first
+     - first (rev1)
+     - ``build/handoff/rev1``
+     - ``make handoff-rev1``
+   * - second
+     - second (rev2)
+     - ``build/handoff/rev2``
+     - ``make handoff-rev2``, once the second revision's sign-off has run
+
+The contents of each folder are listed in :doc:`integration` (Hand-off views).

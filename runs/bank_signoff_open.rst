@@ -41,4 +41,5 @@ The whole sign-off then passed 22 checks.
 
 The gate-level, mutant and workload builds put the bank's netlist under the top's RTL, which sets ``LB_ENTRIES`` on all four banks, and the netlist has no such parameter.
 That override also fails the design check, so the five open checks wait on one RTL change.
-The whole sign-off was not run again after the bench figures were recorded, so its verdict, SIGNOFF OPEN once record passes, is not yet shown by a run.
+The whole sign-off was not run again after the bench figures were recorded, so its verdict, SIGNOFF OPEN once record passes, was not shown by a run.
+B7 followed, after the ``LB_ENTRIES`` override was removed, and passed whole.

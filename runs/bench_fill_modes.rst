@@ -13,7 +13,7 @@ With ``refetch K`` it raises a fill of the victim ``K`` cycles before the take (
 The directed cases set the modes with the case lines described in the cases README, and the random runs add a fourth phase of 6,000 cycles in which every eviction is held for 1 to 60 cycles and seven in ten of them are answered with a refetch 3 cycles after to 8 cycles before the take.
 The reference model marks a fill as stale when ``fill_valid`` is high for the victim's line in the cycle of the take, and checks its discard, the discard counter and the data that later loads of the line return.
 
-The cases ``stale_fill_across_eviction`` and ``eviction_held_fills_wait`` pass on the committed RTL and with the lookup-limit fix below. These lines are from the sign-off run with the fix, in which the held fill ends three cycles later than on the committed RTL (cycle 289):
+The cases ``stale_fill_across_eviction`` and ``eviction_held_fills_wait`` pass on the frozen RTL (6974bc8) and with the lookup-limit fix below (a63d5df). These lines are from the sign-off run with the fix, in which the held fill ends three cycles later than on the frozen RTL (cycle 289):
 
 .. code-block:: text
 
@@ -35,14 +35,14 @@ The monitor counts those cycles for the oldest store in the queue and fails in t
 
 The old case ``store_lookup_fill_stream`` did not starve the store. With the line buffers off the two ports took turns, so a tag copy was free in every other cycle, and the store looked up before the first fill of its set, which then waited for its response in cycle 19.
 The case now offers 24 fills of the store's set back to back while each load port alternates between two buffered lines of other sets, so that both tag copies are read in every cycle.
-On the committed RTL, run with the new bench and model, the store waits for the end of the stream and the assertion fires in case cycle 262:
+On the frozen RTL, run with the new bench and model, the store waits for the end of the stream and the assertion fires in case cycle 262:
 
 .. code-block:: text
 
    ERROR [cases] cycle 12376 (13254161): store to 0000004160 accepted in cycle 12314 has no response 61 cycles after cycle 12314, above the bound of 61
    store_lookup_fill_stream.case:40 accepted in 200, miss in 427
 
-With the RTL that closes the fill port at the lookup limit, the store looks up between two fills and every run passes:
+With the RTL that closes the fill port at the lookup limit (a63d5df), the store looks up between two fills and every run passes:
 
 .. code-block:: text
 
@@ -54,8 +54,8 @@ With the RTL that closes the fill port at the lookup limit, the store looks up b
    :widths: 46 27 27
 
    * - Figure
-     - committed RTL
-     - lookup-limit fix
+     - frozen RTL (6974bc8)
+     - lookup-limit fix (a63d5df)
    * - ``store_lookup_fill_stream``: response of the store accepted in cycle 200
      - cycle 427
      - cycle 222
@@ -94,6 +94,6 @@ The fault that the reset tests must catch is planted instead as ``tests/faults/r
 Run time and what was not run
 -----------------------------
 
-The twelve bench runs took 1.98 s of simulation together in that sign-off run, and 5.12 s in an earlier one on the committed RTL, against 1.96 s recorded before the changes and a budget of 40 s.
+The twelve bench runs took 1.98 s of simulation together in that sign-off run, and 5.12 s in an earlier one on the frozen RTL, against 1.96 s recorded before the changes and a budget of 40 s.
 Mutants, coverage and the netlist simulations were not run with the new bench.
 The proof of the two mutants was run outside the repository and is not part of sign-off.

@@ -35,7 +35,7 @@ The draw does not move with bench edits, so the same mutants were run again with
      - The entry is written half a cycle early from registered enable and data, and a read in the write cycle is served from the line read, so only timing can see it.
    * - top 102, 108
      - survive: the register port's retry of a request withdrawn by a clk reset
-     - The mutant re-raises the request on the same edge and re-latches write, address and data, which the core must hold until ``reg_ack``. The test ``clk_reset_during_counter_write`` reaches the retry path but cannot tell the mutant apart, so it has not been seen to fail. 108 was reasoned the same way and not traced.
+     - Neither can be seen at the ports by a core that keeps to the handshake. 102 raises the request again on the same edge as the retry and latches write, address and data once more, which the core must hold until ``reg_ack``, and 108 clears the retry flag one edge early. A miter of the register port against each was proved equal at every output, outside the repository, for a core that holds its request until the acknowledge and resets its own side only at the start. A core that resets its own side during a retry was not proved (record of the testbench's L2 modes, Register port retry). A fault planted beside them, ``tests/faults/reg_retry_kept.patch``, which keeps the retry flag set, is caught by the reset test ``clk_reset_during_counter_write``, and the top's sign-off configuration runs it as a planted fault.
    * - bank 18, 91, 94, 97, 104
      - survive at the bank level
      - Each needs commands that the top never gives: a fill write and an evict read in one cycle (18), byte enables changed between read and merge (91), a fill buffer load while the fill port is closed (94), evict data read after its first valid cycle (97), and way-2 reads in idle cycles whose data nobody uses (104).

@@ -32,4 +32,5 @@ What the freeze leaves open
 ---------------------------
 
 Review item M-2 (a stream of fills could delay a store's tag lookup with no bound) was open at the freeze and is closed by the change listed above.
+The layouts signed off from a clean checkout (S1, S2) were built before that change, and no layout built with it has been signed off yet.
 Surviving mutants are answered with better tests and never with RTL changes.

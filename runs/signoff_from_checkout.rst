@@ -5,9 +5,10 @@ Sign-off from a clean checkout (S1, S2)
 It synthesized both levels, laid them out to GDS, wrote the bank's views one corner a session, ran the sign-off command on the bank and then on the top, ran the placement, floorplan and equivalence checks of both levels and the own checks, and wrote the hand-off views.
 S1 ran at commit 744a57b and took 59 minutes.
 S2 ran at commit b83fd4e, after the directed tests for the mutant survivors were added, and found every layout stage up to date, so it repeated the sign-off, the checks and the hand-off alone.
+Both runs signed off the frozen RTL (6974bc8). The later change for review item M-2 (a63d5df) has not been through ``make signoff``.
 
 S1 gave the same databases as the stage-by-stage runs B7 and C6: every figure below, and the netlists that the own checks read, came out the same.
-In S2 the bank's figures and the own checks' lines were the same again, and the top's control mutants rose to 18 of 20 with the new tests (runs/mutants_second.rst).
+In S2 the bank's figures and the own checks' lines were the same again, and the top's control mutants rose to 18 of 20 with the new tests (see the record of the mutants after the first sign-off).
 
 .. code-block:: text
 

@@ -1,5 +1,5 @@
 Top C3 to C5: band over the RAMs, the gated fill clock, and the first sign-off
-=============================================================================
+==============================================================================
 
 C3 raised the band over the RAMs from 24 to 36 um after C2's congestion, which made the band 122.04 um and the outline 534.6 x 267.3 um.
 Placement (P6) used C2's regions and reads -417.9 ps of setup at SS (TNS -7.8 ns), with the worst endpoint ``ld0_req_addr[7]`` to ``ld1_req_ready``.
@@ -123,7 +123,7 @@ The bank's run says FAIL only on its three pending rows under which nothing fail
      - 0, 0
 
 The hold slack at FF is thin at the fill inputs, whose registers sit behind the clock gate and arrive a little after the mean.
-It passes the first revision, and the second revision's 5 ps of added hold uncertainty will need those inputs padded.
+It passes the first revision. With the second revision's 10 ps of hold uncertainty the ECO's hold repair covers them, and after the top's second ECO round (E3) the worst hold slack at FF is +10.3 ps.
 
 The run of C5 with slack, electrical and clocks alone read 47.4 ps of setup and 10.3 ps of hold, and the whole run 33.3 and 0.7 ps on the same layout, with a mean clock arrival of 416 ps against 349 ps; the cause has not been looked into.
 The 305 edges over the adjusted capacity of global routing are no sign-off check and remain.

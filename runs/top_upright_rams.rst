@@ -60,6 +60,8 @@ The remaining misses have RTL causes, all of them logic or wire within one cycle
 - ``u_fill_ctrl.accepted`` to ``u_fill_ctrl.fill_ready``: the fill port's ready depends on the store queue's room in the west, so the path runs from the east port to the west and back.
 - ``u_load_ctrl.rd_way_en`` to ``u_bank3``: gates after the way-enable register and 380 um of wire to bank 3.
 
+These placed figures are of the netlist before setup repair, which the flow runs only after the clock tree. The record of the top's placed and routed setup slack sets them beside the routed top, and adds a placed figure after a trial repair.
+
 Route
 -----
 

@@ -93,3 +93,4 @@ Three rounds of RTL changes followed, each placed with ``make timing-l1d_cache``
 
 P4's worst groups are ``wait_valid`` to bank 3's ``rd_set`` and ``rd_entry`` (-78 ps), ``evict_ready`` to the evict output gate (-74 ps), the evict address registers placed beside their western source (-68 ps), and cycle-0 load paths from ``ld*_req_addr`` through the buffer match (-54 to -67 ps).
 The target for placement was -54 ps, so P4 still misses it; the remaining groups are mostly register placement, which the next floorplan of the top addresses.
+The placed figures of P1 to P4 are of the netlist before setup repair, which runs only after the clock tree (see the record of the top's placed and routed setup slack).

@@ -27,11 +27,26 @@ proc cell_state {block} {
   return $state
 }
 
+# A second round starts from the first one's result, and its counts stay against the first
+# revision, whose cells the first round writes down.
+set start [cell_state $block]
+if {[file exists $::env(ECO_FIRST_STATE)]} {
+  set channel [open $::env(ECO_FIRST_STATE)]
+  set first [read $channel]
+  close $channel
+} else {
+  set first $start
+  set channel [open $::env(ECO_FIRST_STATE) w]
+  puts $channel $first
+  close $channel
+}
+
 # clock buffers sized up in place
-# A clock buffer whose net reaches a pin over the margin under the limit at the slow corner gets
-# the smallest stronger buffer of its Vt that brings every load under it, or the strongest one.
-# Only its size changes: the tree keeps its cells, places and sinks.
-set clock_target [expr {$::env(ECO_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# A clock buffer whose net reaches a pin over the limit at the slow corner gets the smallest
+# stronger buffer of its Vt that brings every load under it, or the strongest one. Only its size
+# changes: the tree keeps its cells, places and sinks. The net is routed again with the new pin
+# and came out longer in a trial (71.3 to 79.1 ps), so nets that meet the limit are left alone.
+set clock_target $::env(ECO_MAX_SLEW)
 proc net_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -109,20 +124,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# A second round starts from the first one's result, and its counts stay against the first
-# revision, whose cells the first round writes down.
-set start [cell_state $block]
-if {[file exists $::env(ECO_FIRST_STATE)]} {
-  set channel [open $::env(ECO_FIRST_STATE)]
-  set first [read $channel]
-  close $channel
-} else {
-  set first $start
-  set channel [open $::env(ECO_FIRST_STATE) w]
-  puts $channel $first
-  close $channel
-}
-
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 global_route -start_incremental
 
@@ -159,6 +160,29 @@ foreach inst [$block getInsts] {
   } elseif {$was_status eq "PLACED"} {
     $inst setLocation {*}$was_location
     $inst setPlacementStatus LOCKED
+  }
+}
+# A resized clock buffer keeps its place, so the cells that its new width covers make room.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst $touched {
+  if {![dict exists $start [$inst getName]] || ![drives_clock $inst]} continue
+  $inst setLocation {*}[lindex [dict get $start [$inst getName]] 1]
+  $inst setPlacementStatus LOCKED
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ne "LOCKED"} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      $other setPlacementStatus PLACED
+      lappend touched $other
+    }
   }
 }
 detailed_placement

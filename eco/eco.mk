@@ -27,7 +27,7 @@ eco_inputs_l1d_cache := $(ECO_BANK)/views/l1d_bank_slow.lib $(ECO_BANK)/views/l1
 # aims 5% under the limit.
 eco_setting = $(shell sed -n 's/^export $(2) = //p' $(PROJECT_DIR)/flow/$(1)/config.mk)
 ECO_SLEW_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
 ECO_MOVE_PERCENT := 3
 # the transition limit of the ECO's constraints, for the clock buffers that the round sizes
 ECO_MAX_SLEW := 75

@@ -19,6 +19,26 @@ l1d_bank,setup_slack_ns,0.074249
 l1d_bank,synth_cells,8753
 l1d_bank,timed_endpoints,13580
 l1d_bank,wire_length_um,173434
+l1d_bank_eco,bench_cycles,4000
+l1d_bank_eco,bench_fill_evict_rate,0.059
+l1d_bank_eco,bench_fill_rate,0.091
+l1d_bank_eco,bench_load_rate,2
+l1d_bank_eco,bench_store_rate,0.5
+l1d_bank_eco,bench_store_rate_dirty,0.5
+l1d_bank_eco,bench_workload_end_ns,6770.3
+l1d_bank_eco,bench_workload_start_ns,2486.3
+l1d_bank_eco,cell_area_um2,2345.6
+l1d_bank_eco,core_area_um2,15076.2
+l1d_bank_eco,die_area_um2,15076.2
+l1d_bank_eco,excepted_endpoints,1
+l1d_bank_eco,exceptions,3
+l1d_bank_eco,hold_slack_ns,0.009707
+l1d_bank_eco,period_ns,1.071
+l1d_bank_eco,power_mw,18.8238
+l1d_bank_eco,setup_slack_ns,0.053953
+l1d_bank_eco,synth_cells,14970
+l1d_bank_eco,timed_endpoints,13580
+l1d_bank_eco,wire_length_um,173807
 l1d_cache,bench_cycles,4000
 l1d_cache,bench_fill_evict_rate,0.059
 l1d_cache,bench_fill_rate,0.091
@@ -27,16 +47,37 @@ l1d_cache,bench_store_rate,0.5
 l1d_cache,bench_store_rate_dirty,0.5
 l1d_cache,bench_workload_end_ns,6770.3
 l1d_cache,bench_workload_start_ns,2486.3
-l1d_cache,cell_area_um2,5750.06
+l1d_cache,cell_area_um2,5743.05
 l1d_cache,core_area_um2,142899
 l1d_cache,die_area_um2,142899
 l1d_cache,excepted_endpoints,302
 l1d_cache,exceptions,9
-l1d_cache,hold_slack_ns,0.013335
+l1d_cache,hold_slack_ns,0.003213
 l1d_cache,max_delays_ns,1.071
 l1d_cache,period_ns,1.071
-l1d_cache,power_mw,101.92
-l1d_cache,setup_slack_ns,0.036441
-l1d_cache,synth_cells,20061
-l1d_cache,timed_endpoints,20827
-l1d_cache,wire_length_um,918239
+l1d_cache,power_mw,101.887
+l1d_cache,setup_slack_ns,0.02335
+l1d_cache,synth_cells,20096
+l1d_cache,timed_endpoints,20835
+l1d_cache,wire_length_um,930558
+l1d_cache_eco,bench_cycles,4000
+l1d_cache_eco,bench_fill_evict_rate,0.059
+l1d_cache_eco,bench_fill_rate,0.091
+l1d_cache_eco,bench_load_rate,2
+l1d_cache_eco,bench_store_rate,0.5
+l1d_cache_eco,bench_store_rate_dirty,0.5
+l1d_cache_eco,bench_workload_end_ns,6770.3
+l1d_cache_eco,bench_workload_start_ns,2486.3
+l1d_cache_eco,cell_area_um2,5910.19
+l1d_cache_eco,core_area_um2,142899
+l1d_cache_eco,die_area_um2,142899
+l1d_cache_eco,excepted_endpoints,302
+l1d_cache_eco,exceptions,9
+l1d_cache_eco,hold_slack_ns,0.014163
+l1d_cache_eco,max_delays_ns,1.071
+l1d_cache_eco,period_ns,1.071
+l1d_cache_eco,power_mw,102.142
+l1d_cache_eco,setup_slack_ns,0.018889
+l1d_cache_eco,synth_cells,49387
+l1d_cache_eco,timed_endpoints,20835
+l1d_cache_eco,wire_length_um,936742

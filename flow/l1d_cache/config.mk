@@ -63,7 +63,9 @@ export CLOCK_TRUNK_PORT = clk
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 60
 export CLOCK_TREE_PORTS = reg_clk
-export HOLD_SLACK_MARGIN = 15
+# Sign-off read hold 12 ps below the flow's own figure, and flat timing at FF 4.5 ps below
+# sign-off's top alone, on the fill buffer's inputs behind the gated branch (-1.3 ps flat with 15).
+export HOLD_SLACK_MARGIN = 25
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/l1d_cache/route_margins.tcl

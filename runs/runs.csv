@@ -22,3 +22,8 @@ S1,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,make signoff from a clean checkout 
 S1,l1d_cache,signoff,36.4,0.0,13.3,305,0,5750.1,make signoff from a clean checkout at 744a57b: the same database and figures as C6; SIGNOFF PASS with 30 checks; own checks and hand-off pass
 S2,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,make signoff again at b83fd4e in the S1 build after the mutant tests: layout stages up to date; SIGNOFF PASS with 28 checks
 S2,l1d_cache,signoff,36.4,0.0,13.3,305,0,5750.1,make signoff again at b83fd4e in the S1 build: SIGNOFF PASS with 30 checks; mutants 96.7% and 90%; own checks and hand-off pass
+D1,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,make signoff --record in the working build at 1632bb3 after the M-2 change: bank unchanged; SIGNOFF PASS with 28 checks
+D1,l1d_cache,signoff,23.4,0.0,3.2,,0,5743.0,top laid out again from the M-2 RTL; SIGNOFF PASS with 30 checks; flat hold -1.3 ps at FF failed the own check
+D2,l1d_cache,signoff-timing,22.9,0.0,7.1,,,,hold margin 25 ps; sign-off timing and logic groups only; flat hold +1.4 ps
+E7,l1d_bank_eco,signoff,54.0,0.0,9.7,0,0,2345.6,ECO with hold margin 5 ps: 596 cells added and 188 resized in one round; SIGNOFF PASS with 29 checks
+E8,l1d_cache_eco,signoff-partial,18.9,0.0,14.2,,,5910.2,ECO on D2 in three rounds: 310 added and 750 resized and 4 moved; timing placement routing bench and power groups pass

@@ -47,7 +47,7 @@ l1d_cache,bench_store_rate,0.5
 l1d_cache,bench_store_rate_dirty,0.5
 l1d_cache,bench_workload_end_ns,6770.3
 l1d_cache,bench_workload_start_ns,2486.3
-l1d_cache,cell_area_um2,5743.05
+l1d_cache,cell_area_um2,5895.61
 l1d_cache,core_area_um2,142899
 l1d_cache,die_area_um2,142899
 l1d_cache,excepted_endpoints,302

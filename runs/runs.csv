@@ -27,3 +27,7 @@ D1,l1d_cache,signoff,23.4,0.0,3.2,,0,5743.0,top laid out again from the M-2 RTL;
 D2,l1d_cache,signoff-timing,22.9,0.0,7.1,,,,hold margin 25 ps; sign-off timing and logic groups only; flat hold +1.4 ps
 E7,l1d_bank_eco,signoff,54.0,0.0,9.7,0,0,2345.6,ECO with hold margin 5 ps: 596 cells added and 188 resized in one round; SIGNOFF PASS with 29 checks
 E8,l1d_cache_eco,signoff-partial,18.9,0.0,14.2,,,5910.2,ECO on D2 in three rounds: 310 added and 750 resized and 4 moved; timing placement routing bench and power groups pass
+S3,l1d_bank,signoff-release,74.2,0.0,12.6,0,0,2298.6,make signoff --release from a clean checkout at 7b399ef then af4733b in the same build; SIGNOFF PASS with 29 checks
+S3,l1d_cache,signoff-release,22.9,0.0,7.1,,0,5895.6,SIGNOFF PASS with 31 checks after the area was recorded again; own checks pass
+S3,l1d_bank_eco,signoff-release,54.0,0.0,9.7,0,0,2345.6,ECO in one round; SIGNOFF PASS with 30 checks
+S3,l1d_cache_eco,signoff-release,18.9,0.0,14.2,,0,5910.2,ECO in three rounds; SIGNOFF PASS with 32 checks; own checks and hand-off of both revisions pass

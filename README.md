@@ -6,55 +6,60 @@ Four bank partitions (`l1d_bank`, each with four 256x128 data macros and a 16-en
 
 ![Routed top level](runs/l1d_cache_small.png)
 
-The routed top level, 534.6 x 267.3 um: the four banks in a row along the north edge, the band of top logic below them with the two tag copies and the 256x32 near the west ports, and the fill and evict logic in the east column. Labelled pictures of both levels are in runs/l1d_cache.png and runs/l1d_bank.png.
+The routed top level, 534.6 x 267.3 um: the four banks in a row along the north edge, the band of top logic below them with the two tag copies and the 256x32 near the west ports, and the fill and evict logic in the east column. Labelled pictures of both levels (first revision, run S3) are in runs/l1d_cache.png and runs/l1d_bank.png.
 
 ## Status
 
-The first revision is signed off.
-`make signoff` rebuilt both levels from a clean checkout at commit 744a57b to GDS (run S1) and gave SIGNOFF PASS at the bank partition and at the top, and every own check passed.
-After directed tests were added, it ran again in the same build at commit b83fd4e (run S2), which found every layout stage up to date and repeated the sign-off, the own checks and the hand-off with the same verdicts.
-The RTL is frozen at commit 6974bc8 (runs/rtl_freeze.rst): a later RTL change needs a report line, review item or failing test that calls for it.
-Figures below come from run S2 (commit b83fd4e) unless another run is named: T1 and P1 were recorded at commit 73900e7, and P5, P6 and C5 at d3ee33f. Runs are recorded in `runs/` (table in `runs/runs.csv`).
+Release 1.0 covers two revisions of the same RTL.
+The first revision serves the core's first stepping, with the targets of the statement of work (hold uncertainty 5 ps, maximum transition 100 ps).
+The second revision serves the second stepping and is an ECO on the first revision's routed databases, with a hold uncertainty of 10 ps and a maximum transition of 75 ps on data and clock paths (specification, Second revision).
+
+**Release 1.0 is signed off.** One run of `make signoff SIGNOFF_ARGS=--release` (S3) built both levels of both revisions from a clean checkout, and the sign-off command gave SIGNOFF PASS with the release bars at every level: bank 29 checks, top 31, bank second revision 30, top second revision 32. The project's own checks of both revisions passed and the hand-off views of both were written. Nothing stands in `signoff/pending`.
+
+Figures below come from run S3 (make signoff at commit af4733b, in a build started from a clean checkout at 7b399ef) unless another run is named. Runs are recorded in `runs/` (table in `runs/runs.csv`, record of S3 in runs/release_first.rst).
 
 Closed:
-- RTL of both levels at full size, a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). All runs pass.
-- Both levels routed with GDS, and signed off by the sign-off command (bank 28 checks, top 30 checks), from a clean checkout by `make signoff`.
-- The project's own checks on the final netlists and parasitics: flat timing across the levels in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold-cell area, scan shift through every chain, the four-state reset run, and the placement, floorplan and equivalence checks of both levels. Each own check was seen to fail on planted faults: the checks on final netlists in `make check-selftest`, the placement and floorplan checks in CI. The equivalence proof is the equivalence program's own.
-- Hand-off views from `make handoff`: merged GDS, the top's LEF and Liberty at SS, TT and FF, both levels' netlists and parasitics, and self-contained constraints for each mode and corner. In rev1 each constraints file, read flat at its own corner, agrees with sign-off within 2 ps, and the comparison was seen to fail on planted faults (`make handoff-selftest-rev1`; see the integration notes, Hand-off views).
-- CI (`make test`) runs the lock, design, bench, coverage and mutant checks of both levels, the bank through global placement with its flow, floorplan and equivalence checks, and the early sign-off of both levels.
+- RTL of both levels at full size, frozen at 6974bc8 with one later change for review item M-2 (a63d5df, runs/rtl_freeze.rst), a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). A store's wait for its tag lookup is bounded (35 cycles alone, 81 behind three older stores) and its response comes within 61 cycles (interface specification, Stores): the pipeline model proves the lookup bound and the bench asserts the response bound. The bench's L2 can offer a fill of a line while its eviction is taken and can hold evictions, so review item M-1 is tested on the RTL.
+- Both revisions of both levels routed with GDS and signed off by the sign-off command, with the release bars, from one run of `make signoff`.
+- The project's own checks of both revisions on the final netlists and parasitics: flat timing across the levels in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold-cell area (with the ECO's cells in the second revision), moved instances (second revision), scan shift through every chain, the four-state reset run, and the placement, floorplan and equivalence checks of both levels. Each own check was seen to fail on planted faults (`make check-selftest`, `make check-selftest-eco`, and in CI for the placement and floorplan checks).
+- Hand-off views of each revision from `make handoff`: merged GDS, the top's LEF and Liberty at SS, TT and FF, both levels' netlists and parasitics, and self-contained constraints for each mode and corner, each read flat at its own corner and compared with sign-off (integration notes, Hand-off views).
+- The placement stage's timing report predicts routed setup within 50 ps: it adds the slack after a trial setup repair, which the flow runs only after the tree (runs/placement_correlation.rst).
+- CI (`make test`) runs the lock, design, bench, coverage and mutant checks of both levels, the bank through global placement with its flow, floorplan and equivalence checks, the fault tests of the placement and floorplan checks, and the early sign-off of both levels.
 
 Open:
-- The top's placed slack with ideal clocks misses the -54 ps placement target (it meets setup after routing).
-- A stream of fills can delay a store's tag lookup without a proved bound (review item M-2).
-- Three mutants of the top and five of the bank survive, for reasons listed in runs/mutants_second.rst. The reset test of the register port's retry path has not been seen to fail on a faulty design.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.
-- DRC is run on sampled 10 um windows, as the sign-off command draws them for ASAP7 (five draws at the bank, two at the top, all passing), and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
-- The late change (second revision: hold uncertainty 10 ps, maximum transition 75 ps) has not started.
+- DRC is run on sampled 10 um windows, as the sign-off command draws them for ASAP7, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
+- Three mutants of the top and five of the bank survive, for the reasons in runs/mutants_second.rst. Top mutants 102 and 108 are not observable at the ports; a nearby planted fault of the register port's retry is caught by the reset test (runs/bench_fill_modes.rst).
+- The first revision's flat hold is +1.4 ps at FF and its top's hold at sign-off +7.1 ps: both pass with little margin.
+- Rerouted nets in the crowded west part of the band came out up to four times their Manhattan length in the ECO, so the top needed three ECO rounds (runs/eco_top_rounds.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | S2, bench workload run |
-| Store drain rate | stated, not bound | 0.50 a cycle | S2, bench drain run |
-| Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load | S2, all bench runs |
-| Bank setup and hold WNS, worst mode and corner | 0 ps | +74.2 ps, +12.6 ps | S2 |
-| Bank clock latency (mean register arrival at SS) and skew | about 250 ps of 595 ps | 183 ps, 23.3 ps | S2 |
-| Bank hold cells | under 10% of cell area | 3.49% | S2 |
-| Bank utilization | 52% | 52.9% | S2 |
-| Bank IR drop | 1% | 0.55% | S2 |
-| Bank coverage, mutants | 90%, 85% and 70% | 100%, 96.7% and 80% | S2 |
-| Top setup and hold WNS at sign-off | 0 ps | +36.4 ps, +13.3 ps | S2 |
-| Top coverage, mutants | 90%, 85% and 70% | 100%, 96.7% and 90% | S2 |
-| Flat setup and hold across the levels | 0 ps | +38.6 ps, +9.3 ps | S2 |
-| Flat insertion and skew at SS | 595 ps, 100 ps | 517.7 ps, 34.1 ps (nominal) | S2 |
-| Worst clock-pin slew, flat | 75 ps at SS | 62.3 ps at SS, 54.7 ps at FF | S2 |
-| SLVT cells, each level | at most 25% | 0% | S2 |
-| Top hold cells | under 10% of cell area | 1.91% | S2 |
-| Top IR drop | 2% | 0.35% | S2 |
-| Top power on the workload | stated | 101.9 mW | S2 |
-| Top placed setup WNS, ideal clocks | -54 ps | -126 to -418 ps over the upright-RAM runs | P5, P6 |
-| Cells, all levels | planned 96,000, corrected | 55,100 synthesized | T1 |
-| Outline, bank | 1.4:1 at 52% | 103.788 x 145.260 um (15,076 um2) | P1 |
-| Outline, top | 2:1 | 534.6 x 267.3 um (142,899 um2) | C5 |
+The first column of figures is the first revision, the second the second revision (limits in brackets where the late change tightens them).
+
+| Target | Limit | First revision | Second revision | Run |
+|---|---|---|---|---|
+| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | 2.00 | S3, bench workload run |
+| Store drain rate | stated, not bound | 0.50 a cycle | 0.50 a cycle | S3, bench drain run |
+| Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load | the same | S3, all bench runs |
+| Store response after acceptance or the previous response | at most 61 cycles | longest 31 in the bench | the same RTL | bench runs at a63d5df |
+| Bank setup and hold WNS, worst mode and corner | 0 ps (hold uncertainty 5 ps; 10 ps) | +74.2 ps, +12.6 ps | +54.0 ps, +9.7 ps | S3 |
+| Top setup and hold WNS at sign-off | 0 ps (5 ps; 10 ps) | +22.9 ps, +7.1 ps | +18.9 ps, +14.2 ps | S3 |
+| Flat setup and hold across the levels | 0 ps (5 ps; 10 ps) | +13.4 ps, +1.4 ps | +10.0 ps, +8.8 ps | S3 own checks |
+| Flat insertion and skew at SS | 595 ps, 100 ps | 494.1 ps, 54.7 ps (nominal) | 494.1 ps, 54.5 ps (nominal) | S3 own checks |
+| Worst clock-pin slew, flat | 75 ps at SS; 75 ps at SS and FF | 72.2 ps at SS, 55.3 ps at FF | 72.2 ps at SS, 55.2 ps at FF | S3 own checks |
+| Worst pin slew at sign-off, every mode and corner | 100 ps; 75 ps | PIN72.2 ps at SS, 55.3 ps at FF | PIN72.2 ps at SS, 55.2 ps at FF | S3 |
+| Hold cells (second revision: with the ECO's cells) | under 10% of cell area | bank 3.49%, top 1.88% | bank 5.41%, top 2.29% | S3 own checks |
+| Instances moved by the ECO | at most 3% a level | - | bank 0%, top 0.01% | S3 own checks |
+| SLVT cells, each level | at most 25% | 0% | 0% | S3 own checks |
+| Bank utilization | 52% | 52.9% | 53.2% | S3 |
+| IR drop, bank and top | 1% and 2% | 0.55%, 0.35% | 0.55%, 0.35% | S3 |
+| Coverage, lines and branches, both levels | 90% | 100%, 100% | 100%, 100% | S3 |
+| Mutants caught, bank and top | 85% of 30, 70% of 20 in control | bank 96.7% and 80%, top 96.7% and 90% | bank 96.7% and 80%, top 96.7% and 90% | S3 |
+| Top power on the workload | stated | 102.1 mW | 102.1 mW | S3 |
+| Placed setup WNS after the trial repair, against routed | within about 50 ps | top +45.3 ps (a layout of the same commit at 4 threads) against +22.9 ps, bank +79.5 ps against +74.2 ps (S1) | - | runs/placement_correlation.rst |
+| Cell area, bank and top | stated | 2,298.6 um2, 5,895.6 um2 | 2,345.6 um2, 5,910.2 um2 | S3 |
+| Outline, bank | 1.4:1 at 52%, at most 15,080 um2 | 103.788 x 145.260 um (15,076 um2) | unchanged | S3 |
+| Outline, top | 2:1, at most 142,900 um2 | 534.6 x 267.3 um (142,899 um2) | unchanged | S3 |
+
 
 ## Layout of the repository
 
@@ -78,7 +83,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 
 | Command | What it does | Time on 8 threads |
 |---|---|---|
-| `make signoff` | both levels from RTL to GDS, the sign-off command at each level, the own checks and the hand-off views | about an hour from a clean checkout (S1) |
+| `make signoff` | both levels of both revisions from RTL to GDS, the sign-off command at each, the own checks of both revisions and the hand-off views | about two hours from a clean checkout (S3) |
+| `make release` | the sign-off command with the release bars at every level of both revisions | about 1.5 hours |
+| `make own-checks-eco` | the second revision's own checks | about 5 minutes |
 | `make handoff` | the hand-off views of each revision in `build/handoff` from the signed-off build, and their flat timing at every corner | about 4 minutes a revision |
 | `make own-checks` | the own checks on what the last sign-off left in `build/signoff` | about 8 minutes |
 | `make check-selftest` | each own check on inputs with planted faults, which must fail | about 5 minutes |

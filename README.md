@@ -33,7 +33,7 @@ Open:
 - The first revision's flat hold is +1.4 ps at FF and its top's hold at sign-off +7.1 ps: both pass with little margin.
 - Rerouted nets in the crowded west part of the band came out up to four times their Manhattan length in the ECO, so the top needed three ECO rounds (runs/eco_top_rounds.rst).
 
-The first column of figures is the first revision, the second the second revision (limits in brackets where the late change tightens them).
+The first column of figures is the first revision and the second the second revision. Where the late change tightens a limit, the second revision's limit follows a semicolon.
 
 | Target | Limit | First revision | Second revision | Run |
 |---|---|---|---|---|
@@ -46,7 +46,7 @@ The first column of figures is the first revision, the second the second revisio
 | Flat setup and hold across the levels | 0 ps (5 ps; 10 ps) | +13.4 ps, +1.4 ps | +10.0 ps, +8.8 ps | S3 own checks |
 | Flat insertion and skew at SS | 595 ps, 100 ps | 494.1 ps, 54.7 ps (nominal) | 494.1 ps, 54.5 ps (nominal) | S3 own checks |
 | Worst clock-pin slew, flat | 75 ps at SS; 75 ps at SS and FF | 72.2 ps at SS, 55.3 ps at FF | 72.2 ps at SS, 55.2 ps at FF | S3 own checks |
-| Worst pin slew at sign-off, every mode and corner | 100 ps; 75 ps | PIN72.2 ps at SS, 55.3 ps at FF | PIN72.2 ps at SS, 55.2 ps at FF | S3 |
+| Worst pin slew at sign-off, every mode and corner | 100 ps; 75 ps | bank 75.1 ps, top 85.2 ps | bank 70.3 ps, top 72.2 ps | S3 |
 | Hold cells (second revision: with the ECO's cells) | under 10% of cell area | bank 3.49%, top 1.88% | bank 5.41%, top 2.29% | S3 own checks |
 | Instances moved by the ECO | at most 3% a level | - | bank 0%, top 0.01% | S3 own checks |
 | SLVT cells, each level | at most 25% | 0% | 0% | S3 own checks |

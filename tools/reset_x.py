@@ -15,6 +15,7 @@ from scan_shift import CLOCK_GATE  # noqa: E402
 
 BENCH = os.path.join(ROOT, "scripts", "reset_x_tb.sv")
 MACRO_MODELS = [os.path.join(ROOT, "tb", "models", name) for name in ("fakeram_256x128.sv", "fakeram7_256x32.sv")]
+TIE_CELLS = {"TIEHIx1_ASAP7_75t_R": ("H", "1'b1"), "TIELOx1_ASAP7_75t_R": ("L", "1'b0")}
 SUMMARY = re.compile(r"^RESET_X checked (\d+) output samples over (\d+) clk cycles after reset, "
                      r"initialization ended at cycle (-?\d+), unknown (\d+)$", re.M)
 
@@ -49,9 +50,25 @@ def main():
     clock_gate = os.path.join(args.work, "clock_gate.sv")
     with open(clock_gate, "w") as out:
         out.write(CLOCK_GATE.format(name="ICGx1_ASAP7_75t_R"))
+
+    # tie cells, for the RTL that instantiates them
+    text = ""
+    for path in files:
+        with open(path) as source:
+            text += source.read()
+    ties = [name for name in sorted(TIE_CELLS) if re.search(r"\b%s\b" % name, text)]
+    cell_models = [clock_gate]
+    if ties:
+        tie_models = os.path.join(args.work, "tie_cells.sv")
+        with open(tie_models, "w") as out:
+            for name in ties:
+                pin, value = TIE_CELLS[name]
+                out.write("module %s (output %s);\n  assign %s = %s;\nendmodule\n" % (name, pin, pin, value))
+        cell_models.append(tie_models)
+
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as out:
-        out.write("\n".join(sources + [clock_gate]) + "\n")
+        out.write("\n".join(sources + cell_models) + "\n")
 
     log_path = os.path.join(args.work, "poppy.log")
     command = [args.poppy, "sim", "-f", file_list, "--top", "reset_x_tb", "--seed", str(args.seed),

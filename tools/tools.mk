@@ -19,24 +19,27 @@ cts_options_l1d_cache := -max_skew 0
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
 
 # synthesis at the slow corner
-# $(call synth_level,LEVEL,BLACK BOXES)
+# $(call synth_level,LEVEL,BLACK BOXES[,WORK,RTL FILES,TARGET])
+# WORK and RTL FILES default to the level's folder and its design description's files.
 define synth_level
-$(FLOW_WORK)/$(1)/keys/rtl.key: $(macro_libs_$(1)) $(macro_lefs_$(1)) FORCE
-	@$$(call content_key,$$@,$(call rtl_files,$(1)) $(call design_json,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(PROJECT_DIR)/tools/synth.tcl $(macro_libs_$(1)) $(macro_lefs_$(1)),$(TOOL_VERSIONS) $(2))
+$(eval synth_work := $(or $(3),$(FLOW_WORK)/$(1)))
+$(eval synth_files := $(or $(4),$(call rtl_files,$(1))))
+$(synth_work)/keys/rtl.key: $(macro_libs_$(1)) $(macro_lefs_$(1)) FORCE
+	@$$(call content_key,$$@,$(synth_files) $(call design_json,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(PROJECT_DIR)/tools/synth.tcl $(macro_libs_$(1)) $(macro_lefs_$(1)),$(TOOL_VERSIONS) $(2))
 
-$(FLOW_WORK)/$(1)/synth/$(1).v: $(FLOW_WORK)/$(1)/keys/rtl.key
-	rm -rf $(FLOW_WORK)/$(1)/synth
-	mkdir -p $(FLOW_WORK)/$(1)/synth
-	cd $(PROJECT_DIR) && SYNTH_TOP=$(1) SYNTH_OUT=$(FLOW_WORK)/$(1)/synth PLATFORM_DIR=$(PLATFORM_DIR) \
+$(synth_work)/synth/$(1).v: $(synth_work)/keys/rtl.key
+	rm -rf $(synth_work)/synth
+	mkdir -p $(synth_work)/synth
+	cd $(PROJECT_DIR) && SYNTH_TOP=$(1) SYNTH_OUT=$(synth_work)/synth PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACRO_LIBS='$(macro_libs_$(1))' SYNTH_MACRO_LEFS='$(macro_lefs_$(1))' SYNTH_BLACKBOXES='$(2)' \
-	  SYNTH_RTL='$(call rtl_files,$(1))' SYNTH_SDC=constraints/$(1).sdc \
-	  $(GATESYN) tools/synth.tcl > $(FLOW_WORK)/$(1)/synth/synth.log 2>&1 || { tail -20 $(FLOW_WORK)/$(1)/synth/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(FLOW_WORK)/$(1)/synth/synth.log
+	  SYNTH_RTL='$(synth_files)' SYNTH_SDC=constraints/$(1).sdc \
+	  $(GATESYN) tools/synth.tcl > $(synth_work)/synth/synth.log 2>&1 || { tail -20 $(synth_work)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(synth_work)/synth/synth.log
 	awk '/^=== / { unit = $$$$2 } / cells$$$$/ && unit { printf "%-24s %7d %10.1f\n", unit, $$$$1, $$$$2; unit = "" }' \
-	  $(FLOW_WORK)/$(1)/synth/cell_usage.txt > $(FLOW_WORK)/$(1)/synth/cell_counts.txt
+	  $(synth_work)/synth/cell_usage.txt > $(synth_work)/synth/cell_counts.txt
 
-.PHONY: synth-$(1)
-synth-$(1): $(FLOW_WORK)/$(1)/synth/$(1).v
+.PHONY: $(or $(5),synth-$(1))
+$(or $(5),synth-$(1)): $(synth_work)/synth/$(1).v
 endef
 
 $(eval $(call synth_level,l1d_bank,))
@@ -98,3 +101,11 @@ check-selftest: reset-x-selftest
 .PHONY: reset-x-selftest
 reset-x-selftest:
 	python3 $(PROJECT_DIR)/tests/reset_x_faults.py
+
+# the four-state run on the third revision's changed RTL
+.PHONY: reset-x-rev3
+reset-x-rev3: $(FLOW_WORK)/rev3/src/patched
+	python3 $(PROJECT_DIR)/tools/reset_x.py --poppy $(POPPY) --design $(PROJECT_DIR)/eco/rev3/l1d_cache.json \
+	  --work $(FLOW_WORK)/checks/rev3/reset_x
+
+own-checks-rev3: reset-x-rev3

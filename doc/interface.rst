@@ -340,14 +340,34 @@ An access takes about four ``reg_clk`` cycles from request to acknowledge.
      - ``DISCARD_COUNT``
      - RW
      - fills discarded because their line was present, or because they were offered while their line's eviction was taken
-   * - 12 to 15
+   * - 12
+     - ``REVISION``
+     - RO
+     - bits 3:0: the revision of the layout (see below). Other bits read 0, and writes are ignored.
+   * - 13 to 15
      - reserved
      - RO
      - read 0; writes are ignored
 
+Address 12 is reserved in the first and second revisions and reads 0 there, so software can tell the third revision from the earlier ones.
+
+.. list-table:: ``REVISION`` in each revision
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revision
+     - Value read at address 12
+   * - first
+     - 0
+   * - second
+     - 0
+   * - third
+     - 3
+
 Counters are 32 bits and wrap.
 A write sets a counter to the written value.
 All registers take their reset values at a reset of the ``clk`` side, not at a reset of the ``reg_clk`` side.
+``REVISION`` is a constant, which no reset of either side changes.
 
 Resets
 ------

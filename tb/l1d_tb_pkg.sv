@@ -19,6 +19,10 @@ package l1d_tb_pkg;
   localparam bit [3:0] REG_EVICT = 4'd9;
   localparam bit [3:0] REG_ARB_WAIT = 4'd10;
   localparam bit [3:0] REG_DISCARD = 4'd11;
+  localparam bit [3:0] REG_REVISION = 4'd12;
+
+  // REVISION reads 0 in the first and second revisions, where address 12 is reserved, and 3 in the third
+  localparam bit [3:0] LAYOUT_REVISION = 4'd0;
 
   function automatic string register_name(bit [3:0] number);
     case (number)
@@ -34,6 +38,7 @@ package l1d_tb_pkg;
       REG_EVICT: return "EVICT_COUNT";
       REG_ARB_WAIT: return "ARB_WAIT_COUNT";
       REG_DISCARD: return "DISCARD_COUNT";
+      REG_REVISION: return "REVISION";
       default: return $sformatf("reserved %0d", number);
     endcase
   endfunction

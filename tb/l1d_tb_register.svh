@@ -103,7 +103,11 @@ function automatic void check_read(bit [3:0] number, bit [31:0] value, longint f
     if (discard_flag_known && flag_epoch == discard_flag_epoch && value[1] != discard_flag)
       fail($sformatf("STATUS.FILL_DISCARDED read %0d, expected %0d", value[1], discard_flag));
   end
-  else if (number >= 12) begin
+  else if (number == REG_REVISION) begin
+    if (value != 32'(LAYOUT_REVISION))
+      fail($sformatf("REVISION read %h, expected %h", value, 32'(LAYOUT_REVISION)));
+  end
+  else if (number > REG_REVISION) begin
     if (value != 0)
       fail($sformatf("reserved register %0d read %h", number, value));
   end
@@ -273,6 +277,14 @@ always @(posedge reg_clk) begin
   reg_req_before = reg_req;
 end
 
+function automatic bit [31:0] reset_value(bit [3:0] number);
+  if (number == REG_CONTROL || number == REG_STATUS)
+    return 32'd1;
+  if (number == REG_REVISION)
+    return 32'(LAYOUT_REVISION);
+  return 32'd0;
+endfunction
+
 task automatic expect_register(bit [3:0] number, bit [31:0] expected);
   bit [31:0] value;
   reg_read(number, value);
@@ -295,7 +307,7 @@ task automatic run_registers();
 
   // reset values
   for (int n = 0; n < 16; n++)
-    expect_register(4'(n), n == REG_CONTROL || n == REG_STATUS ? 32'd1 : 32'd0);
+    expect_register(4'(n), reset_value(4'(n)));
 
   // writable bits
   reg_write_value(REG_CONTROL, 32'hffff_fffe);
@@ -320,10 +332,14 @@ task automatic run_registers();
       expect_register(4'(n), ~pattern[n]);
     end
 
-  // reserved addresses
-  for (int n = 12; n < 16; n++) begin
+  // read-only and reserved addresses
+  reg_read(REG_REVISION, value);
+  $display("  REVISION reads %0d", value);
+  for (int n = REG_REVISION; n < 16; n++) begin
     reg_write_value(4'(n), 32'hffff_ffff);
-    expect_register(4'(n), 32'd0);
+    expect_register(4'(n), reset_value(4'(n)));
+    reg_write_value(4'(n), 32'd0);
+    expect_register(4'(n), reset_value(4'(n)));
   end
   for (int n = REG_LOAD0; n <= REG_DISCARD; n++)
     expect_register(4'(n), ~pattern[n]);
@@ -375,7 +391,10 @@ task automatic run_registers();
     void'(push_load(0, lines[i % 6] + 40'(16 * (i % 4))));
   wait_cycles(60);
   reg_write_value(REG_LOAD0, 32'h0001_0000);
+  expect_register(REG_REVISION, 32'(LAYOUT_REVISION));
+  reg_write_value(REG_REVISION, 32'h0000_000c);
   reg_read(REG_LOAD0, value);
+  expect_register(REG_REVISION, 32'(LAYOUT_REVISION));
   wait_idle(1000);
   reg_read(REG_LOAD0, value);
 

@@ -26,14 +26,15 @@ task automatic check_taken_at_init(tb_op held[$]);
     fail("neither the store nor the fill held through the reset was accepted in the first cycle after initialization");
 endtask
 
-task automatic first_register_access(bit [31:0] control);
+task automatic first_register_access(bit [3:0] number);
   bit [31:0] value;
-  reg_read(REG_CONTROL, value);
-  if (value != control)
-    fail($sformatf("first CONTROL read after the reset returned %h, expected %h", value, control));
+  reg_read(number, value);
+  if (value != reset_value(number))
+    fail($sformatf("first %s read after the reset returned %h, expected %h", register_name(number), value,
+                   reset_value(number)));
 endtask
 
-task automatic clk_reset_in_traffic(int length, bit while_evicting);
+task automatic clk_reset_in_traffic(int length, bit while_evicting, bit [3:0] first_read = REG_CONTROL);
   tb_op held [$];
   bit [31:0] value;
   realtime released;
@@ -68,7 +69,7 @@ task automatic clk_reset_in_traffic(int length, bit while_evicting);
   rst_n = 1'b1;
   released = $realtime;
   fork
-    first_register_access(32'd1);
+    first_register_access(first_read);
   join_none
   wait_clk_up(1000);
   check_taken_at_init(held);
@@ -84,7 +85,7 @@ task automatic both_resets_in_traffic();
   fork
     begin
       while (cycle < start + 500)
-        reg_access(1'b0, 4'(rng.below(12)), '0, value, done);
+        reg_access(1'b0, 4'(rng.below(13)), '0, value, done);
     end
     begin
       while (cycle < start + 500) begin
@@ -111,7 +112,7 @@ task automatic reg_reset_in_traffic(int length);
   fork
     begin
       while (cycle < start + 400) begin
-        number = 4'(rng.below(12));
+        number = 4'(rng.below(13));
         reg_access(1'b0, number, '0, value, done);
       end
     end
@@ -286,6 +287,46 @@ task automatic reg_reset_during_access(int delay, bit write, int length);
   lb_state = value[0];
 endtask
 
+// REVISION is a constant, so an access to it that a reset of either clock cuts or delays, and the
+// first access after that reset, read the revision. A reg_clk reset drops the access.
+task automatic revision_across_reset(bit reg_side, int delay, bit write, int length);
+  bit [31:0] value;
+  bit done;
+  fork
+    reg_access(write, REG_REVISION, 32'hffff_ffff, value, done, 1'b0);
+    begin
+      wait (reg_req);
+      repeat (delay)
+        @(posedge reg_clk);
+      #(rng.range(1, 9900) / 1000.0);
+      if (reg_side) begin
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        repeat (length)
+          @(posedge reg_clk);
+        #(rng.range(1, 9900) / 1000.0);
+        reg_rst_n = 1'b1;
+      end
+      else begin
+        assert_rst();
+        repeat (length)
+          @(posedge clk);
+        #(rng.range(1, 900) / 1000.0);
+        rst_n = 1'b1;
+      end
+    end
+  join
+  if (!reg_side) begin
+    wait_clk_up(1000);
+    if (!done)
+      fail("REVISION access not completed after a clk reset");
+  end
+  if (done && !write && value != reset_value(REG_REVISION))
+    fail($sformatf("REVISION read across a %s reset returned %h, expected %h", reg_side ? "reg_clk" : "clk", value,
+                   reset_value(REG_REVISION)));
+  first_register_access(REG_REVISION);
+endtask
+
 task automatic run_resets();
   bit [31:0] value;
   bit [7:0] set_list [$];
@@ -298,7 +339,7 @@ task automatic run_resets();
   $display("TEST clk reset in traffic");
   clk_reset_in_traffic(4, 1'b0);
   clk_reset_in_traffic(rng.range(5, 40), 1'b1);
-  clk_reset_in_traffic(4, 1'b1);
+  clk_reset_in_traffic(4, 1'b1, REG_REVISION);
 
   $display("TEST reg_clk reset in traffic");
   reg_reset_in_traffic(4);
@@ -308,6 +349,7 @@ task automatic run_resets();
   reg_write_value(REG_CONTROL, 32'd0);
   reg_write_value(REG_STORE, 32'h77);
   reset_both(4);
+  first_register_access(REG_REVISION);
   expect_register(REG_CONTROL, 32'd1);
   expect_register(REG_STORE, 32'd0);
   both_resets_in_traffic();
@@ -327,6 +369,12 @@ task automatic run_resets();
   $display("TEST reg_clk reset in each reg_clk cycle of a transfer");
   for (int delay = 0; delay < 12; delay++)
     reg_reset_during_access(delay, delay % 2 == 0, delay < 6 ? 4 : rng.range(5, 8));
+
+  $display("TEST REVISION across a reset of either clock in each reg_clk cycle of a transfer");
+  for (int delay = 0; delay < 8; delay++) begin
+    revision_across_reset(1'b0, delay, delay % 2 == 1, delay % 3 == 0 ? 4 : rng.range(5, 30));
+    revision_across_reset(1'b1, delay, delay % 2 == 0, delay < 4 ? 4 : rng.range(5, 8));
+  end
 
   $display("TEST clk reset alone at its minimum length clears the cache");
   preload(pool);

@@ -1,6 +1,7 @@
 # layout flow, synthesis, equivalence and own-check rules
 include tools/tools.mk
 include eco/eco.mk
+include eco/rev3.mk
 -include model/murphi/model.mk
 
 SIGNOFF_THREADS ?= 8
@@ -12,11 +13,12 @@ SIGNOFF_ARGS ?=
 test:
 	python3 scripts/ci.py
 
-# every level of both revisions from a clean checkout to GDS, the sign-off command at each, then
-# the project's own checks of both revisions and their hand-off views
+# every level of the three revisions from a clean checkout to GDS, the sign-off command at each,
+# then the project's own checks of each revision and their hand-off views
 .PHONY: signoff signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
-signoff: signoff-l1d_cache signoff-l1d_cache_eco
-	$(MAKE) -k level-checks own-checks own-checks-eco handoff
+.PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3
+signoff: signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3
+	$(MAKE) -k level-checks own-checks own-checks-eco own-checks-rev3 handoff
 
 signoff-l1d_bank: final-l1d_bank views-l1d_bank
 	signoff run signoff/l1d_bank.toml --out build/signoff/l1d_bank -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
@@ -31,8 +33,15 @@ signoff-l1d_bank_eco: signoff-l1d_bank views-eco-l1d_bank
 signoff-l1d_cache_eco: signoff-l1d_cache signoff-l1d_bank_eco views-eco-l1d_cache
 	signoff run signoff/l1d_cache_eco.toml --out build/signoff/l1d_cache_eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# the release bars at every level of both revisions, after make signoff
-RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco
+# The third revision's ECO reads the parasitics that the second revision's sign-off extracted.
+signoff-l1d_bank_rev3: signoff-l1d_bank_eco views-rev3-l1d_bank
+	signoff run signoff/l1d_bank_rev3.toml --out build/signoff/l1d_bank_rev3 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-l1d_cache_rev3: signoff-l1d_cache_eco signoff-l1d_bank_rev3 views-rev3-l1d_cache
+	signoff run signoff/l1d_cache_rev3.toml --out build/signoff/l1d_cache_rev3 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# the release bars at every level of the three revisions, after make signoff
+RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco l1d_bank_rev3 l1d_cache_rev3
 .PHONY: release
 release:
 	for config in $(RELEASE_CONFIGS); do \
@@ -125,7 +134,7 @@ handoff-selftest-$(1): $(HANDOFF)/$(1)/timing.txt
 	  $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json --reports $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt)
 endef
 
-# the first revision, and the ECO's second once its sign-off has run
+# the first revision, and the second and third once their sign-off has run
 $(eval $(call handoff_revision,rev1,,$(FLOW_WORK)/l1d_cache,$(FLOW_WORK)/l1d_bank,$(PROJECT_DIR)/constraints/l1d_cache.sdc))
 ifneq ($(wildcard $(FLOW_WORK)/signoff/l1d_cache_eco/layout/final.v),)
 $(eval $(call handoff_revision,rev2,_eco,$(FLOW_WORK)/eco/l1d_cache,$(FLOW_WORK)/eco/l1d_bank,$(PROJECT_DIR)/eco/constraints/l1d_cache.sdc))
@@ -135,5 +144,13 @@ handoff-rev2:
 	@echo "handoff-rev2: no second-revision sign-off in $(FLOW_WORK)/signoff/l1d_cache_eco, nothing written"
 endif
 
+ifneq ($(wildcard $(FLOW_WORK)/signoff/l1d_cache_rev3/layout/final.v),)
+$(eval $(call handoff_revision,rev3,_rev3,$(FLOW_WORK)/rev3/l1d_cache,$(FLOW_WORK)/rev3/l1d_bank,$(PROJECT_DIR)/eco/constraints/l1d_cache.sdc))
+else
+.PHONY: handoff-rev3
+handoff-rev3:
+	@echo "handoff-rev3: no third-revision sign-off in $(FLOW_WORK)/signoff/l1d_cache_rev3, nothing written"
+endif
+
 .PHONY: handoff
-handoff: handoff-rev1 handoff-rev2
+handoff: handoff-rev1 handoff-rev2 handoff-rev3

@@ -1,0 +1,12 @@
+diff -ru a/tb/l1d_tb_pkg.sv b/tb/l1d_tb_pkg.sv
+--- a/tb/l1d_tb_pkg.sv
++++ b/tb/l1d_tb_pkg.sv
+@@ -22,7 +22,7 @@
+   localparam bit [3:0] REG_REVISION = 4'd12;
+ 
+   // REVISION reads 0 in the first and second revisions, where address 12 is reserved, and 3 in the third
+-  localparam bit [3:0] LAYOUT_REVISION = 4'd0;
++  localparam bit [3:0] LAYOUT_REVISION = 4'd3;
+ 
+   function automatic string register_name(bit [3:0] number);
+     case (number)

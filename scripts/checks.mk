@@ -23,6 +23,13 @@ ECO_BANK_SPEF ?= $(SIGNOFF_OUT)/l1d_bank_eco/parasitics/{corner}.spef
 ECO_TOP_DEF ?= $(SIGNOFF_OUT)/l1d_cache_eco/layout/final.def
 ECO_BANK_DEF ?= $(SIGNOFF_OUT)/l1d_bank_eco/layout/final.def
 ECO_TOP_SDC ?= $(PROJECT_DIR)/eco/constraints/l1d_cache.sdc
+REV3_CHECKS_WORK := $(PROJECT_DIR)/build/checks/rev3
+REV3_TOP_NETLIST ?= $(SIGNOFF_OUT)/l1d_cache_rev3/layout/final.v
+REV3_BANK_NETLIST ?= $(SIGNOFF_OUT)/l1d_bank_rev3/layout/final.v
+REV3_TOP_SPEF ?= $(SIGNOFF_OUT)/l1d_cache_rev3/parasitics/{corner}.spef
+REV3_BANK_SPEF ?= $(SIGNOFF_OUT)/l1d_bank_rev3/parasitics/{corner}.spef
+REV3_TOP_DEF ?= $(SIGNOFF_OUT)/l1d_cache_rev3/layout/final.def
+REV3_BANK_DEF ?= $(SIGNOFF_OUT)/l1d_bank_rev3/layout/final.def
 
 # Flat timing runs in the open sta. On the routed bank it gave sign-off's setup slack within
 # 0.2 ps, where openroad's hierarchical link left 1,540 nets of the flat design without parasitics.
@@ -31,6 +38,7 @@ FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 flat_reports = $(foreach session,$(FLAT_SESSIONS),$(1)/flat/$(session).rpt)
 FLAT_REPORTS := $(call flat_reports,$(CHECKS_WORK))
 ECO_FLAT_REPORTS := $(call flat_reports,$(ECO_CHECKS_WORK))
+REV3_FLAT_REPORTS := $(call flat_reports,$(REV3_CHECKS_WORK))
 FLAT_INPUTS := --top-netlist $(TOP_NETLIST) --bank-netlist $(BANK_NETLIST) --top-spef $(TOP_SPEF) --bank-spef $(BANK_SPEF)
 ECO_FLAT_INPUTS := --top-netlist $(ECO_TOP_NETLIST) --bank-netlist $(ECO_BANK_NETLIST) --top-spef $(ECO_TOP_SPEF) \
   --bank-spef $(ECO_BANK_SPEF)
@@ -47,6 +55,9 @@ endef
 
 $(eval $(call flat_sessions,$(CHECKS_WORK),$(FLAT_INPUTS),$(TOP_SDC),FORCE))
 $(eval $(call flat_sessions,$(ECO_CHECKS_WORK),$(ECO_FLAT_INPUTS),$(ECO_TOP_SDC),FORCE))
+# the third revision reads both levels' own netlists and parasitics, and the second's constraints
+$(eval $(call flat_sessions,$(REV3_CHECKS_WORK),--top-netlist $(REV3_TOP_NETLIST) --bank-netlist $(REV3_BANK_NETLIST) \
+  --top-spef $(REV3_TOP_SPEF) --bank-spef $(REV3_BANK_SPEF),$(ECO_TOP_SDC),FORCE))
 
 .PHONY: flat-timing clock-tree clock-slew flat-timing-eco clock-tree-eco clock-slew-eco
 flat-timing: $(FLAT_REPORTS)
@@ -68,6 +79,16 @@ clock-tree-eco: $(ECO_FLAT_REPORTS)
 clock-slew-eco: $(ECO_FLAT_REPORTS)
 	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
 
+.PHONY: flat-timing-rev3 clock-tree-rev3 clock-slew-rev3
+flat-timing-rev3: $(REV3_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
+
+clock-tree-rev3: $(REV3_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-tree $(filter %_SS.rpt,$^)
+
+clock-slew-rev3: $(REV3_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
+
 # cell mix of each level
 .PHONY: slvt-share hold-buffers slvt-share-eco hold-buffers-eco
 slvt-share:
@@ -84,11 +105,32 @@ hold-buffers-eco:
 	python3 $(PROJECT_DIR)/scripts/hold_buffers.py l1d_bank=$(ECO_BANK_NETLIST) l1d_cache=$(ECO_TOP_NETLIST) \
 	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 
+.PHONY: slvt-share-rev3 hold-buffers-rev3
+slvt-share-rev3:
+	python3 $(PROJECT_DIR)/scripts/slvt_share.py l1d_bank=$(REV3_BANK_NETLIST) l1d_cache=$(REV3_TOP_NETLIST)
+
+# the third revision's new cells, spares included, count with the hold cells and the second
+# revision's ECO cells
+hold-buffers-rev3:
+	python3 $(PROJECT_DIR)/scripts/hold_buffers.py l1d_bank=$(REV3_BANK_NETLIST) l1d_cache=$(REV3_TOP_NETLIST) \
+	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
+
 # instances that the ECO moved
 .PHONY: eco-moves
 eco-moves:
 	python3 $(PROJECT_DIR)/scripts/eco_moves.py --before l1d_bank=$(BANK_DEF) l1d_cache=$(TOP_DEF) \
 	  --after l1d_bank=$(ECO_BANK_DEF) l1d_cache=$(ECO_TOP_DEF)
+
+# instances that the third revision's ECO moved, against the second revision
+.PHONY: eco-moves-rev3
+eco-moves-rev3:
+	python3 $(PROJECT_DIR)/scripts/eco_moves.py --before l1d_bank=$(ECO_BANK_DEF) l1d_cache=$(ECO_TOP_DEF) \
+	  --after l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF)
+
+# spare groups of the third revision: reach of every register and port buffer, contents, drive
+.PHONY: spare-groups
+spare-groups:
+	python3 $(PROJECT_DIR)/scripts/spare_groups.py l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF)
 
 # scan chains of the final netlists
 .PHONY: scan-shift scan-shift-eco
@@ -102,13 +144,21 @@ $(addprefix scan-shift-eco-,$(SCAN_LEVELS)):
 	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level $(subst scan-shift-eco-,,$@) --top-netlist $(ECO_TOP_NETLIST) \
 	  --bank-netlist $(ECO_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(ECO_CHECKS_WORK)/scan/$(subst scan-shift-eco-,,$@)
 
+$(addprefix scan-shift-rev3-,$(SCAN_LEVELS)):
+	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level $(subst scan-shift-rev3-,,$@) --top-netlist $(REV3_TOP_NETLIST) \
+	  --bank-netlist $(REV3_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(REV3_CHECKS_WORK)/scan/$(subst scan-shift-rev3-,,$@)
+
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 scan-shift-eco: $(addprefix scan-shift-eco-,$(SCAN_LEVELS))
+scan-shift-rev3: $(addprefix scan-shift-rev3-,$(SCAN_LEVELS))
 
 # every check, after the sign-off command has run at both levels of a revision
 .PHONY: own-checks own-checks-eco
 own-checks: flat-timing clock-tree clock-slew slvt-share hold-buffers scan-shift
 own-checks-eco: flat-timing-eco clock-tree-eco clock-slew-eco slvt-share-eco hold-buffers-eco eco-moves scan-shift-eco
+.PHONY: own-checks-rev3
+own-checks-rev3: flat-timing-rev3 clock-tree-rev3 clock-slew-rev3 slvt-share-rev3 hold-buffers-rev3 eco-moves-rev3 scan-shift-rev3 \
+  spare-groups
 
 # each check must fail on a copy of its input with a fault put in
 .PHONY: check-selftest check-selftest-eco
@@ -126,6 +176,16 @@ check-selftest-eco: $(ECO_FLAT_REPORTS)
 	python3 $(PROJECT_DIR)/tests/hold_buffers_faults.py l1d_bank=$(ECO_BANK_NETLIST) l1d_cache=$(ECO_TOP_NETLIST) \
 	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 	python3 $(PROJECT_DIR)/tests/clock_slew_faults.py $(filter %func_FF.rpt,$^) $(filter-out %func_FF.rpt,$^)
+
+# the third revision's own checks on spare cells and moves
+.PHONY: check-selftest-rev3
+check-selftest-rev3:
+	python3 $(PROJECT_DIR)/tests/spare_groups_faults.py l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF)
+	python3 $(PROJECT_DIR)/tests/eco_moves_faults.py --before l1d_bank=$(ECO_BANK_DEF) l1d_cache=$(ECO_TOP_DEF) \
+	  --after l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF)
+	python3 $(PROJECT_DIR)/tests/hold_buffers_faults.py l1d_bank=$(REV3_BANK_NETLIST) l1d_cache=$(REV3_TOP_NETLIST) \
+	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
+	python3 $(PROJECT_DIR)/tests/scan_shift_faults.py --bank-netlist $(REV3_BANK_NETLIST) --jobs $(CHECK_THREADS)
 
 .PHONY: FORCE
 FORCE:

@@ -12,6 +12,11 @@ STEPS = [
     ("early sign-off of the placed bank", "signoff run signoff/l1d_bank.toml --early build/l1d_bank/l1d_bank_3_3_place_gp.def --out build/ci/l1d_bank_early"),
     ("bank views and top synthesis", "make views-l1d_bank synth-l1d_cache"),
     ("early sign-off of the synthesized top", "signoff run signoff/l1d_cache.toml --early build/l1d_cache/synth/l1d_cache.v --out build/ci/l1d_cache_early"),
+    ("third revision's sources and top synthesis", "make rev3-src synth-rev3"),
+    ("function of the third revision", "signoff run signoff/l1d_cache_rev3.toml --only lock,design,bench -j 8 --out build/ci/l1d_cache_rev3"),
+    ("lock and design of the third revision's bank", "signoff run signoff/l1d_bank_rev3.toml --only lock,design -j 8 --out build/ci/l1d_bank_rev3"),
+    ("early sign-off of the third revision's synthesized top",
+     "signoff run signoff/l1d_cache_rev3.toml --early build/rev3/synth/l1d_cache.v --out build/ci/l1d_cache_rev3_early"),
 ]
 
 

@@ -6,7 +6,8 @@ the ECO names its own the same way. The cell area is that of every ASAP7 logic c
 level, taps, fillers, decaps, macros and hardened blocks aside, from the LEF sizes.
 
 With --before, the cells whose names the first revision's netlist lacks are the ECO's, and
-they count against the limit together with the hold cells, each cell once.
+they count against the limit together with the hold cells, each cell once. The spare cells among
+them are shown apart.
 """
 
 import argparse
@@ -37,10 +38,12 @@ def main():
                         help="the first revision's netlists, to find the cells that the ECO added")
     parser.add_argument("--lef", nargs="+", default=CELL_LEFS)
     parser.add_argument("--pattern", default=r"(^|[/.])hold\d+$", help="instance names of the hold cells")
+    parser.add_argument("--spares", default=r"(^|[/.])spare_", help="instance names of the spare cells")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT)
     args = parser.parse_args()
 
     pattern = re.compile(args.pattern)
+    spare = re.compile(args.spares)
     counted = "hold cells and cells added by the ECO" if args.before else "hold cells"
     faults = []
     shares = []
@@ -56,6 +59,8 @@ def main():
             cell_area = 0.0
             hold_area = 0.0
             added_area = 0.0
+            spare_area = 0.0
+            spares = 0
             counted_area = 0.0
             hold_cells = collections.Counter()
             added_cells = collections.Counter()
@@ -73,6 +78,9 @@ def main():
                 if added:
                     added_area += area
                     added_cells[master] += 1
+                if added and spare.search(name):
+                    spare_area += area
+                    spares += 1
                 if hold or added:
                     counted_area += area
             if cell_area <= 0:
@@ -84,6 +92,7 @@ def main():
             if earlier is not None:
                 print("%s: %d cells added by the ECO (%s), %.1f um2, together with the hold cells %.1f um2" % (
                     level, sum(added_cells.values()), common_masters(added_cells), added_area, counted_area))
+                print("%s: %d of the added cells are spare cells, %.1f um2" % (level, spares, spare_area))
             print("%s: %.2f%% of cell area in %s" % (level, share, counted))
             if share >= args.limit:
                 faults.append("%s has %.2f%% of its cell area in %s" % (level, share, counted))

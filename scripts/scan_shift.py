@@ -3,7 +3,8 @@
 
 Cell models are written from the kit's Liberty by Yosys, which leaves out the clock gates, so
 those are modelled here. The chains' lengths must add up to the scan flip-flops of the level,
-banks included at the top.
+banks included at the top. Spare flip-flops have a tied clock and stay off the chains until a
+metal fix stitches one in, so they are counted apart.
 """
 
 import argparse
@@ -150,6 +151,13 @@ def chain_latency(inputs, outputs):
     return None
 
 
+def flip_flops(cells, spares):
+    """Flip-flops that belong on a chain, and spare ones."""
+    names = [name for master, name in cells if master.startswith(("SDF", "DFF"))]
+    spare = sum(1 for name in names if re.search(spares, name))
+    return len(names) - spare, spare
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, choices=["l1d_bank", "l1d_cache"])
@@ -159,6 +167,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="Verilator's build jobs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--spares", default=r"(^|[/.])spare_g\d+_dff\d+$",
+                        help="instance names of the spare flip-flops, which have a tied clock and stay off the chains")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work or os.path.join(BUILD, "checks", "scan", args.level))
@@ -168,7 +178,7 @@ def main():
         bank_cells = netlist.read_instances(bank, "l1d_bank")
         netlists = [bank]
         masters = {master for master, _ in bank_cells}
-        flops = sum(1 for master, _ in bank_cells if master.startswith(("SDF", "DFF")))
+        flops, spares = flip_flops(bank_cells, args.spares)
         if args.level == "l1d_cache":
             top = os.path.abspath(args.top_netlist)
             top_cells = netlist.read_instances(top, "l1d_cache")
@@ -177,7 +187,9 @@ def main():
                 raise CheckError("%s holds %d banks, not %d" % (top, banks, BANKS))
             netlists.insert(0, top)
             masters |= {master for master, _ in top_cells}
-            flops = BANKS * flops + sum(1 for master, _ in top_cells if master.startswith(("SDF", "DFF")))
+            top_flops, top_spares = flip_flops(top_cells, args.spares)
+            flops = BANKS * flops + top_flops
+            spares = BANKS * spares + top_spares
         cycles = flops + TAIL + 16
 
         models = cell_models(masters, work, args.timeout)
@@ -217,6 +229,7 @@ def main():
         length = found[0] + 1
         chained += length
         print("chain %d: %d flip-flops, %s" % (chain, length, "inverting" if found[1] else "not inverting"))
+    print("%d spare flip-flops off the chains" % spares)
     if not faults and chained != flops:
         faults.append("the chains hold %d flip-flops, and the netlist has %d" % (chained, flops))
     for fault in faults:

@@ -90,9 +90,16 @@ $(addprefix $(REV3_WORK)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib) 
 	cmp $(REV3_WORK)/$(1)/views/$(1).lef $(FLOW_WORK)/$(1)/views/$(1).lef || \
 	  { mv $(REV3_WORK)/$(1)/views/$(1).lef $(REV3_WORK)/$(1)/views/$(1).lef.changed; exit 1; }
 
-.PHONY: rev3-$(1) views-rev3-$(1)
+# the routed layout with each spare group marked at its tie cell
+$(REV3_WORK)/$(1)/$(1)_final.png: $(REV3_WORK)/$(1)/done/rev3 $(PROJECT_DIR)/flow/scripts/picture.py
+	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/flow/scripts/picture.py --def $(REV3_WORK)/$(1)/$(1)_final.def \
+	  --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(macro_lefs_$(1)) --out $$@ --mark 'spare_g[0-9]+_tielo' \
+	  $(if $(filter l1d_cache,$(1)),--width 1600 --small $(REV3_WORK)/$(1)/$(1)_final_small.png,--width 1000)
+
+.PHONY: rev3-$(1) views-rev3-$(1) picture-rev3-$(1)
 rev3-$(1): $(REV3_WORK)/$(1)/done/rev3
 views-rev3-$(1): $(addprefix $(REV3_WORK)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib)
+picture-rev3-$(1): $(REV3_WORK)/$(1)/$(1)_final.png
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call rev3_level,$(level))))

@@ -40,6 +40,7 @@ MACRO_COLOURS = {"bank": 0xffb000, "tag": 0x30d0ff, "way": 0x30d0ff, "meta": 0xf
 AREA_COLOUR = 0x90ff70
 PIN_COLOUR = 0xe8e8e8
 CLOCK_COLOUR = 0xff4040
+MARK_COLOUR = 0x40ff60
 TEXT_COLOUR = 0xffffff
 LABEL_BACK = 0x000000
 
@@ -76,9 +77,10 @@ def read_lefs(paths):
     return macros, sites
 
 
-def read_def(path, macros, sites):
-    """Die, rows, placed block macros, signal pins and the pins on clock nets."""
-    design = {"rows": [], "blocks": [], "pins": {}, "clock_pins": set()}
+def read_def(path, macros, sites, mark=None):
+    """Die, rows, placed block macros, signal pins, the pins on clock nets and the places of the
+    components whose names match mark."""
+    design = {"rows": [], "blocks": [], "pins": {}, "clock_pins": set(), "marks": []}
     blocks = {name for name, macro in macros.items() if macro["class"] == "BLOCK"}
     section, statement = None, None
     for line in open(path):
@@ -108,6 +110,10 @@ def read_def(path, macros, sites):
             statement = ""
             if section == "COMPONENTS" and words[2] not in blocks:
                 statement = None
+                if mark and re.fullmatch(mark, words[1].replace("\\", "")):
+                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                    if place:
+                        design["marks"].append((int(place.group(1)), int(place.group(2))))
         if statement is None:
             continue
 
@@ -221,10 +227,11 @@ def main():
     parser.add_argument("--text", type=float, default=18, help="label height in pixels")
     parser.add_argument("--small", help="a second picture, of outlines without labels")
     parser.add_argument("--small-width", type=int, default=300)
+    parser.add_argument("--mark", help="components to mark with a square, as a regular expression of their names")
     args = parser.parse_args()
 
     macros, sites = read_lefs(args.lef)
-    design = read_def(args.def_path, macros, sites)
+    design = read_def(args.def_path, macros, sites, args.mark)
     if design["name"] not in AREA_ROLES:
         sys.exit("picture: no roles for the design %s" % design["name"])
     if not design["rows"]:
@@ -296,6 +303,9 @@ def main():
     macro_frames = {kind: canvas.layer("frame " + kind, colour, HOLLOW, 3) for kind, colour in MACRO_COLOURS.items()}
     pin_layer = canvas.layer("pins", PIN_COLOUR, 0)
     clock_layer = canvas.layer("clock", CLOCK_COLOUR, 0)
+    mark_layer = canvas.layer("marks", MARK_COLOUR, 0)
+    for x, y in design["marks"]:
+        canvas.box(mark_layer, db.DBox(x / dbu - 2, y / dbu - 2, x / dbu + 2, y / dbu + 2))
     back_layer = canvas.layer("label back", LABEL_BACK, 0)
     text_layer = canvas.layer("labels", TEXT_COLOUR, 0)
 

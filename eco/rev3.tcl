@@ -208,7 +208,9 @@ if {[info exists ::env(REV3_CONE)] && $::env(REV3_CONE) ne ""} {
   foreach tie [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $revision_ties] {
     $tie setDoNotTouch 1
     set other [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
-    regexp {\[(\d+)\]} [$tie getName] -> bit
+    if {![regexp {revision_(\d+)_} [$tie getName] -> bit]} {
+      error "eco: no revision bit in the name [$tie getName]"
+    }
     set name "${prefix}revision${bit}_[string tolower [string range $other 0 4]]"
     lassign [$tie getLocation] x y
     set twin [new_inst $other $name $x $y]

@@ -75,6 +75,8 @@ reason = "the interface ignores bits 5:0 of a fill's line address and bits 3:0 o
 [frozen]
 start = "$rev2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["spare_g*_dff0"]
+reason = "the spare flip-flops are added with their clock pins tied low, so they are no sinks of the tree; the check counts every added flip-flop"
 
 # planted faults
 [[fault]]

@@ -39,6 +39,26 @@ l1d_bank_eco,setup_slack_ns,0.053953
 l1d_bank_eco,synth_cells,14970
 l1d_bank_eco,timed_endpoints,13580
 l1d_bank_eco,wire_length_um,173807
+l1d_bank_rev3,bench_cycles,4000
+l1d_bank_rev3,bench_fill_evict_rate,0.059
+l1d_bank_rev3,bench_fill_rate,0.091
+l1d_bank_rev3,bench_load_rate,2
+l1d_bank_rev3,bench_store_rate,0.5
+l1d_bank_rev3,bench_store_rate_dirty,0.5
+l1d_bank_rev3,bench_workload_end_ns,6770.3
+l1d_bank_rev3,bench_workload_start_ns,2486.3
+l1d_bank_rev3,cell_area_um2,2377.09
+l1d_bank_rev3,core_area_um2,15076.2
+l1d_bank_rev3,die_area_um2,15076.2
+l1d_bank_rev3,excepted_endpoints,1
+l1d_bank_rev3,exceptions,3
+l1d_bank_rev3,hold_slack_ns,0.009707
+l1d_bank_rev3,period_ns,1.071
+l1d_bank_rev3,power_mw,18.824
+l1d_bank_rev3,setup_slack_ns,0.054933
+l1d_bank_rev3,synth_cells,15566
+l1d_bank_rev3,timed_endpoints,13580
+l1d_bank_rev3,wire_length_um,173964
 l1d_cache,bench_cycles,4000
 l1d_cache,bench_fill_evict_rate,0.059
 l1d_cache,bench_fill_rate,0.091
@@ -81,3 +101,23 @@ l1d_cache_eco,setup_slack_ns,0.018889
 l1d_cache_eco,synth_cells,49387
 l1d_cache_eco,timed_endpoints,20835
 l1d_cache_eco,wire_length_um,936742
+l1d_cache_rev3,bench_cycles,4000
+l1d_cache_rev3,bench_fill_evict_rate,0.059
+l1d_cache_rev3,bench_fill_rate,0.091
+l1d_cache_rev3,bench_load_rate,2
+l1d_cache_rev3,bench_store_rate,0.5
+l1d_cache_rev3,bench_store_rate_dirty,0.5
+l1d_cache_rev3,bench_workload_end_ns,6770.3
+l1d_cache_rev3,bench_workload_start_ns,2486.3
+l1d_cache_rev3,cell_area_um2,6021.32
+l1d_cache_rev3,core_area_um2,142899
+l1d_cache_rev3,die_area_um2,142899
+l1d_cache_rev3,excepted_endpoints,302
+l1d_cache_rev3,exceptions,9
+l1d_cache_rev3,hold_slack_ns,0.013979
+l1d_cache_rev3,max_delays_ns,1.071
+l1d_cache_rev3,period_ns,1.071
+l1d_cache_rev3,setup_slack_ns,0.018835
+l1d_cache_rev3,synth_cells,20126
+l1d_cache_rev3,timed_endpoints,20835
+l1d_cache_rev3,wire_length_um,938207

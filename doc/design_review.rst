@@ -5,6 +5,7 @@ The plan was reviewed against the statement of work before design work began, an
 Each finding below has the case that fails, its severity, the fix taken (or the reason for none), and the test or run that covers it.
 Test names are runs and directed tests of the top-level testbench (``tb/``) or case files in ``tests/cases/``.
 Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protocol models (:doc:`protocol_models`).
+Findings DR-12 to DR-15 come from the review of the plan for the third revision (:doc:`specification`, Third revision), which was made before any work on it.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,23 @@ Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protoc
      - minor
      - Cycles in which a fill of its set holds the store back count towards the lookup limit, and once the limit is reached the fill port stays closed until the store has looked up. The lookup then comes within 81 cycles, and the store responds within 61 cycles of the later of its acceptance and the previous store's response (:doc:`microarchitecture`, Store queue; :doc:`interface`, Stores).
      - pipeline model (lookup bound); bench assertion of the store response bound; case ``store_lookup_fill_stream``
+   * - DR-12
+     - A metal-only fix cuts the net into ``clk_rdata[1:0]`` and runs it to a spare group 30 um away and back. The spare's output with 30 um of wire and one D pin (5.7 fF) reads 85 to 93 ps at SS for INV, NAND2, NOR2, XOR2 and AOI22 of drive 1, over the 75 ps limit, and a metal-only change can neither resize the driver nor add a buffer.
+     - serious
+     - Inverters, NAND2, NOR2, XOR2 and buffers are of drive 2 (43 to 51 ps at 5.76 fF), and AOI22 and OAI22, which ASAP7 has only at drive 1, serve only loads beside their group. Groups lie within 25 um of every register and port buffer, with extra groups in the register-port region and the register file.
+     - the spare-group check (``scripts/spare_groups.py``), which measures the distance from every register and port buffer to the nearest group, and the transition check of the third revision's sign-off at SS and FF
+   * - DR-13
+     - Spares created after the first revision's global placement change the netlist of every later step of both levels. The first revision that make builds is then no longer the one signed off in release 1.0, and the second revision, an ECO on that database, changes with it.
+     - serious
+     - Both released revisions stay exactly as released. The third revision is a functional ECO on the second revision's routed databases, which adds the revision register and the spare cells on free sites without moving, removing or resizing any cell.
+     - ``make signoff`` from a clean checkout, whose first and second revisions must give release 1.0's figures within the record check's tolerance, and the placement and clock-tree freeze of the third revision's sign-off
+   * - DR-14
+     - A later fix that needs a register connects a spare flip-flop's clock pin to a leaf net. This adds a sink that the clock-tree freeze rejects, and the flip-flop stays off every scan chain against the full-scan target.
+     - minor
+     - Spare flip-flops are scan flip-flops with a tied clock. A revision that uses one lists it as an exception in its clock-tree freeze, with the reason, and stitches it into a chain in metal.
+     - the clock-tree freeze of the third revision's sign-off, in which the spare flip-flops add no sink, and the scan shift simulation of the revision that first uses one
+   * - DR-15
+     - The plan timed the third revision flat against the second revision's bank timing views. A view leaves out the paths inside the bank and can read hold better than flat timing, while the second revision's flat hold margin at FF is small.
+     - minor
+     - Flat timing of the third revision reads the netlists and extracted parasitics of both levels, as for the first two revisions.
+     - the flat timing check of the third revision, in both modes at SS and FF

@@ -229,3 +229,136 @@ The cells that the ECO adds count against the hold-cell limit together with the 
      - ``make handoff-rev2``, once the second revision's sign-off has run
 
 The contents of each folder are listed in :doc:`integration` (Hand-off views).
+
+Third revision
+--------------
+
+Neither released revision has spare cells, so a later fix to either could not be made in metal alone.
+The third revision adds a revision register and spare cells, so that any later respin of it can be metal-only.
+It is a functional ECO on the routed databases of the second revision, made level by level.
+The first and second revisions stay exactly as released, so make still rebuilds their databases and they keep their sign-off figures.
+
+Register address 12, reserved until now, becomes ``REVISION`` and reads 3 (:doc:`interface`, Register port).
+The new case lies in the read multiplexer of the register file on the ``clk`` side (``acc_rdata``), before the read-data register ``u_reg_port.clk_rdata`` from which the qualified crossing starts, and nothing is added between the crossing's registers.
+Each of the four bits is driven by its own tie cell behind the ``l1d_tie`` wrapper, ``u_registers.g_revision[N].u_tie.g_cell.u_cell`` for bit N in the RTL and ``rev3_u_registers.g_revision_N_.u_tie.g_cell.u_cell`` in the layout.
+The tie cells are held dont_touch beside the register file, each with a tie cell of the other polarity beside it (``rev3_revisionN_tiehi`` or ``rev3_revisionN_tielo``), so a later respin can change the value by moving one connection per bit.
+
+The RTL in ``rtl/`` is not changed.
+The RTL change and the bench's expected value stand as patches in ``eco/rev3/``, which ``make rev3-src`` applies to a copy of the sources in ``build/rev3/src``.
+The testbench and the reference model serve every revision, and the bench's patch changes only the value that it expects at address 12.
+The patched RTL is synthesized, with the first revision's script and settings, to give the netlist that the third revision is proved equal to.
+The changed registers are found by simulating both synthesized netlists, from the unchanged and the changed RTL, with the same random values on every register output, port and revision tie cell (``eco/rev3_cone.py``).
+They are the four read-data registers ``u_reg_port.clk_rdata[3:0]``, and their fan-in cones hold 94 gates.
+These gates are taken from the changed netlist into the top's database, with their names prefixed ``rev3_``, and placed on free sites beside the register file (``eco/rev3.tcl``).
+A cone reads each net of the second revision through a buffer of its own beside the net's driver, so that the net keeps its load and slew.
+The new nets alone are then repaired for slew, with every cell and net of the second revision held.
+Gates of the old cones that are left without loads stay in place, their inputs tied low, and count as spares.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are placed on free sites of each level on a triangular grid whose points lie at most 23 um from any place, so that every register and port buffer is within 25 um of a group.
+A grid point with no register or port buffer within 25 um gets no group, and a register still over 21 um from every point gets a group of its own.
+Two extra groups each are placed in the register-port region and in the area of the register file.
+The cells of a group are named ``spare_gNNN_`` followed by the cell's role (``inv0``, ``nand1``, ``dff0``, ``tielo`` and so on).
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``INVx2``
+     - 2
+     - any load within reach
+   * - ``NAND2x2``
+     - 2
+     - any load within reach
+   * - ``NOR2x2``
+     - 2
+     - any load within reach
+   * - ``XOR2x2``
+     - 1
+     - any load within reach
+   * - ``BUFx2``
+     - 2
+     - any load within reach
+   * - ``AOI22x1``
+     - 1
+     - loads beside the group
+   * - ``OAI22x1``
+     - 1
+     - loads beside the group
+   * - ``SDFHx1``
+     - 1
+     - a register, with its clock pin tied
+
+Every input of a group is tied through the group's own tie cells, and every output is left open.
+The gates are of drive 2, because a metal-only change can neither resize a driver nor add a buffer, and a drive-1 gate with 30 um of new wire reads 85 to 93 ps at SS, over the 75 ps limit.
+AOI22 and OAI22 exist only at drive 1 in ASAP7, so they serve only loads beside their group.
+The spare flip-flop is a scan flip-flop whose clock pin is tied, so it is no sink of the clock tree.
+A fix that uses it connects its clock to a leaf net, lists it as an exception in that revision's clock-tree freeze with the reason, and stitches it into a scan chain in metal.
+The spare gates are held dont_touch, and the spare flip-flops are not, because a dont_touch flip-flop stops the tree builder.
+The scan, hold-cell and structure checks name spare cells as spares.
+The spare cells take under 2% of the standard-cell area of each level.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+- No cell of the second revision is moved, removed or resized.
+- The clock tree is untouched.
+- A gate that the new cones leave without loads stays in place with its inputs tied, and counts as a spare.
+- The bank's third revision differs from its second only by spare cells.
+- The ports, pins, pin order and outlines are those of the second revision.
+
+Each level has its own sign-off configuration, which includes the same locked limits and reads the second revision's constraints.
+Its ``[frozen]`` table holds the ports, pins, pin order, outline, clock tree and the placement of every cell of the second revision's final database, and at the bank also the logic, with the spare cells excepted by name and reason.
+Flat timing of the third revision reads the third-revision netlists and extracted parasitics of both levels, not the bank's timing views, which leave out the paths inside the bank.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Setup
+     - 0 ps or better at SS
+   * - Hold
+     - 0 ps or better at SS and FF, with a hold uncertainty of 10 ps
+   * - Maximum transition
+     - no pin over 75 ps at SS or FF, in func and in shift
+   * - Sign-off
+     - SIGNOFF PASS at the bank and at the top
+   * - Clock insertion delay and skew, measured flat
+     - at most 595 ps and 100 ps
+   * - Slew at clock pins
+     - at most 75 ps
+   * - Moved instances
+     - at most 3% of each level
+   * - Cells added by the ECOs, spare cells included, with the hold cells
+     - under 10% of the cell area of each level
+   * - Spare cells
+     - under 2% of the standard-cell area of each level
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Place
+   * - RTL and bench changes
+     - ``eco/rev3/rtl.patch`` (``rtl/l1d_tie.sv``, the new case in ``rtl/l1d_registers.sv``, and the wrapper in the file lists) and ``eco/rev3/bench.patch`` (the value expected at address 12)
+   * - Design descriptions
+     - ``eco/rev3/l1d_cache.json`` and ``eco/rev3/l1d_bank.json``, which name the files of the patched copy
+   * - Sign-off configurations
+     - ``signoff/l1d_bank_rev3.toml`` and ``signoff/l1d_cache_rev3.toml``
+   * - Spare-group check
+     - ``scripts/spare_groups.py``
+   * - Own checks
+     - ``make own-checks-rev3``
+
+``make signoff`` also builds the third revision and signs off both of its levels.

@@ -34,7 +34,7 @@ signoff-l1d_cache_eco: signoff-l1d_cache signoff-l1d_bank_eco views-eco-l1d_cach
 	signoff run signoff/l1d_cache_eco.toml --out build/signoff/l1d_cache_eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # The third revision's ECO reads the parasitics that the second revision's sign-off extracted.
-signoff-l1d_bank_rev3: signoff-l1d_bank_eco views-rev3-l1d_bank
+signoff-l1d_bank_rev3: signoff-l1d_bank_eco views-rev3-l1d_bank rev3-src
 	signoff run signoff/l1d_bank_rev3.toml --out build/signoff/l1d_bank_rev3 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-l1d_cache_rev3: signoff-l1d_cache_eco signoff-l1d_bank_rev3 views-rev3-l1d_cache

@@ -72,11 +72,11 @@ l1d_cache,core_area_um2,142899
 l1d_cache,die_area_um2,142899
 l1d_cache,excepted_endpoints,302
 l1d_cache,exceptions,9
-l1d_cache,hold_slack_ns,0.003213
+l1d_cache,hold_slack_ns,0.007116
 l1d_cache,max_delays_ns,1.071
 l1d_cache,period_ns,1.071
 l1d_cache,power_mw,101.887
-l1d_cache,setup_slack_ns,0.02335
+l1d_cache,setup_slack_ns,0.022934
 l1d_cache,synth_cells,20096
 l1d_cache,timed_endpoints,20835
 l1d_cache,wire_length_um,930558
@@ -117,6 +117,7 @@ l1d_cache_rev3,exceptions,9
 l1d_cache_rev3,hold_slack_ns,0.013979
 l1d_cache_rev3,max_delays_ns,1.071
 l1d_cache_rev3,period_ns,1.071
+l1d_cache_rev3,power_mw,102.149
 l1d_cache_rev3,setup_slack_ns,0.018835
 l1d_cache_rev3,synth_cells,20126
 l1d_cache_rev3,timed_endpoints,20835

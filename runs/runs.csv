@@ -33,3 +33,9 @@ S3,l1d_bank_eco,signoff-release,54.0,0.0,9.7,0,0,2345.6,ECO in one round; SIGNOF
 S3,l1d_cache_eco,signoff-release,18.9,0.0,14.2,,0,5910.2,ECO in three rounds; SIGNOFF PASS with 32 checks; own checks and hand-off of both revisions pass
 T1,l1d_bank_rev3,signoff,54.9,0.0,9.7,,0,2377.1,third revision's ECO on the second revision: 18 spare groups (252 cells) and nothing else; SIGNOFF PASS with 29 checks
 T1,l1d_cache_rev3,signoff-fail,18.8,0.0,14.0,,0,6021.3,94 cone gates with 52 read buffers and 16 repair buffers and 55 spare groups; parasitics power and ir failed on the revision ties' bracketed names and frozen on the spare flip-flops; own checks pass
+S4,l1d_bank,signoff-release,74.2,0.0,12.6,0,0,2298.6,make signoff --release from a clean checkout at b2fb402; SIGNOFF PASS with 28 checks (lock passed in a run of its own); release 1.0's figures again
+S4,l1d_cache,signoff-release,22.9,0.0,7.1,,0,5895.6,SIGNOFF PASS with 30 checks (lock passed in a run of its own); release 1.0's figures again
+S4,l1d_bank_eco,signoff-release,54.0,0.0,9.7,0,0,2345.6,ECO in one round; SIGNOFF PASS with 30 checks; release 1.0's figures again
+S4,l1d_cache_eco,signoff-release,18.9,0.0,14.2,,0,5910.2,ECO in three rounds; SIGNOFF PASS with 32 checks; release 1.0's figures again
+S4,l1d_bank_rev3,signoff-release,54.9,0.0,9.7,0,0,2377.1,continued at 6be5ad6 after the missing patched sources; 18 spare groups; SIGNOFF PASS with 30 checks
+S4,l1d_cache_rev3,signoff-release,18.8,0.0,14.0,,0,6021.3,failed only record (no power row); power recorded then SIGNOFF PASS with 32 checks; own checks and hand-off of three revisions pass

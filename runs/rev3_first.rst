@@ -73,4 +73,4 @@ The third revision's own checks on T1's final netlists and parasitics all passed
 
 The mutants of the patched top survive as in release 1.0: 9 (``rtl/l1d_clock_gate.sv`` line 8), 102 (``rtl/l1d_reg_port.sv`` line 47) and 107 (``rtl/l1d_reg_port.sv`` line 74).
 The planted fault that reads bit 1 of ``REVISION`` as 0 was caught by the bench.
-Unchecked here: the top's power figure with the banks, which a run limited to ``--only`` does not add (26.85 mW against the whole run's figure), so it was not recorded from T1.
+Unchecked here: the top's power figure with the banks. A run of ``--only power`` read the top alone (26.85 mW), because the banks' power is added only where the ``levels`` check runs too, so no power figure was recorded from T1; S4 recorded it with ``--only power,levels`` (102.1 mW).

@@ -109,3 +109,11 @@ reset-x-rev3: $(FLOW_WORK)/rev3/src/patched
 	  --work $(FLOW_WORK)/checks/rev3/reset_x
 
 own-checks-rev3: reset-x-rev3
+
+# the four-state run on the fourth revision's changed RTL
+.PHONY: reset-x-rev4
+reset-x-rev4: $(FLOW_WORK)/rev4/src/patched
+	python3 $(PROJECT_DIR)/tools/reset_x.py --poppy $(POPPY) --design $(PROJECT_DIR)/eco/rev4/l1d_cache.json \
+	  --work $(FLOW_WORK)/checks/rev4/reset_x
+
+own-checks-rev4: reset-x-rev4

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
 """Spare groups of each level's final layout: their reach to every register and port buffer,
-their cells, the drive of their gates at the slow corner and their share of the cell area.
+their cells and connections, the drive of their gates at the slow corner and their share of the
+cell area.
 
 A group is the set of components named spare_g<N>_<cell>. A port buffer is the standard cell on
-a top-level pin's net, the first load of an input or the driver of an output.
+a top-level pin's net, the first load of an input or the driver of an output. A spare cell is used
+when its output drives a net with other pins and an input is off its group's tie nets. Every
+other spare has its inputs on those tie nets and its output open.
+
+The list given with --used holds one used cell a line, after its level where more than one level
+is checked (l1d_cache spare_g012_nand0), and must name exactly the cells found used.
 """
 
 import argparse
@@ -23,7 +29,7 @@ PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME
 LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_256x32.lef")]
-LEFS.append(os.path.join(ROOT, "build", "eco", "l1d_bank", "views", "l1d_bank.lef"))
+LEFS.append(os.path.join(ROOT, "build", "rev3", "l1d_bank", "views", "l1d_bank.lef"))
 LEVELS = ["%s=%s" % (level, os.path.join(ROOT, "build", "signoff", level + "_rev3", "layout", "final.def"))
           for level in ("l1d_bank", "l1d_cache")]
 
@@ -34,6 +40,8 @@ GROUP = {
     "tiehi": "TIEHIx1", "tielo": "TIELOx1",
 }
 NOT_GATES = ("dff0", "tiehi", "tielo")
+TIES = ("tiehi", "tielo")
+FLOP_CLOCK = "CLK"
 # ASAP7 has AOI22 and OAI22 at drive 1 only, so they are held to loads beside their group
 LOCAL_GATES = ("aoi0", "oai0")
 LIBERTY_FLAVOURS = {"R": "RVT", "L": "LVT"}
@@ -52,19 +60,19 @@ SHOWN = 5
 
 
 def read_lefs(paths):
-    """{master: (class, width, height, output pins)} of every MACRO in the LEF files."""
+    """{master: (class, width, height, output pins, input pins)} of every MACRO in the LEF files."""
     macros = {}
     for path in paths:
         if not os.path.isfile(path):
             raise netlist.NetlistError("no LEF at %s" % path)
-        name, pin, kind, size, outputs = None, None, "", None, set()
+        name, pin, kind, size, outputs, inputs = None, None, "", None, set(), set()
         with open(path) as lef:
             for line in lef:
                 words = line.replace(";", " ").split()
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    name, pin, kind, size, outputs = words[1], None, "", None, set()
+                    name, pin, kind, size, outputs, inputs = words[1], None, "", None, set(), set()
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -75,23 +83,32 @@ def read_lefs(paths):
                     pin = words[1]
                 elif words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     outputs.add(pin)
+                elif words[0] == "DIRECTION" and words[1] == "INPUT":
+                    inputs.add(pin)
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     if size:
-                        macros[name] = (kind, size[0], size[1], outputs)
+                        macros[name] = (kind, size[0], size[1], outputs, inputs)
                     name = None
     return macros
 
 
+def section(text, name):
+    start = text.find("\n%s " % name)
+    end = text.find("\nEND %s" % name, start)
+    return text[start:end] if 0 <= start < end else None
+
+
 def read_layout(path, macros):
-    """Components as {name: (master, box in um)}, and the port buffers' names."""
+    """Components as {name: (master, box in um)}, the port buffers' names, and the nets on the pins
+    of the spare cells as {cell: {pin: (net, pins on the net)}}."""
     placed = netlist.def_components(path)
     with open(path) as design:
         text = design.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
-    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, flags=re.M | re.S)
-    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, flags=re.M | re.S)
+    pins = section(text, "PINS")
+    nets = section(text, "NETS")
     if not (units and pins and nets):
         raise netlist.NetlistError("%s lacks its UNITS, PINS or NETS" % path)
     scale = float(units.group(1))
@@ -102,16 +119,29 @@ def read_layout(path, macros):
             raise netlist.NetlistError("no LEF of %s, the master of %s" % (master, name))
         if x is None:
             raise netlist.NetlistError("%s is not placed in %s" % (name, path))
-        _, width, height, _ = macros[master]
+        width, height = macros[master][1:3]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         components[name] = (master, (x / scale, y / scale, x / scale + width, y / scale + height))
 
     directions = {name.replace("\\", ""): direction for name, direction in
-                  re.findall(r"^\s*- (\S+) .*?\+ DIRECTION (\w+)", pins.group(1), flags=re.M)}
+                  re.findall(r"^\s*- (\S+) .*?\+ DIRECTION (\w+)", pins, flags=re.M)}
     buffers = set()
-    for connections in re.findall(r"^\s*- \S+([^+;]*)", nets.group(1), flags=re.M):
+    wiring = {}
+    for net, connections in re.findall(r"^\s*- (\S+)([^+;]*)", nets, flags=re.M):
+        # only the nets of ports and spare cells are split, which keeps the top quick
+        if "( PIN " not in connections and "spare_g" not in connections:
+            continue
+        net = net.replace("\\", "")
         ends = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
+        for instance, pin in ends:
+            if not SPARE.match(instance):
+                continue
+            cell = wiring.setdefault(instance, {})
+            if pin in cell:
+                raise netlist.NetlistError("%s: pin %s of %s lies on the nets %s and %s" % (
+                    path, pin, instance, cell[pin][0], net))
+            cell[pin] = (net, len(ends))
         ports = [pin for instance, pin in ends if instance == "PIN"]
         if not ports:
             continue
@@ -122,7 +152,7 @@ def read_layout(path, macros):
         else:
             cells = [(instance, pin) for instance, pin in cells if pin not in macros[components[instance][0]][3]][:1]
         buffers.update(instance for instance, _ in cells)
-    return components, buffers
+    return components, buffers, wiring
 
 
 def distance(point, box):
@@ -149,19 +179,24 @@ def registers(components):
             if master.startswith(("SDF", "DFF")) and netlist.flavour(master) and not SPARE.match(name)}
 
 
-def check_reach(level, components, buffers, groups, faults):
-    boxes = list(group_boxes(components, groups).values())
-    flops = registers(components)
-    targets = sorted(flops | buffers)
-    if not boxes or not targets:
-        faults.append("%s has %d spare groups and %d registers and port buffers" % (level, len(boxes), len(targets)))
-        return None
-
+def nearest(components, targets, boxes):
+    """(distance to the nearest box, name) of every target, farthest first."""
     reach = []
     for name in targets:
         point = centre(components[name][1])
         reach.append((min(distance(point, box) for box in boxes), name))
     reach.sort(reverse=True)
+    return reach
+
+
+def check_reach(level, components, flops, buffers, groups, faults):
+    boxes = list(group_boxes(components, groups).values())
+    targets = sorted(flops | buffers)
+    if not boxes or not targets:
+        faults.append("%s has %d spare groups and %d registers and port buffers" % (level, len(boxes), len(targets)))
+        return None
+
+    reach = nearest(components, targets, boxes)
     misses = [(gap, name) for gap, name in reach if gap > REACH]
     kind = "register" if reach[0][1] in flops else "port buffer"
     print("%s: %d spare groups, %d registers and %d port buffers, worst %.1f um (%s %s), %d over %.0f um" % (
@@ -169,7 +204,88 @@ def check_reach(level, components, buffers, groups, faults):
     if misses:
         faults.append("%s: %d of its registers and port buffers lie over %.0f um from a spare group: %s" % (
             level, len(misses), REACH, ", ".join("%s %.1f um" % (name, gap) for gap, name in misses[:SHOWN])))
-    return reach[0]
+    return reach
+
+
+def check_connections(level, components, macros, groups, wiring, faults):
+    """(group, role, cell) of every used spare cell, with every other spare held to its group's tie
+    nets and an open output."""
+    used = []
+    for group, cells in sorted(groups.items()):
+        ties = set()
+        for role in TIES:
+            ties.update(net for net, _ in wiring.get(cells.get(role), {}).values())
+
+        for role, name in sorted(cells.items()):
+            if role in TIES:
+                continue
+            outputs, inputs = macros[components[name][0]][3:]
+            pins = wiring.get(name, {})
+            loose = sorted(pin for pin in inputs if pin not in pins)
+            off = sorted(pin for pin in inputs if pin in pins and pins[pin][0] not in ties)
+            driving = sorted(pin for pin in outputs if pin in pins and pins[pin][1] > 1)
+            for pin in loose:
+                faults.append("%s: %s input %s has no net" % (level, name, pin))
+
+            if driving and (off or loose):
+                used.append((group, role, name))
+                if role == "dff0" and FLOP_CLOCK in pins and pins[FLOP_CLOCK][0] in ties:
+                    faults.append("%s: %s is used with its clock pin %s on the tie net %s" % (
+                        level, name, FLOP_CLOCK, pins[FLOP_CLOCK][0]))
+            elif driving:
+                for pin in driving:
+                    faults.append("%s: %s output %s drives the net %s, with %d other pins, while every input is on "
+                                  "its group's tie nets" % (level, name, pin, pins[pin][0], pins[pin][1] - 1))
+            else:
+                for pin in off:
+                    faults.append("%s: %s input %s is on the net %s, off its group's tie nets, while its output "
+                                  "is open" % (level, name, pin, pins[pin][0]))
+    return used
+
+
+def report_use(level, components, macros, flops, buffers, groups, wiring, used, reach):
+    """Prints the used cells and the groups left whole, and gives the distance of every register and
+    port buffer to its nearest whole group, farthest first."""
+    kinds = {}
+    for group, role, name in used:
+        master = components[name][0]
+        outputs, inputs = macros[master][3:]
+        pins = wiring.get(name, {})
+        ends = " ".join("%s=%s" % (pin, pins[pin][0] if pin in pins else "-") for pin in sorted(inputs | outputs))
+        print("%s: used %s (group %d, %s, %s): %s" % (level, name, group, role, master, ends))
+        kinds[GROUP[role]] = kinds.get(GROUP[role], 0) + 1
+
+    touched = {group for group, _, _ in used}
+    whole = {group: cells for group, cells in groups.items() if group not in touched}
+    if used:
+        flops = flops | {name for _, role, name in used if role == "dff0"}
+        boxes = list(group_boxes(components, whole).values())
+        reach = nearest(components, sorted(flops | buffers), boxes) if boxes else None
+    counts = " (%s)" % ", ".join("%s %d" % kind for kind in sorted(kinds.items())) if kinds else ""
+    print("%s: spare cells used %d%s, %d of %d groups whole" % (level, len(used), counts, len(whole), len(groups)))
+    if reach:
+        kind = "register" if reach[0][1] in flops else "port buffer"
+        print("%s: worst distance to a whole group %.1f um (%s %s)" % (level, reach[0][0], kind, reach[0][1]))
+    else:
+        print("%s: no whole spare group" % level)
+    return reach
+
+
+def read_used(path, levels):
+    """{(level, cell)} of a list of used cells. A line without a level is read only when one level
+    is checked."""
+    listed = set()
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) == 1 and len(levels) == 1:
+                words = levels + words
+            if len(words) != 2 or words[0] not in levels:
+                raise netlist.NetlistError("%s:%d is not LEVEL CELL of a checked level: %s" % (path, number, line.strip()))
+            listed.add(tuple(words))
+    return listed
 
 
 def check_groups(level, components, faults):
@@ -198,7 +314,7 @@ def check_area(level, components, macros, faults):
     cell_area = 0.0
     spare_area = 0.0
     for name, (master, _) in components.items():
-        kind, width, height, _ = macros[master]
+        kind, width, height = macros[master][:3]
         words = kind.split() + [""]
         if words[0] != "CORE" or words[1] in PHYSICAL_CLASSES or master.startswith(netlist.PHYSICAL):
             continue
@@ -220,6 +336,7 @@ class Liberty:
     def __init__(self, folder):
         self.folder = folder
         self.texts = {}
+        self.cells = {}
 
     def library(self, flavour):
         if flavour not in self.texts:
@@ -234,11 +351,17 @@ class Liberty:
 
     def cell(self, master):
         """The cell's groups, and the library's table templates."""
+        if master not in self.cells:
+            self.cells[master] = self.find(master)
+        return self.cells[master]
+
+    def find(self, master):
         flavour = master.rsplit("_", 1)[-1]
         if flavour not in LIBERTY_FLAVOURS:
             raise netlist.NetlistError("no Liberty flavour for %s" % master)
         for text in self.library(flavour):
-            found = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(master), text)
+            # no word boundary before the keyword, so the search can skip ahead on its letters
+            found = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(master), text)
             if not found:
                 continue
             depth = 0
@@ -376,23 +499,37 @@ def main():
                         help="default: build/signoff/LEVEL_rev3/layout/final.def of l1d_bank and l1d_cache")
     parser.add_argument("--lef", nargs="+", default=LEFS)
     parser.add_argument("--liberty-dir", default=os.path.join(PLATFORM, "lib", "NLDM"))
+    parser.add_argument("--used", metavar="FILE", help="the used spare cells, which must be exactly those found")
     args = parser.parse_args()
 
     faults = []
     reaches = []
+    whole_reaches = []
     shares = []
     masters = set()
+    found = set()
     try:
-        macros = read_lefs(args.lef)
+        levels = []
         for pair in args.levels:
             level, _, path = pair.partition("=")
             if not path:
                 raise netlist.NetlistError("'%s' is not LEVEL=DEF" % pair)
-            components, buffers = read_layout(path, macros)
+            levels.append((level, path))
+        listed = read_used(args.used, [level for level, _ in levels]) if args.used else None
+
+        macros = read_lefs(args.lef)
+        for level, path in levels:
+            components, buffers, wiring = read_layout(path, macros)
             groups = check_groups(level, components, faults)
-            reach = check_reach(level, components, buffers, groups, faults)
+            flops = registers(components)
+            reach = check_reach(level, components, flops, buffers, groups, faults)
             if reach:
-                reaches.append(reach + (level,))
+                reaches.append(reach[0] + (level,))
+            used = check_connections(level, components, macros, groups, wiring, faults)
+            reach = report_use(level, components, macros, flops, buffers, groups, wiring, used, reach)
+            if reach:
+                whole_reaches.append(reach[0] + (level,))
+            found |= {(level, name) for _, _, name in used}
             shares.append((check_area(level, components, macros, faults), level))
             masters |= {(components[name][0], cell in LOCAL_GATES) for cells in groups.values()
                         for cell, name in cells.items() if cell not in NOT_GATES}
@@ -405,10 +542,20 @@ def main():
         print("spare_groups: FAIL, %s" % error)
         return 1
 
+    if listed is not None:
+        for level, name in sorted(found - listed):
+            faults.append("%s: %s is used but not listed in %s" % (level, name, args.used))
+        for level, name in sorted(listed - found):
+            faults.append("%s: %s is listed in %s but is not a used spare cell" % (level, name, args.used))
+
     figure = []
     if reaches:
         gap, name, level = max(reaches)
         figure.append("worst distance %.1f um (%s, %s)" % (gap, level, name))
+    figure.append("spare cells used %d" % len(found))
+    if whole_reaches:
+        gap, name, level = max(whole_reaches)
+        figure.append("worst distance to a whole group %.1f um (%s, %s)" % (gap, level, name))
     if worst:
         figure.append("worst spare transition %.1f ps (%s) at %.0f um" % (worst[0], worst[1], REACH))
     if local_reach is not None:

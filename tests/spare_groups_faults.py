@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """The spare-group check must fail on a bank DEF that has lost a group, a spare inverter of drive 1,
-a group without its XOR2, and on a DEF it cannot read."""
+a group without its XOR2, spare cells with a floating input, a connected output or an input off
+the ties, a used flip-flop with its clock still tied, a list of used cells that differs from the
+layout, and on a DEF it cannot read. A spare that is used and listed must pass."""
 
 import argparse
 import os
 import re
 import sys
+import tempfile
 
 import fault_harness
 
@@ -26,7 +29,7 @@ def without(text, names):
 def loneliest_group(path):
     """The cells of the group whose loss leaves a register or port buffer farthest from the other
     groups, and that distance."""
-    components, buffers = spare_groups.read_layout(path, spare_groups.read_lefs(spare_groups.LEFS))
+    components, buffers, _ = spare_groups.read_layout(path, spare_groups.read_lefs(spare_groups.LEFS))
     groups = spare_groups.check_groups("", components, [])
     boxes = spare_groups.group_boxes(components, groups)
     if len(boxes) < 2:
@@ -40,6 +43,31 @@ def loneliest_group(path):
     return list(groups[group].values()), left[group]
 
 
+def signal_nets(text, count):
+    """Names of the first signal nets of the DEF that join two or more cells and no spare or port."""
+    nets = []
+    body = text[text.index("\nNETS "):]
+    for found in re.finditer(r"^\s*- (\S+)([^+;]*)\+ USE SIGNAL", body, flags=re.M):
+        if "spare_g" in found.group(2) or "( PIN " in found.group(2) or found.group(2).count("(") < 2:
+            continue
+        nets.append(found.group(1))
+        if len(nets) == count:
+            break
+    return nets
+
+
+def unhooked(text, cell, pin):
+    return text.replace(" ( %s %s )" % (cell, pin), "", 1)
+
+
+def hooked(text, net, cell, pin):
+    """The DEF with the cell's pin added to the net, which is looked up in the NETS section alone
+    because a cell and a net can share a name."""
+    start = text.index("\nNETS ")
+    found = re.compile(r"^\s*- %s(?= )" % re.escape(net), flags=re.M).search(text, start)
+    return text[:found.end()] + " ( %s %s )" % (cell, pin) + text[found.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs=2, metavar="LEVEL=DEF", help="the bank's pair first")
@@ -50,6 +78,15 @@ def main():
         original = text.read()
     lonely, gap = loneliest_group(path)
     xor = re.search(r"^\s*- (spare_g\d+_xor0) ", original, flags=re.M)
+    group = re.search(r"^\s*- (spare_g\d+)_tiehi ", original, flags=re.M).group(1)
+    first, second = signal_nets(original, 2)
+
+    def cell(role):
+        return "%s_%s" % (group, role)
+
+    def rewired(text, role, input_pin, output_pin=None):
+        text = hooked(unhooked(text, cell(role), input_pin), first, cell(role), input_pin)
+        return hooked(text, second, cell(role), output_pin) if output_pin else text
 
     def group_removed(text):
         return without(text, lonely) if gap > spare_groups.REACH else text
@@ -63,18 +100,79 @@ def main():
     def def_missing(text):
         return None
 
+    def input_floating(text):
+        return unhooked(text, cell("nand0"), "B")
+
+    def output_connected(text):
+        return hooked(text, first, cell("inv0"), "Y")
+
+    def input_off_ties(text):
+        return rewired(text, "nor0", "A")
+
+    def use_unlisted(text):
+        return rewired(text, "inv1", "A", "Y")
+
+    def unused_listed(text):
+        return text
+
+    def flop_unclocked(text):
+        return rewired(text, "dff0", "D", "QN")
+
+    def use_listed(text):
+        return rewired(text, "nand1", "A", "Y")
+
     # each fault with the words of the failure that it must cause
     faults = [
         (group_removed, "over %.0f um from a spare group" % spare_groups.REACH),
         (inverter_weakened, "is INVx1_ASAP7_75t_"),
         (xor_missing, "lacks xor0"),
         (def_missing, "no DEF at"),
+        (input_floating, "%s: %s input B has no net" % (level, cell("nand0"))),
+        (output_connected, "%s: %s output Y drives the net %s, with" % (level, cell("inv0"), first)),
+        (input_off_ties, "%s: %s input A is on the net %s, off its group's tie nets" % (level, cell("nor0"), first)),
+        (use_unlisted, "%s: %s is used but not listed" % (level, cell("inv1"))),
+        (unused_listed, "%s: %s is listed in" % (level, cell("buf0"))),
+        (flop_unclocked, "%s: %s is used with its clock pin CLK on the tie net" % (level, cell("dff0"))),
     ]
+    listed = {unused_listed: [cell("buf0")], flop_unclocked: [cell("dff0")], use_listed: [cell("nand1")]}
 
-    def check(copy, work):
-        pairs = args.levels if copy is None else ["%s=%s" % (level, copy), args.levels[1]]
-        return fault_harness.run_command([sys.executable, CHECK] + pairs)
-    return fault_harness.run(faults, check, fault_harness.text_copy(original, "faulty.def"))
+    def put_in(fault, folder):
+        changed = fault(original)
+        copy = os.path.join(folder, "faulty.def")
+        # a fault in the list alone runs on the unchanged DEF
+        if changed == original:
+            if fault not in listed:
+                return None
+            copy = path
+        elif changed is not None:
+            with open(copy, "w") as out:
+                out.write(changed)
+        return copy, used_list(folder, listed.get(fault, []))
+
+    def used_list(folder, names):
+        used = os.path.join(folder, "used.txt")
+        with open(used, "w") as out:
+            out.write("# used spare cells\n" + "".join("%s %s\n" % (level, name) for name in names))
+        return used
+
+    def check(inputs, work):
+        if inputs is None:
+            os.makedirs(work)
+            inputs = path, used_list(work, [])
+        copy, used = inputs
+        command = [sys.executable, CHECK, "--used", used, "%s=%s" % (level, copy), args.levels[1]]
+        return fault_harness.run_command(command)
+
+    # a used and listed spare must pass and be reported
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = check(put_in(use_listed, folder), None)
+    reported = "%s: used %s (group" % (level, cell("nand1"))
+    if code != 0 or reported not in output:
+        print("use listed: not passed, exit %d:\n%s" % (code, output))
+        return 1
+    print("use listed: passed (%s)" % next(line for line in output.splitlines() if reported in line))
+
+    return fault_harness.run(faults, check, put_in)
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 include tools/tools.mk
 include eco/eco.mk
 include eco/rev3.mk
+include eco/rev4.mk
 -include model/murphi/model.mk
 
 SIGNOFF_THREADS ?= 8
@@ -13,12 +14,12 @@ SIGNOFF_ARGS ?=
 test:
 	python3 scripts/ci.py
 
-# every level of the three revisions from a clean checkout to GDS, the sign-off command at each,
+# every level of the four revisions from a clean checkout to GDS, the sign-off command at each,
 # then the project's own checks of each revision and their hand-off views
 .PHONY: signoff signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
-.PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3
-signoff: signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3
-	$(MAKE) -k level-checks own-checks own-checks-eco own-checks-rev3 handoff
+.PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
+signoff: signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
+	$(MAKE) -k level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 handoff
 
 signoff-l1d_bank: final-l1d_bank views-l1d_bank
 	signoff run signoff/l1d_bank.toml --out build/signoff/l1d_bank -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
@@ -40,8 +41,12 @@ signoff-l1d_bank_rev3: signoff-l1d_bank_eco views-rev3-l1d_bank rev3-src
 signoff-l1d_cache_rev3: signoff-l1d_cache_eco signoff-l1d_bank_rev3 views-rev3-l1d_cache
 	signoff run signoff/l1d_cache_rev3.toml --out build/signoff/l1d_cache_rev3 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# the release bars at every level of the three revisions, after make signoff
-RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco l1d_bank_rev3 l1d_cache_rev3
+# The fourth revision changes the top in metal alone, and its bank is the third revision's.
+signoff-l1d_cache_rev4: signoff-l1d_cache_rev3 views-rev4-l1d_cache rev4-src synth-rev4
+	signoff run signoff/l1d_cache_rev4.toml --out build/signoff/l1d_cache_rev4 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# the release bars at every level of the four revisions, after make signoff
+RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco l1d_bank_rev3 l1d_cache_rev3 l1d_cache_rev4
 .PHONY: release
 release:
 	for config in $(RELEASE_CONFIGS); do \
@@ -85,18 +90,27 @@ $(HANDOFF)/$(1)/l1d_cache_%_$(5).sdc: $(FLOW_WORK)/signoff/l1d_cache$(2)/layout/
 	  --bank-lib $$(word 3,$$^) --work $(HANDOFF_WORK)/$(1) --out $$@
 endef
 
-# $(call handoff_revision,REVISION,SIGN-OFF SUFFIX,TOP FOLDER,BANK FOLDER,TOP CONSTRAINTS)
+# The bank's sign-off suffix is the top's unless a sixth argument names it.
+# $(call handoff_revision,REVISION,SIGN-OFF SUFFIX,TOP FOLDER,BANK FOLDER,TOP CONSTRAINTS[,BANK SIGN-OFF SUFFIX])
 define handoff_revision
+$(eval handoff_bank_$(1) := $(if $(6),$(6),$(2)))
 $(eval handoff_files_$(1) := $(addprefix $(HANDOFF)/$(1)/,l1d_cache.gds l1d_cache.lef l1d_cache_slow.lib l1d_cache_fast.lib \
   l1d_cache_typical.lib l1d_cache.v l1d_bank.v l1d_cache.spef l1d_bank.spef $(foreach session,$(HANDOFF_SESSIONS),l1d_cache_$(session).sdc) \
   timing.txt))
 
 $(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache.gds,$(3)/l1d_cache_final.gds)
 $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache$(view),$(3)/views/l1d_cache$(view))))
-$(foreach level,l1d_cache l1d_bank,$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(level).v,$(FLOW_WORK)/signoff/$(level)$(2)/layout/final.v)))
+$(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache.v,$(FLOW_WORK)/signoff/l1d_cache$(2)/layout/final.v))
+$(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_bank.v,$(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/layout/final.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(1),$(2),$(4),$(5),$(corner))))
 
-$(HANDOFF)/$(1)/%.spef: $(addprefix $(FLOW_WORK)/signoff/%$(2)/parasitics/,SS.spef TT.spef FF.spef)
+$(HANDOFF)/$(1)/l1d_cache.spef: $(addprefix $(FLOW_WORK)/signoff/l1d_cache$(2)/parasitics/,SS.spef TT.spef FF.spef)
+	cmp $$(word 1,$$^) $$(word 2,$$^)
+	cmp $$(word 1,$$^) $$(word 3,$$^)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/l1d_bank.spef: $(addprefix $(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/parasitics/,SS.spef TT.spef FF.spef)
 	cmp $$(word 1,$$^) $$(word 2,$$^)
 	cmp $$(word 1,$$^) $$(word 3,$$^)
 	mkdir -p $$(@D)
@@ -114,10 +128,12 @@ $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) 
 	    --top-spef $(HANDOFF)/$(1)/l1d_cache.spef --bank-spef $(HANDOFF)/$(1)/l1d_bank.spef'
 
 $(HANDOFF)/$(1)/timing.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) \
-  $(FLOW_WORK)/signoff/l1d_bank$(2)/report.json $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json $(PROJECT_DIR)/scripts/handoff_timing.py
+  $(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/report.json $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json \
+  $(PROJECT_DIR)/scripts/handoff_timing.py
 	python3 $(PROJECT_DIR)/scripts/handoff_timing.py compare --revision $(1) --out $$@ \
 	  --reports $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) \
-	  --signoff $(FLOW_WORK)/signoff/l1d_bank$(2)/report.json $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json || { rm -f $$@; exit 1; }
+	  --signoff $(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/report.json $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json || \
+	  { rm -f $$@; exit 1; }
 
 # files of an earlier set of views leave the folder, so that it holds what SHA256SUMS lists
 $(HANDOFF)/$(1)/SHA256SUMS: $(handoff_files_$(1))
@@ -130,7 +146,7 @@ handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
 
 # the comparison must fail on readings with a fault put in
 handoff-selftest-$(1): $(HANDOFF)/$(1)/timing.txt
-	python3 $(PROJECT_DIR)/tests/handoff_timing_faults.py --signoff $(FLOW_WORK)/signoff/l1d_bank$(2)/report.json \
+	python3 $(PROJECT_DIR)/tests/handoff_timing_faults.py --signoff $(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/report.json \
 	  $(FLOW_WORK)/signoff/l1d_cache$(2)/report.json --reports $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt)
 endef
 
@@ -152,5 +168,14 @@ handoff-rev3:
 	@echo "handoff-rev3: no third-revision sign-off in $(FLOW_WORK)/signoff/l1d_cache_rev3, nothing written"
 endif
 
+# the fourth revision: its own top with the third revision's bank
+ifneq ($(wildcard $(FLOW_WORK)/signoff/l1d_cache_rev4/layout/final.v),)
+$(eval $(call handoff_revision,rev4,_rev4,$(FLOW_WORK)/rev4/l1d_cache,$(FLOW_WORK)/rev3/l1d_bank,$(PROJECT_DIR)/eco/constraints/l1d_cache.sdc,_rev3))
+else
+.PHONY: handoff-rev4
+handoff-rev4:
+	@echo "handoff-rev4: no fourth-revision sign-off in $(FLOW_WORK)/signoff/l1d_cache_rev4, nothing written"
+endif
+
 .PHONY: handoff
-handoff: handoff-rev1 handoff-rev2 handoff-rev3
+handoff: handoff-rev1 handoff-rev2 handoff-rev3 handoff-rev4

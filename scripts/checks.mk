@@ -30,6 +30,12 @@ REV3_TOP_SPEF ?= $(SIGNOFF_OUT)/l1d_cache_rev3/parasitics/{corner}.spef
 REV3_BANK_SPEF ?= $(SIGNOFF_OUT)/l1d_bank_rev3/parasitics/{corner}.spef
 REV3_TOP_DEF ?= $(SIGNOFF_OUT)/l1d_cache_rev3/layout/final.def
 REV3_BANK_DEF ?= $(SIGNOFF_OUT)/l1d_bank_rev3/layout/final.def
+# The fourth revision changes the top alone and keeps the third revision's bank.
+REV4_CHECKS_WORK := $(PROJECT_DIR)/build/checks/rev4
+REV4_TOP_NETLIST ?= $(SIGNOFF_OUT)/l1d_cache_rev4/layout/final.v
+REV4_TOP_SPEF ?= $(SIGNOFF_OUT)/l1d_cache_rev4/parasitics/{corner}.spef
+REV4_TOP_DEF ?= $(SIGNOFF_OUT)/l1d_cache_rev4/layout/final.def
+REV4_SPARES_USED ?= $(PROJECT_DIR)/build/rev4/l1d_cache/reports/spares_used.txt
 
 # Flat timing runs in the open sta. On the routed bank it gave sign-off's setup slack within
 # 0.2 ps, where openroad's hierarchical link left 1,540 nets of the flat design without parasitics.
@@ -39,6 +45,7 @@ flat_reports = $(foreach session,$(FLAT_SESSIONS),$(1)/flat/$(session).rpt)
 FLAT_REPORTS := $(call flat_reports,$(CHECKS_WORK))
 ECO_FLAT_REPORTS := $(call flat_reports,$(ECO_CHECKS_WORK))
 REV3_FLAT_REPORTS := $(call flat_reports,$(REV3_CHECKS_WORK))
+REV4_FLAT_REPORTS := $(call flat_reports,$(REV4_CHECKS_WORK))
 FLAT_INPUTS := --top-netlist $(TOP_NETLIST) --bank-netlist $(BANK_NETLIST) --top-spef $(TOP_SPEF) --bank-spef $(BANK_SPEF)
 ECO_FLAT_INPUTS := --top-netlist $(ECO_TOP_NETLIST) --bank-netlist $(ECO_BANK_NETLIST) --top-spef $(ECO_TOP_SPEF) \
   --bank-spef $(ECO_BANK_SPEF)
@@ -58,6 +65,8 @@ $(eval $(call flat_sessions,$(ECO_CHECKS_WORK),$(ECO_FLAT_INPUTS),$(ECO_TOP_SDC)
 # the third revision reads both levels' own netlists and parasitics, and the second's constraints
 $(eval $(call flat_sessions,$(REV3_CHECKS_WORK),--top-netlist $(REV3_TOP_NETLIST) --bank-netlist $(REV3_BANK_NETLIST) \
   --top-spef $(REV3_TOP_SPEF) --bank-spef $(REV3_BANK_SPEF),$(ECO_TOP_SDC),FORCE))
+$(eval $(call flat_sessions,$(REV4_CHECKS_WORK),--top-netlist $(REV4_TOP_NETLIST) --bank-netlist $(REV3_BANK_NETLIST) \
+  --top-spef $(REV4_TOP_SPEF) --bank-spef $(REV3_BANK_SPEF),$(ECO_TOP_SDC),FORCE))
 
 .PHONY: flat-timing clock-tree clock-slew flat-timing-eco clock-tree-eco clock-slew-eco
 flat-timing: $(FLAT_REPORTS)
@@ -89,6 +98,16 @@ clock-tree-rev3: $(REV3_FLAT_REPORTS)
 clock-slew-rev3: $(REV3_FLAT_REPORTS)
 	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
 
+.PHONY: flat-timing-rev4 clock-tree-rev4 clock-slew-rev4
+flat-timing-rev4: $(REV4_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
+
+clock-tree-rev4: $(REV4_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-tree $(filter %_SS.rpt,$^)
+
+clock-slew-rev4: $(REV4_FLAT_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
+
 # cell mix of each level
 .PHONY: slvt-share hold-buffers slvt-share-eco hold-buffers-eco
 slvt-share:
@@ -115,6 +134,14 @@ hold-buffers-rev3:
 	python3 $(PROJECT_DIR)/scripts/hold_buffers.py l1d_bank=$(REV3_BANK_NETLIST) l1d_cache=$(REV3_TOP_NETLIST) \
 	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 
+.PHONY: slvt-share-rev4 hold-buffers-rev4
+slvt-share-rev4:
+	python3 $(PROJECT_DIR)/scripts/slvt_share.py l1d_bank=$(REV3_BANK_NETLIST) l1d_cache=$(REV4_TOP_NETLIST)
+
+hold-buffers-rev4:
+	python3 $(PROJECT_DIR)/scripts/hold_buffers.py l1d_bank=$(REV3_BANK_NETLIST) l1d_cache=$(REV4_TOP_NETLIST) \
+	  --before l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
+
 # instances that the ECO moved
 .PHONY: eco-moves
 eco-moves:
@@ -127,10 +154,20 @@ eco-moves-rev3:
 	python3 $(PROJECT_DIR)/scripts/eco_moves.py --before l1d_bank=$(ECO_BANK_DEF) l1d_cache=$(ECO_TOP_DEF) \
 	  --after l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF)
 
-# spare groups of the third revision: reach of every register and port buffer, contents, drive
-.PHONY: spare-groups
+# instances that the fourth revision moved, against the third
+.PHONY: eco-moves-rev4
+eco-moves-rev4:
+	python3 $(PROJECT_DIR)/scripts/eco_moves.py --before l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF) \
+	  --after l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV4_TOP_DEF)
+
+# spare groups: reach of every register and port buffer, contents, drive, and connections; the
+# third revision uses no spare cell, and the fourth exactly those that its ECO stage lists
+.PHONY: spare-groups spare-groups-rev4
 spare-groups:
-	python3 $(PROJECT_DIR)/scripts/spare_groups.py l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF)
+	python3 $(PROJECT_DIR)/scripts/spare_groups.py --used /dev/null l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV3_TOP_DEF)
+
+spare-groups-rev4:
+	python3 $(PROJECT_DIR)/scripts/spare_groups.py --used $(REV4_SPARES_USED) l1d_bank=$(REV3_BANK_DEF) l1d_cache=$(REV4_TOP_DEF)
 
 # scan chains of the final netlists
 .PHONY: scan-shift scan-shift-eco
@@ -144,6 +181,10 @@ $(addprefix scan-shift-eco-,$(SCAN_LEVELS)):
 	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level $(subst scan-shift-eco-,,$@) --top-netlist $(ECO_TOP_NETLIST) \
 	  --bank-netlist $(ECO_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(ECO_CHECKS_WORK)/scan/$(subst scan-shift-eco-,,$@)
 
+scan-shift-rev4-l1d_cache:
+	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level l1d_cache --top-netlist $(REV4_TOP_NETLIST) \
+	  --bank-netlist $(REV3_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(REV4_CHECKS_WORK)/scan/l1d_cache
+
 $(addprefix scan-shift-rev3-,$(SCAN_LEVELS)):
 	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level $(subst scan-shift-rev3-,,$@) --top-netlist $(REV3_TOP_NETLIST) \
 	  --bank-netlist $(REV3_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(REV3_CHECKS_WORK)/scan/$(subst scan-shift-rev3-,,$@)
@@ -151,6 +192,7 @@ $(addprefix scan-shift-rev3-,$(SCAN_LEVELS)):
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 scan-shift-eco: $(addprefix scan-shift-eco-,$(SCAN_LEVELS))
 scan-shift-rev3: $(addprefix scan-shift-rev3-,$(SCAN_LEVELS))
+scan-shift-rev4: scan-shift-rev4-l1d_cache
 
 # every check, after the sign-off command has run at both levels of a revision
 .PHONY: own-checks own-checks-eco
@@ -159,6 +201,9 @@ own-checks-eco: flat-timing-eco clock-tree-eco clock-slew-eco slvt-share-eco hol
 .PHONY: own-checks-rev3
 own-checks-rev3: flat-timing-rev3 clock-tree-rev3 clock-slew-rev3 slvt-share-rev3 hold-buffers-rev3 eco-moves-rev3 scan-shift-rev3 \
   spare-groups
+.PHONY: own-checks-rev4
+own-checks-rev4: flat-timing-rev4 clock-tree-rev4 clock-slew-rev4 slvt-share-rev4 hold-buffers-rev4 eco-moves-rev4 scan-shift-rev4 \
+  spare-groups-rev4
 
 # each check must fail on a copy of its input with a fault put in
 .PHONY: check-selftest check-selftest-eco

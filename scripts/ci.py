@@ -17,6 +17,10 @@ STEPS = [
     ("lock and design of the third revision's bank", "signoff run signoff/l1d_bank_rev3.toml --only lock,design -j 8 --out build/ci/l1d_bank_rev3"),
     ("early sign-off of the third revision's synthesized top",
      "signoff run signoff/l1d_cache_rev3.toml --early build/rev3/synth/l1d_cache.v --out build/ci/l1d_cache_rev3_early"),
+    ("fourth revision's sources and top synthesis", "make rev4-src synth-rev4"),
+    ("function of the fourth revision", "signoff run signoff/l1d_cache_rev4.toml --only lock,design,bench -j 8 --out build/ci/l1d_cache_rev4"),
+    ("early sign-off of the fourth revision's synthesized top",
+     "signoff run signoff/l1d_cache_rev4.toml --early build/rev4/synth/l1d_cache.v --out build/ci/l1d_cache_rev4_early"),
 ]
 
 

@@ -35,6 +35,86 @@ package l1d_model_pkg;
     return line_data;
   endfunction
 
+  // the event counters in register order, from LOAD0_COUNT at address 2
+  typedef enum int {
+    COUNT_LOAD0, COUNT_LOAD1, COUNT_LB_HIT, COUNT_LINE_READ, COUNT_STORE, COUNT_STORE_MISS,
+    COUNT_FILL, COUNT_EVICT, COUNT_ARB_WAIT, COUNT_DISCARD
+  } counter_e;
+
+  // The cycle in which an event reaches the register file, from the cycle in which it is seen at the
+  // ports: a load's or store's acceptance, a store's response, an eviction's take, or a fill's
+  // acceptance. A fill that evicted is placed from the take of its eviction instead.
+  function automatic longint sampling_cycle(counter_e counter, longint seen, bit waited = 1'b0,
+                                            bit evicted = 1'b0);
+    case (counter)
+      COUNT_LINE_READ: return seen + (waited ? 3 : 2);
+      COUNT_STORE_MISS: return seen;
+      COUNT_FILL: return seen + (evicted ? 6 : 10);
+      COUNT_DISCARD: return seen + 6;
+      default: return seen + 1;
+    endcase
+  endfunction
+
+  // CONTROL.COUNT_FREEZE over time, which exists from the fourth revision on. Each change takes
+  // effect in the cycle after an access cycle that is known to lie between first and last.
+  class register_model;
+    int     revision;
+    longint change_first [$];
+    longint change_last [$];
+    int     change_value [$];
+
+    function new(int revision);
+      this.revision = revision;
+    endfunction
+
+    function bit freeze_exists();
+      return revision >= 4;
+    endfunction
+
+    function bit [31:0] control_mask();
+      return freeze_exists() ? 32'h3 : 32'h1;
+    endfunction
+
+    // -1 stands for a value that the bench cannot know, such as that of a write cut by a reset
+    function void freeze_change(int value, longint first, longint last);
+      change_first.push_back(first);
+      change_last.push_back(last);
+      change_value.push_back(freeze_exists() ? value : 0);
+    endfunction
+
+    function void control_written(bit [31:0] value, longint first, longint last);
+      freeze_change(int'(value[1]), first, last);
+    endfunction
+
+    // the reset clears COUNT_FREEZE from the cycle in which it takes effect
+    function void clk_reset(longint at);
+      freeze_change(0, at - 1, at - 1);
+    endfunction
+
+    function int frozen_at(longint at);
+      int state = 0;
+      foreach (change_value[i]) begin
+        if (at > change_last[i])
+          state = change_value[i];
+        else if (at > change_first[i] && state != change_value[i])
+          return -1;
+        else
+          return state;
+      end
+      return state;
+    endfunction
+
+    function int frozen_now();
+      return change_value.size() == 0 ? 0 : change_value[$];
+    endfunction
+
+    // 1 when an event sampled in this cycle is counted, 0 when it is not, -1 when either can be
+    function int counted(longint sampled);
+      int state = frozen_at(sampled);
+      return state < 0 ? -1 : 1 - state;
+    endfunction
+  endclass
+
   class fill_record;
     bit [33:0]  line;
     longint     accepted;

@@ -66,6 +66,7 @@ module l1d_tb;
   real       clk_high_ns = 0.535;
   real       clk_low_ns = 0.536;
   l1d_model  model = new();
+  register_model register_file = new(LAYOUT_REVISION);
   l2_memory  l2 = new();
   tb_random  rng = new(1);
 
@@ -118,6 +119,7 @@ module l1d_tb;
   `include "l1d_tb_hazards.svh"
   `include "l1d_tb_resets.svh"
   `include "l1d_tb_cases.svh"
+  `include "l1d_tb_freeze.svh"
 
   // watchdog
   always @(posedge clk)

@@ -51,6 +51,7 @@ bit          checks_on = 1'b0;
 int          rst_low_edges = 0;
 longint      release_cycle = 0;
 longint      init_end_cycle = 0;
+realtime     clk_rise_time = 0;
 realtime     rst_fall_time = 0;
 realtime     init_end_time = 0;
 bit          clk_side_down = 1'b1;
@@ -521,6 +522,7 @@ end
 always @(posedge clk) begin
   bit effect;
   cycle++;
+  clk_rise_time = $realtime;
   track_clk_reset();
   effect = rst_low_edges == 3;
   if (checks_on) begin

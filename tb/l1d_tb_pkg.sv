@@ -142,7 +142,8 @@ package l1d_tb_pkg;
       byte character = text[i];
       if (character == "#")
         break;
-      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+      // carriage return as a number, since the language defines no escape for it
+      if (character == " " || character == "\t" || character == "\n" || character == 8'd13) begin
         if (word.len() != 0)
           words.push_back(word);
         word = "";

@@ -9,6 +9,12 @@ int          reg_wait_edges = 0;
 int          reg_drop_edges = 0;
 longint      reg_access_count = 0;
 longint      clk_resets_seen = 0;
+realtime     reg_rise_time = 0;
+
+// a reg_clk edge this close to a clk edge leaves the access cycle open by a cycle
+localparam real EDGE_MARGIN_NS = 0.2;
+longint      access_first_cycle = 0;
+longint      access_last_cycle = 0;
 
 // a counter holds value + (its events since the write or reset that set it),
 // where that write fell somewhere between two cycles
@@ -17,6 +23,11 @@ longint      anchor_low_base [16];
 longint      anchor_high_base [16];
 bit          anchor_known [16];
 bit          counter_written [16];
+
+// while COUNT_FREEZE is set, the range of each counter's held value, narrowed by every read
+longint      frozen_low [16];
+longint      frozen_high [16];
+bit          frozen_known [16];
 
 function automatic bit exact_counter(bit [3:0] number);
   return number inside {REG_LOAD0, REG_LOAD1, REG_STORE, REG_STORE_MISS, REG_FILL, REG_EVICT, REG_DISCARD};
@@ -53,7 +64,9 @@ function automatic void reset_counter_anchors();
     set_anchor_bases(4'(n), cycle, cycle);
     anchor_known[n] = 1'b1;
     counter_written[n] = 1'b0;
+    frozen_known[n] = 1'b0;
   end
+  register_file.clk_reset(cycle);
   discard_flag_known = 1'b1;
   discard_flag = 1'b0;
   discard_flag_epoch++;
@@ -84,16 +97,28 @@ function automatic bit counter_in_range(bit [31:0] value, longint low, longint h
   return longint'(above) <= high - low;
 endfunction
 
+function automatic void check_frozen_read(bit [3:0] number, bit [31:0] value);
+  if (frozen_known[number] && !counter_in_range(value, frozen_low[number], frozen_high[number]))
+    fail($sformatf("%s read %0d while the counters are frozen, expected %0d to %0d", register_name(number),
+                   value, frozen_low[number], frozen_high[number]));
+  frozen_known[number] = 1'b1;
+  frozen_low[number] = longint'(value);
+  frozen_high[number] = longint'(value);
+endfunction
+
 function automatic void check_read(bit [3:0] number, bit [31:0] value, longint first, longint last,
                                    longint flag_epoch);
   longint low;
   longint high;
   string name = register_name(number);
+  int freeze = register_file.frozen_now();
   if (number == REG_CONTROL) begin
-    if (value[31:1] != 0)
-      fail($sformatf("CONTROL read %h: bits 31:1 must read 0", value));
+    if ((value & ~register_file.control_mask()) != 0)
+      fail($sformatf("CONTROL read %h: bits 31:%0d must read 0", value, register_file.freeze_exists() ? 2 : 1));
     if (lb_state >= 0 && value[0] != lb_state[0])
       fail($sformatf("CONTROL.LB_ENABLE read %0d, expected %0d", value[0], lb_state));
+    if (register_file.freeze_exists() && freeze >= 0 && value[1] != freeze[0])
+      fail($sformatf("CONTROL.COUNT_FREEZE read %0d, expected %0d", value[1], freeze));
   end
   else if (number == REG_STATUS) begin
     if (value[31:2] != 0)
@@ -111,6 +136,10 @@ function automatic void check_read(bit [3:0] number, bit [31:0] value, longint f
     if (value != 0)
       fail($sformatf("reserved register %0d read %h", number, value));
   end
+  else if (is_counter(number) && freeze != 0) begin
+    if (freeze == 1)
+      check_frozen_read(number, value);
+  end
   else if (exact_counter(number) && anchor_known[number]) begin
     counter_range(number, first, last, low, high);
     if (!counter_in_range(value, low, high))
@@ -118,23 +147,63 @@ function automatic void check_read(bit [3:0] number, bit [31:0] value, longint f
   end
 endfunction
 
-function automatic void forget_register(bit [3:0] number);
+// A write that a reset cut or delayed may or may not have taken effect. Where that leaves
+// COUNT_FREEZE open, no counter can be predicted until it is written.
+function automatic void forget_register(bit [3:0] number, bit [31:0] value = '0);
   anchor_known[number] = 1'b0;
+  frozen_known[number] = 1'b0;
   counter_written[number] = 1'b1;
-  if (number == REG_CONTROL)
+  if (number == REG_CONTROL) begin
     lb_state = -1;
+    if (register_file.frozen_now() != int'(value[1] && register_file.freeze_exists())) begin
+      register_file.freeze_change(-1, cycle, cycle);
+      for (int n = REG_LOAD0; n <= REG_DISCARD; n++) begin
+        anchor_known[n] = 1'b0;
+        frozen_known[n] = 1'b0;
+        counter_written[n] = 1'b1;
+      end
+    end
+  end
   if (number == REG_STATUS)
     discard_flag_known = 1'b0;
 endfunction
 
+// Setting COUNT_FREEZE holds each counter at its value after the access cycle, and clearing it lets
+// the counter go on from the value that it held.
+function automatic void control_written(bit [31:0] value, longint first, longint last);
+  int previous = register_file.frozen_now();
+  int current;
+  register_file.control_written(value, first, last);
+  current = register_file.frozen_now();
+  for (int n = REG_LOAD0; n <= REG_DISCARD; n++)
+    if (previous == 0 && current == 1) begin
+      frozen_known[n] = anchor_known[n] && exact_counter(4'(n));
+      if (frozen_known[n])
+        counter_range(4'(n), first, last + 1, frozen_low[n], frozen_high[n]);
+      counter_written[n] = 1'b1;
+    end
+    else if (previous == 1 && current == 0) begin
+      anchor_known[n] = frozen_known[n] && frozen_low[n] == frozen_high[n];
+      if (anchor_known[n]) begin
+        anchor_value[n] = 32'(frozen_low[n]);
+        set_anchor_bases(4'(n), first, last + 1);
+      end
+    end
+    else if (previous < 0 && current == 1)
+      frozen_known[n] = 1'b0;
+endfunction
+
 function automatic void note_write(bit [3:0] number, bit [31:0] value, longint first, longint last,
-                                   longint resets_before, longint discards_before);
+                                   longint resets_before, longint discards_before,
+                                   longint access_first, longint access_last);
   if (clk_resets_seen != resets_before) begin
-    forget_register(number);
+    forget_register(number, value);
     return;
   end
-  if (number == REG_CONTROL)
+  if (number == REG_CONTROL) begin
     lb_state = value[0];
+    control_written(value, access_first, access_last);
+  end
   if (number == REG_STATUS && value[1]) begin
     discard_flag_epoch++;
     discard_flag_known = events[EV_DISCARD_ACCEPTED] == discards_before;
@@ -146,19 +215,60 @@ function automatic void note_write(bit [3:0] number, bit [31:0] value, longint f
   if (is_counter(number)) begin
     anchor_value[number] = value;
     set_anchor_bases(number, first, last);
-    anchor_known[number] = 1'b1;
+    anchor_known[number] = register_file.frozen_now() == 0;
+    frozen_known[number] = register_file.frozen_now() == 1;
+    frozen_low[number] = longint'(value);
+    frozen_high[number] = longint'(value);
     counter_written[number] = 1'b1;
   end
 endfunction
 
-// done is low when a reg_clk reset cut the access short
+// The clk side performs the access in the cycle that begins at the third clk edge after the reg_clk
+// edge that takes the request. Where a clk edge lies within EDGE_MARGIN_NS of that edge, or a
+// reg_clk reset has just ended, the bench allows a few cycles either way.
+function automatic void note_take();
+  realtime since = $realtime - clk_rise_time;
+  realtime period = clk_high_ns + clk_low_ns;
+  access_first_cycle = cycle + 4;
+  access_last_cycle = cycle + 4;
+  if (since < EDGE_MARGIN_NS || since > period - EDGE_MARGIN_NS) begin
+    access_first_cycle = cycle + 3;
+    access_last_cycle = cycle + 6;
+  end
+  if ($realtime - reg_release_time < 4 * REG_PERIOD_NS)
+    access_last_cycle = -1;
+endfunction
+
+// The reg_clk edge, at least lead clk cycles before its access cycle, that lies clear of the clk
+// edges, so that the access cycle is known exactly. The period and phase of clk are taken from its
+// last rising edge.
+function automatic void plan_take(int lead, output realtime take_at, output longint access);
+  realtime period = clk_high_ns + clk_low_ns;
+  take_at = reg_rise_time + REG_PERIOD_NS;
+  while (1'b1) begin
+    realtime since = take_at - clk_rise_time;
+    longint edges = longint'($floor(since / period));
+    realtime phase = since - edges * period;
+    access = cycle + edges + 4;
+    if (take_at - REG_PERIOD_NS / 2.0 > $realtime && access >= cycle + lead && phase >= EDGE_MARGIN_NS
+        && phase <= period - EDGE_MARGIN_NS)
+      return;
+    take_at += REG_PERIOD_NS;
+  end
+endfunction
+
+// done is low when a reg_clk reset cut the access short. take_at, where given, is the time of the
+// reg_clk edge that is to take the request.
 task automatic reg_access(input bit write, input bit [3:0] number, input bit [31:0] value,
-                          output bit [31:0] rdata, output bit done, input bit check = 1'b1);
+                          output bit [31:0] rdata, output bit done, input bit check = 1'b1,
+                          input realtime take_at = 0);
   longint first;
   longint last;
   longint resets_before;
   longint flag_epoch;
   longint discards_before;
+  longint access_first;
+  longint access_last;
   done = 1'b0;
   rdata = '0;
   while (reg_port_busy)
@@ -167,6 +277,12 @@ task automatic reg_access(input bit write, input bit [3:0] number, input bit [31
   @(negedge reg_clk);
   while (reg_ack || !reg_rst_n || reg_rst_low_edges != 0)
     @(negedge reg_clk);
+  if (take_at > 0) begin
+    while ($realtime < take_at - REG_PERIOD_NS / 2.0 - 0.01)
+      @(negedge reg_clk);
+    if ($realtime > take_at - REG_PERIOD_NS / 2.0 + 0.01)
+      fail($sformatf("%s access planned for the reg_clk edge at %0t started late", register_name(number), take_at));
+  end
   reg_write = write;
   reg_addr = number;
   reg_wdata = value;
@@ -186,20 +302,25 @@ task automatic reg_access(input bit write, input bit [3:0] number, input bit [31
   end
   discards_before = events[EV_DISCARD_ACCEPTED];
 
-  do
+  @(posedge reg_clk);
+  note_take();
+  access_first = access_first_cycle;
+  access_last = access_last_cycle;
+  while (!reg_ack && reg_rst_n)
     @(posedge reg_clk);
-  while (!reg_ack && reg_rst_n);
   if (!reg_rst_n) begin
     reg_req = 1'b0;
     control_write_busy = 1'b0;
     status_clear_busy = 1'b0;
     if (write)
-      forget_register(number);
+      forget_register(number, value);
     reg_port_busy = 1'b0;
     return;
   end
   rdata = reg_rdata;
   last = cycle;
+  if (access_last < 0)
+    access_last = last;
 
   @(negedge reg_clk);
   reg_req = 1'b0;
@@ -215,7 +336,7 @@ task automatic reg_access(input bit write, input bit [3:0] number, input bit [31
   reg_access_count++;
   done = 1'b1;
   if (write)
-    note_write(number, value, first, last, resets_before, discards_before);
+    note_write(number, value, first, last, resets_before, discards_before, access_first, access_last);
   else if (check && clk_resets_seen == resets_before)
     check_read(number, rdata, first, last, flag_epoch);
 endtask
@@ -237,6 +358,7 @@ endtask
 
 always @(posedge reg_clk) begin
   realtime margin = 4 * REG_PERIOD_NS + 4 * (clk_high_ns + clk_low_ns);
+  reg_rise_time = $realtime;
   if (!reg_rst_n)
     reg_rst_low_edges++;
   else begin
@@ -311,8 +433,10 @@ task automatic run_registers();
 
   // writable bits
   reg_write_value(REG_CONTROL, 32'hffff_fffe);
-  expect_register(REG_CONTROL, 32'd0);
+  expect_register(REG_CONTROL, 32'hffff_fffe & register_file.control_mask());
   reg_write_value(REG_CONTROL, 32'hffff_ffff);
+  expect_register(REG_CONTROL, register_file.control_mask());
+  reg_write_value(REG_CONTROL, 32'd1);
   expect_register(REG_CONTROL, 32'd1);
   reg_write_value(REG_STATUS, 32'd0);
   expect_register(REG_STATUS, 32'd1);
@@ -456,4 +580,7 @@ task automatic run_registers();
       fail($sformatf("%0d loads counted as %0d buffer hits and %0d line reads", loads, hits, reads));
   end
   check_counters();
+
+  count_freeze_in_traffic();
+  count_freeze_boundaries();
 endtask

@@ -1,11 +1,15 @@
 realtime last_ack_rise_time = 0;
 longint  last_ack_rise_cycle = 0;
+bit      ack_at_last_edge = 1'b0;
 
-always @(posedge reg_clk)
-  if (reg_ack && !reg_ack_before) begin
+// kept apart from reg_ack_before, which another block at this edge updates
+always @(posedge reg_clk) begin
+  if (reg_ack && !ack_at_last_edge) begin
     last_ack_rise_time = $realtime;
     last_ack_rise_cycle = cycle;
   end
+  ack_at_last_edge = reg_ack;
+end
 
 task automatic present_through_reset(output tb_op held[$]);
   clear_traffic();
@@ -384,4 +388,6 @@ task automatic run_resets();
   for (int i = 0; i < 8; i++)
     void'(push_load(i % 2, pool[i], 0, 1'b0, EXPECT_MISS, "after reset"));
   wait_idle(200);
+
+  freeze_across_resets();
 endtask

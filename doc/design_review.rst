@@ -5,7 +5,7 @@ The plan was reviewed against the statement of work before design work began, an
 Each finding below has the case that fails, its severity, the fix taken (or the reason for none), and the test or run that covers it.
 Test names are runs and directed tests of the top-level testbench (``tb/``) or case files in ``tests/cases/``.
 Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protocol models (:doc:`protocol_models`).
-Findings DR-12 to DR-15 come from the review of the plan for the third revision (:doc:`specification`, Third revision), which was made before any work on it.
+Findings DR-12 to DR-15 come from the review of the plan for the third revision (:doc:`specification`, Third revision), and DR-16 to DR-19 from the review of the plan for the fourth revision (:doc:`specification`, Fourth revision), each made before any work on its revision.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +131,23 @@ Findings DR-12 to DR-15 come from the review of the plan for the third revision 
      - minor
      - Flat timing of the third revision reads the netlists and extracted parasitics of both levels, as for the first two revisions.
      - the flat timing check of the third revision, in both modes at SS and FF
+   * - DR-16
+     - The spare ``SDFHx1`` has drive 1, and its QN reaches 75 ps at SS at about 4.1 fF. Sent to its own hold input, the event gating, the read multiplexer and the next scan input, whose pins alone come to about 5.5 fF, it reads about 94 ps with no wire.
+     - serious
+     - QN drives only the next scan input and one spare ``BUFx2`` of its own group, which carries the other loads.
+     - the ECO stage's load check (``rev4_count_freeze_qn``, 2.34 of 4.08 fF), its check on fresh parasitics, and the transition check of the fourth revision's sign-off at SS and FF
+   * - DR-17
+     - The plan allowed 40 um of new wire on a drive-2 spare from figures taken at a smaller input slew. With a 75 ps input slew, 40 um and one gate input read 77 to 84 ps for ``INVx2``, ``NOR2x2`` and ``NAND2x2``, and the net into the eleven event registers' gates spans the register file.
+     - serious
+     - Each new net is held to a load limit on pins and wire together, taken from the SS Liberty (``INVx2`` 8.53 fF, ``BUFx2`` 9.76 fF, ``NOR2x2`` 7.98 fF, ``NAND2x2`` 7.51 fF), and ``COUNT_FREEZE`` runs along the register file through spare buffers.
+     - the ECO stage's load check before routing, seen to stop on a planted net (``make check-selftest-rev4-loads``), and the transition check of the fourth revision's sign-off on its extracted parasitics
+   * - DR-18
+     - A load accepted on port 0 in the access cycle of the write that sets ``COUNT_FREEZE`` strobes its counter a cycle later, when the bit reads 1, so it is dropped although the plan's rule counted it. The same holds for other strobes that come a cycle after their port transfer.
+     - minor
+     - The rule is stated at the register file: an event counts when the bit is 0 in the cycle in which its strobe arrives. The specification gives each counter's sampling cycle against its port transfer, and the access cycle of a write against ``reg_clk`` (:doc:`interface`, Freezing the counters).
+     - bench run ``regs``, which places each of the eleven kinds of event with its sampling cycle one cycle before, in and one cycle after the access cycle of the setting and of the clearing write (66 cases)
+   * - DR-19
+     - Every write to ``CONTROL`` loads ``LB_ENABLE`` from bit 0, so software that writes 2 and then 0 turns the line buffers off during the sample and leaves them off.
+     - minor
+     - The specification says that software writes bit 0 back with its current value, 3 to freeze and 1 to release.
+     - bench run ``regs``, which freezes with 3, releases with 1 and checks that ``LB_HIT_COUNT`` goes on rising

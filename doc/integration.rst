@@ -63,8 +63,10 @@ The second revision is an ECO of the first's routed databases.
 The third revision serves the stepping after the second, under the second's constraints.
 It is a functional ECO of the second's routed databases that adds the ``REVISION`` register (:doc:`interface`, Register port) and spare cells for later metal-only changes (:doc:`specification`, Third revision).
 Software tells it from the earlier revisions by ``REVISION``, which reads 3 there and 0 in the first two.
-``make handoff`` writes the views of each revision in a folder of its own with a SHA256SUMS file, ``build/handoff/rev1``, ``build/handoff/rev2`` and ``build/handoff/rev3``.
-``make handoff-rev1``, ``make handoff-rev2`` and ``make handoff-rev3`` write one revision alone, and the second and third are written only once their sign-off has run.
+The fourth revision is a respin of the third revision's top in metal alone, which adds ``CONTROL.COUNT_FREEZE`` and reads 4 in ``REVISION`` (:doc:`specification`, Fourth revision).
+Its bank is the third revision's bank, so its hand-off has the third revision's bank netlist and parasitics with the fourth revision's top.
+``make handoff`` writes the views of each revision in a folder of its own with a SHA256SUMS file, ``build/handoff/rev1`` to ``build/handoff/rev4``.
+``make handoff-rev1`` to ``make handoff-rev4`` write one revision alone, and the later revisions are written only once their sign-off has run.
 
 .. list-table::
    :header-rows: 1
@@ -91,34 +93,45 @@ The revisions differ as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 21 21 21 21
 
    * - Item
      - rev1
      - rev2
      - rev3
+     - rev4
    * - Hold uncertainty on ``clk`` and ``reg_clk``
      - 5 ps
+     - 10 ps
      - 10 ps
      - 10 ps
    * - Maximum transition
      - 100 ps on the design
      - 75 ps on the design and on the clock paths
      - 75 ps on the design and on the clock paths
+     - 75 ps on the design and on the clock paths
    * - ``REVISION`` (register 12)
      - 0 (reserved)
      - 0 (reserved)
      - 3
+     - 4
+   * - ``CONTROL`` bit 1
+     - reads 0
+     - reads 0
+     - reads 0
+     - ``COUNT_FREEZE``
    * - Cells
      - those of the layout flow
      - the first revision's, with cells resized and data-path cells added by the ECO, and at most 3% of the instances moved
      - the second revision's, none moved, removed or resized, with the new read cones, their buffers and the spare groups added on free sites
+     - the third revision's, each in its place, with some spare cells connected in metal
    * - Spare cells
      - none
      - none
      - groups of 14 cells within 25 um of every register and port buffer, in the bank and at the top
+     - the third revision's, less those that the change uses at the top (listed in the fourth revision's record)
 
-The ECOs keep the clock tree's structure, the macros, the pins and the outlines, so the abstract is the same in all three revisions.
+The ECOs keep the clock tree's structure, the macros, the pins and the outlines, so the abstract is the same in all four revisions.
 
 The constraints are written by ``scripts/handoff_sdc.py`` from the top's constraints of the revision.
 The project's constraints count the port delays from the mean clock arrival at the registers, through procedures of the sign-off command's support file.

@@ -295,7 +295,7 @@ An access takes about four ``reg_clk`` cycles from request to acknowledge.
    * - 0
      - ``CONTROL``
      - RW
-     - bit 0 ``LB_ENABLE`` (reset 1): loads may be served from line buffers. Other bits read 0.
+     - bit 0 ``LB_ENABLE`` (reset 1): loads may be served from line buffers. Bit 1 ``COUNT_FREEZE`` (reset 0, fourth revision only): the event counters hold (see Freezing the counters). In the first three revisions bit 1 reads 0 and writes to it are ignored. Other bits read 0.
    * - 1
      - ``STATUS``
      - RO, W1C
@@ -363,11 +363,69 @@ Address 12 is reserved in the first and second revisions and reads 0 there, so s
      - 0
    * - third
      - 3
+   * - fourth
+     - 4
 
 Counters are 32 bits and wrap.
 A write sets a counter to the written value.
 All registers take their reset values at a reset of the ``clk`` side, not at a reset of the ``reg_clk`` side.
 ``REVISION`` is a constant, which no reset of either side changes.
+
+The ``clk`` side performs each access in one ``clk`` cycle, the access cycle.
+It is the cycle that begins at the third rising edge of ``clk`` after the rising edge of ``reg_clk`` at which the cache takes the request, which is the first rising edge of ``reg_clk`` at which ``reg_req`` is high once ``reg_ack`` is low and, after a reset of the ``reg_clk`` side, once the ``clk`` side has ended the old handshake (see Resets).
+A write takes effect from the cycle after the access cycle, and a read returns the registers' values in the access cycle.
+Where that ``reg_clk`` edge and a ``clk`` edge lie closer together than the synchronizer resolves, the access cycle can begin one ``clk`` edge later.
+
+Freezing the counters
+~~~~~~~~~~~~~~~~~~~~~
+
+In the fourth revision, ``CONTROL.COUNT_FREEZE`` holds the ten counters at addresses 2 to 11, so that software can read them as one sample.
+Each event reaches the register file as a strobe, and it is counted only if ``COUNT_FREEZE`` is 0 in the cycle in which its strobe arrives, the event's sampling cycle.
+``COUNT_FREEZE`` takes a written value from the cycle after the write's access cycle.
+So an event whose sampling cycle is the access cycle of the write that sets the bit is counted, and one whose sampling cycle is the access cycle of the write that clears it is not.
+A write to a counter still sets it while the counters are frozen.
+``COUNT_FREEZE`` is cleared by a reset of the ``clk`` side and not by a reset of the ``reg_clk`` side.
+Every write to ``CONTROL`` also loads ``LB_ENABLE`` from bit 0, so software writes bit 0 back with its current value: 3 to freeze and 1 to release, with the line buffers on.
+
+.. list-table:: Sampling cycle of each counted event (cycles of ``clk``)
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Counter
+     - Event
+     - Sampling cycle
+   * - ``LOAD0_COUNT``
+     - a load accepted on port 0 in cycle T
+     - T + 1
+   * - ``LOAD1_COUNT``
+     - a load accepted on port 1 in cycle T
+     - T + 1
+   * - ``LB_HIT_COUNT``
+     - a load accepted in cycle T and served from a line buffer (two in one cycle count 2)
+     - T + 1
+   * - ``LINE_READ_COUNT``
+     - the line read of a load accepted in cycle T
+     - T + 2, or T + 3 for a load that waited one cycle for the arrays
+   * - ``STORE_COUNT``
+     - a store accepted in cycle T
+     - T + 1
+   * - ``STORE_MISS_COUNT``
+     - a store response with ``st_resp_hit`` low in cycle R
+     - R
+   * - ``FILL_COUNT``
+     - a fill written into the arrays, in the fill's last cycle: after an eviction taken in cycle H; or accepted in cycle A with no eviction, while no store is in flight
+     - H + 6; A + 10
+   * - ``EVICT_COUNT``
+     - an eviction taken (``evict_valid`` and ``evict_ready`` high) in cycle H
+     - H + 1
+   * - ``ARB_WAIT_COUNT``
+     - a load accepted in cycle T that waits one cycle for the arrays
+     - T + 1
+   * - ``DISCARD_COUNT``
+     - a fill accepted in cycle A and discarded, in the fill's last cycle, while no store is in flight
+     - A + 6
+
+A fill's last cycle is the cycle before ``fill_ready`` rises again when the port opens at once.
 
 Resets
 ------

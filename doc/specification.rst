@@ -362,3 +362,113 @@ Targets
      - ``make own-checks-rev3``
 
 ``make signoff`` also builds the third revision and signs off both of its levels.
+
+Fourth revision
+---------------
+
+The fourth revision is a respin of the third revision's top in metal alone, made with its spare groups.
+Bit 1 of ``CONTROL`` becomes ``COUNT_FREEZE``, which holds the ten event counters so that software can read them as one sample (:doc:`interface`, Freezing the counters), and ``REVISION`` reads 4.
+The first three revisions stay exactly as released, and in them bit 1 of ``CONTROL`` reads 0 and ignores writes.
+The fourth revision's bank is the third revision's bank as released, with its GDS, views and sign-off.
+
+The RTL change and the bench's revision constant stand as patches in ``eco/rev4/``, which ``make rev4-src`` applies after the third revision's to a copy of the sources in ``build/rev4/src``.
+The copy has a folder of its own, because the top's levels check compares the top's RTL with the files that the bank's run recorded.
+In the RTL, ``COUNT_FREEZE`` is a register of the register file, cleared by the ``clk`` side's reset and loaded from bit 1 by every write to ``CONTROL``, and an event register takes no strobe while it is set.
+The patched RTL is synthesized, with the first revision's script and settings, to give the netlist that the fourth revision is proved equal to.
+
+ECO in metal
+~~~~~~~~~~~~
+
+The ECO stage (``eco/rev4.tcl``) starts from the third revision's final top database and changes connections and wires only.
+Every cell, filler, tap and tie keeps its master, orientation and place, and the stage stops if the list of cells differs at its end.
+It connects spare cells in these groups of connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Function
+     - Connections
+   * - Freeze register
+     - The spare flip-flop of group 45, beside ``LB_ENABLE``'s register, takes that register's clock leaf net, scan enable and scan input, and ``LB_ENABLE``'s register takes its output as scan input, so it joins the chain just ahead of it. Its QN drives only that scan input and one spare buffer of its own group, which carries the other loads.
+   * - Next state
+     - A NOR2 decodes a write to ``CONTROL`` from the read multiplexer's address-pair decode and the register file's write decode, a NAND2 adds the reset, and an OAI22 with an inverter chooses between bit 1 of the write data and the held value. A NOR2 with a reset net gives D.
+   * - Counter stop
+     - ``COUNT_FREEZE`` runs through spare buffers of groups 45, 2, 41, 37, 13 and 39 to group 42. Each group that serves event registers combines it with the nearest reset net that can take a load and arrives early, into a net high in reset or while frozen (stop) and its inverse (run).
+   * - Event registers
+     - Nine of the eleven event register bits have a reset gate of their own, whose reset input moves to the stop or run net of a nearby group after its polarity. The gates of ``LOAD0_COUNT`` and ``LOAD1_COUNT`` are shared with the load pipeline's stage-2 valid bits, so those two event registers have their D gated instead, by a NAND2 with the run net and an inverter.
+   * - Read multiplexer
+     - An OAI22 with two inverting inputs, in group 44 beside the read-data register, adds ``COUNT_FREEZE`` for address 0 to bit 1 of the read data ahead of ``u_reg_port.clk_rdata[1]``.
+   * - Revision
+     - Bits 0 and 1 of ``REVISION`` move to their low twins, and bit 2 to its high twin.
+
+Each new net is held to a load limit before routing: pins and wire together at 0.174 fF/um, with the wire taken as the rectilinear spanning tree of the pins.
+The limit is the load at which the driver's output transition reaches 75 ps at SS with a 75 ps input slew, from the SS Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Driver
+     - Load limit at SS
+   * - ``INVx2``
+     - 8.53 fF
+   * - ``BUFx2``
+     - 9.76 fF
+   * - ``NOR2x2``
+     - 7.98 fF
+   * - ``NAND2x2``
+     - 7.51 fF
+   * - ``XOR2x2``
+     - 9.44 fF
+   * - ``OAI22x1``
+     - 3.20 fF
+   * - ``AOI22x1``
+     - 3.43 fF
+   * - ``SDFHx1`` (QN)
+     - 4.08 fF
+
+The stage stops on a net over its limit before routing, and ``make check-selftest-rev4-loads`` plants such a net (the freeze register's QN also driving a buffer at the far end of the register file) and expects the stop.
+The changed nets are then routed incrementally, with every other net held, and by detailed routing, and the stage's check on parasitics extracted afresh must find setup, hold and transition met at SS and FF.
+The stage lists the spare cells that it used (``build/rev4/l1d_cache/reports/spares_used.txt``), and ``scripts/mask_layers.py`` compares the wiring of the third and fourth revisions' DEFs, layer by layer.
+
+Targets
+~~~~~~~
+
+The targets are those of the third revision (Third revision, Targets), with these for the metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Cells
+     - none added, removed, resized or moved, and fill and taps unchanged (the ``placement`` and ``base_layers`` freeze)
+   * - Clock tree
+     - unchanged but for the freeze register, which becomes a sink of a leaf net
+   * - Scan
+     - the freeze register on a chain, and every chain shifts
+   * - Spare cells
+     - every unused spare cell with each input on its group's tie nets and its output open; the used cells equal the stage's list
+   * - Changed masks and nets
+     - stated, not bound
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Place
+   * - RTL and bench changes
+     - ``eco/rev4/rtl.patch`` and ``eco/rev4/bench.patch``
+   * - Design description
+     - ``eco/rev4/l1d_cache.json``
+   * - ECO stage
+     - ``eco/rev4.tcl``, rules in ``eco/rev4.mk``
+   * - Sign-off configuration
+     - ``signoff/l1d_cache_rev4.toml``
+   * - Own checks
+     - ``make own-checks-rev4``
+
+``make signoff`` also builds the fourth revision and signs off its top.

@@ -71,6 +71,9 @@ check-selftest-rev4-loads: $(REV3_WORK)/l1d_cache/done/rev3
 	  echo "the stage went on with a net over its load limit"; false; fi
 	grep "rev4_count_freeze_qn is over its load limit" $(REV4_WORK)/selftest/reports/rev4.log
 
+.PHONY: check-selftest-rev4
+check-selftest-rev4: check-selftest-rev4-loads
+
 # views of the fourth revision's top, each corner in a session of its own; the abstract must be
 # the earlier revisions'
 $(addprefix $(REV4_WORK)/l1d_cache/views/l1d_cache,.lef _slow.lib _fast.lib _typical.lib) &: $(REV4_WORK)/l1d_cache/done/rev4 \

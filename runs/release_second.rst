@@ -94,9 +94,12 @@ The first and second revisions gave release 1.0's figures exactly, as the review
    * - Cell area
      - 2,377.1 um2
      - 6,021.3 um2
-   * - Cells added, of which spare cells
+   * - Cells added by the ECO stage, of which spare cells
      - 252, 252 (18 groups)
      - 970, 770 (55 groups)
+   * - Cells added, as the sign-off command counts them
+     - 252
+     - 966
    * - Spare area
      - 1.32%
      - 1.60%
@@ -112,5 +115,11 @@ The first and second revisions gave release 1.0's figures exactly, as the review
 
 The third revision's top in S4 equals, DEF for DEF, the one that the working build laid out after T1's fixes.
 The four revision tie cells stand 0.6 to 1.9 um from their twins of the other polarity, beside the read-data registers at the register file's southwest end.
+
+The two counts of cells added at the top differ by those four twins.
+The ECO stage's 970 counts every instance that it created, each twin included.
+The twins' outputs are left open, so they have no connection, and the sign-off command's ``cells_added`` (966 in S4's report of the top's third revision) leaves out a cell with no connection.
+The fourth revision's run shows the same rule: no instance was created or deleted there, and the command reads 3 cells added and 3 removed, the three twins that gained a connection and the three tie cells that lost theirs.
+Both counts are right for what they count. An earlier version of this record gave 970 alone, as if the sign-off command had read it.
 
 Unchecked: the macros have typical timing only, DRC covers sampled windows, and ASAP7 has no LVS deck (layout traced to pins).

@@ -75,7 +75,7 @@ l1d_cache,exceptions,9
 l1d_cache,hold_slack_ns,0.007116
 l1d_cache,max_delays_ns,1.071
 l1d_cache,period_ns,1.071
-l1d_cache,power_mw,101.887
+l1d_cache,power_mw,102.101
 l1d_cache,setup_slack_ns,0.022934
 l1d_cache,synth_cells,20096
 l1d_cache,timed_endpoints,20835

@@ -183,7 +183,8 @@ $(addprefix scan-shift-eco-,$(SCAN_LEVELS)):
 
 scan-shift-rev4-l1d_cache:
 	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level l1d_cache --top-netlist $(REV4_TOP_NETLIST) \
-	  --bank-netlist $(REV3_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(REV4_CHECKS_WORK)/scan/l1d_cache
+	  --bank-netlist $(REV3_BANK_NETLIST) --jobs $(CHECK_THREADS) --work $(REV4_CHECKS_WORK)/scan/l1d_cache \
+	  --chained $$(sed -n 's/^l1d_cache \(spare_g[0-9]*_dff[0-9]*\) .*/\1/p' $(REV4_SPARES_USED))
 
 $(addprefix scan-shift-rev3-,$(SCAN_LEVELS)):
 	python3 $(PROJECT_DIR)/scripts/scan_shift.py --level $(subst scan-shift-rev3-,,$@) --top-netlist $(REV3_TOP_NETLIST) \

@@ -151,10 +151,14 @@ def chain_latency(inputs, outputs):
     return None
 
 
-def flip_flops(cells, spares):
-    """Flip-flops that belong on a chain, and spare ones."""
+def flip_flops(cells, spares, chained=()):
+    """Flip-flops that belong on a chain, and spare ones. A spare flip-flop that a later revision
+    has stitched into a chain belongs on it."""
     names = [name for master, name in cells if master.startswith(("SDF", "DFF"))]
-    spare = sum(1 for name in names if re.search(spares, name))
+    missing = set(chained) - set(names)
+    if missing:
+        raise CheckError("no flip-flop %s in the netlist" % sorted(missing)[0])
+    spare = sum(1 for name in names if re.search(spares, name) and name not in chained)
     return len(names) - spare, spare
 
 
@@ -169,6 +173,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--spares", default=r"(^|[/.])spare_g\d+_dff\d+$",
                         help="instance names of the spare flip-flops, which have a tied clock and stay off the chains")
+    parser.add_argument("--chained", nargs="*", default=[],
+                        help="spare flip-flops of the top that a metal-only change has put on a chain")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work or os.path.join(BUILD, "checks", "scan", args.level))
@@ -187,7 +193,7 @@ def main():
                 raise CheckError("%s holds %d banks, not %d" % (top, banks, BANKS))
             netlists.insert(0, top)
             masters |= {master for master, _ in top_cells}
-            top_flops, top_spares = flip_flops(top_cells, args.spares)
+            top_flops, top_spares = flip_flops(top_cells, args.spares, args.chained)
             flops = BANKS * flops + top_flops
             spares = BANKS * spares + top_spares
         cycles = flops + TAIL + 16

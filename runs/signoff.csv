@@ -122,3 +122,24 @@ l1d_cache_rev3,setup_slack_ns,0.018835
 l1d_cache_rev3,synth_cells,20126
 l1d_cache_rev3,timed_endpoints,20835
 l1d_cache_rev3,wire_length_um,938207
+l1d_cache_rev4,bench_cycles,4000
+l1d_cache_rev4,bench_fill_evict_rate,0.059
+l1d_cache_rev4,bench_fill_rate,0.091
+l1d_cache_rev4,bench_load_rate,2
+l1d_cache_rev4,bench_store_rate,0.5
+l1d_cache_rev4,bench_store_rate_dirty,0.5
+l1d_cache_rev4,bench_workload_end_ns,6770.3
+l1d_cache_rev4,bench_workload_start_ns,2486.3
+l1d_cache_rev4,cell_area_um2,6021.32
+l1d_cache_rev4,core_area_um2,142899
+l1d_cache_rev4,die_area_um2,142899
+l1d_cache_rev4,excepted_endpoints,302
+l1d_cache_rev4,exceptions,9
+l1d_cache_rev4,hold_slack_ns,0.014001
+l1d_cache_rev4,max_delays_ns,1.071
+l1d_cache_rev4,period_ns,1.071
+l1d_cache_rev4,power_mw,102.152
+l1d_cache_rev4,setup_slack_ns,0.018945
+l1d_cache_rev4,synth_cells,20084
+l1d_cache_rev4,timed_endpoints,20839
+l1d_cache_rev4,wire_length_um,938698

@@ -123,3 +123,168 @@ The fourth revision's run shows the same rule: no instance was created or delete
 Both counts are right for what they count. An earlier version of this record gave 970 alone, as if the sign-off command had read it.
 
 Unchecked: the macros have typical timing only, DRC covers sampled windows, and ASAP7 has no LVS deck (layout traced to pins).
+
+Figures of the three revisions
+------------------------------
+
+Release 1.1's figures of the three revisions, as its README tabled them. Where the late change tightens a limit, the later revisions' limit follows a semicolon. The third revision's own-check figures come from S4's own checks, and the first two revisions' figures are those of release 1.0, which S4 gave again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - First revision
+     - Second revision
+     - Third revision
+     - Run
+   * - Load rate on the streaming workload
+     - at least 1.9 a cycle
+     - 2.00
+     - 2.00
+     - 2.00
+     - S4, bench workload run
+   * - Store drain rate
+     - stated, not bound
+     - 0.50 a cycle
+     - 0.50 a cycle
+     - 0.50 a cycle
+     - S4, bench drain run
+   * - Load-to-use latency
+     - at most 6 cycles
+     - 5 or 6, checked on every load
+     - the same
+     - the same
+     - S4, all bench runs
+   * - Store response after acceptance or the previous response
+     - at most 61 cycles
+     - longest 31 in the bench
+     - the same RTL
+     - the same, with the patch
+     - bench runs at a63d5df
+   * - ``REVISION`` (register 12)
+     - 0, 0, 3
+     - 0
+     - 0
+     - 3
+     - S4, bench regs and resets runs
+   * - Bank setup and hold WNS, worst mode and corner
+     - 0 ps (hold uncertainty 5 ps; 10 ps)
+     - +74.2 ps, +12.6 ps
+     - +54.0 ps, +9.7 ps
+     - +54.9 ps, +9.7 ps
+     - S4
+   * - Top setup and hold WNS at sign-off
+     - 0 ps (5 ps; 10 ps)
+     - +22.9 ps, +7.1 ps
+     - +18.9 ps, +14.2 ps
+     - +18.8 ps, +14.0 ps
+     - S4
+   * - Flat setup and hold across the levels
+     - 0 ps (5 ps; 10 ps)
+     - +13.4 ps, +1.4 ps
+     - +10.0 ps, +8.8 ps
+     - +9.0 ps, +8.3 ps
+     - S4 own checks
+   * - Flat insertion and skew at SS
+     - 595 ps, 100 ps
+     - 494.1 ps, 54.7 ps (nominal)
+     - 494.1 ps, 54.5 ps (nominal)
+     - 494.4 ps, 54.5 ps (nominal)
+     - S4 own checks
+   * - Worst clock-pin slew, flat
+     - 75 ps at SS; 75 ps at SS and FF
+     - 72.2 ps at SS, 55.3 ps at FF
+     - 72.2 ps at SS, 55.2 ps at FF
+     - 72.2 ps at SS, 55.2 ps at FF
+     - S4 own checks
+   * - Worst pin slew at sign-off, every mode and corner
+     - 100 ps; 75 ps
+     - bank 75.1 ps, top 85.2 ps
+     - bank 70.3 ps, top 72.2 ps
+     - bank 70.3 ps, top 72.2 ps
+     - S4
+   * - Hold cells (later revisions: with the ECOs' cells, spares included)
+     - under 10% of cell area
+     - bank 3.49%, top 1.88%
+     - bank 5.41%, top 2.29%
+     - bank 6.66%, top 4.10%
+     - S4 own checks
+   * - Instances moved by the ECO
+     - at most 3% a level
+     - -
+     - bank 0%, top 0.01%
+     - bank 0, top 0
+     - S4 own checks
+   * - Spare cells
+     - under 2% of cell area, a group within 25 um of every register and port buffer
+     - none
+     - none
+     - bank 18 groups, 1.32%, top 55 groups, 1.60%; worst reach 20.1 um
+     - S4 own checks
+   * - Spare gates' transition with 25 um of wire and one D pin at SS
+     - 75 ps
+     - -
+     - -
+     - at most 58.5 ps (NAND2x2); AOI22 and OAI22 reach 15.5 um
+     - S4 own checks
+   * - SLVT cells, each level
+     - at most 25%
+     - 0%
+     - 0%
+     - 0%
+     - S4 own checks
+   * - Bank utilization
+     - 52%
+     - 52.9%
+     - 53.2%
+     - 53.4%
+     - S4
+   * - IR drop, bank and top
+     - 1% and 2%
+     - 0.55%, 0.35%
+     - 0.55%, 0.35%
+     - 0.55%, 0.35%
+     - S4
+   * - Coverage, lines and branches, both levels
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+     - S4
+   * - Mutants caught, bank and top
+     - 85% of 30, 70% of 20 in control
+     - bank 96.7% and 80%, top 96.7% and 90%
+     - the same
+     - the same
+     - S4
+   * - Top power on the workload
+     - stated
+     - 102.1 mW
+     - 102.1 mW
+     - 102.1 mW
+     - S4
+   * - Placed setup WNS after the trial repair, against routed
+     - within about 50 ps
+     - top +45.3 ps (a layout of the same commit at 4 threads) against +22.9 ps, bank +79.5 ps against +74.2 ps (S1)
+     - -
+     - -
+     - runs/placement_correlation.rst
+   * - Cell area, bank and top
+     - stated
+     - 2,298.6 um2, 5,895.6 um2
+     - 2,345.6 um2, 5,910.2 um2
+     - 2,377.1 um2, 6,021.3 um2
+     - S4
+   * - Outline, bank
+     - 1.4:1 at 52%, at most 15,080 um2
+     - 103.788 x 145.260 um (15,076 um2)
+     - unchanged
+     - unchanged
+     - S4
+   * - Outline, top
+     - 2:1, at most 142,900 um2
+     - 534.6 x 267.3 um (142,899 um2)
+     - unchanged
+     - unchanged
+     - S4

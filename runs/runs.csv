@@ -39,3 +39,5 @@ S4,l1d_bank_eco,signoff-release,54.0,0.0,9.7,0,0,2345.6,ECO in one round; SIGNOF
 S4,l1d_cache_eco,signoff-release,18.9,0.0,14.2,,0,5910.2,ECO in three rounds; SIGNOFF PASS with 32 checks; release 1.0's figures again
 S4,l1d_bank_rev3,signoff-release,54.9,0.0,9.7,0,0,2377.1,continued at 6be5ad6 after the missing patched sources; 18 spare groups; SIGNOFF PASS with 30 checks
 S4,l1d_cache_rev3,signoff-release,18.8,0.0,14.0,,0,6021.3,failed only record (no power row); power recorded then SIGNOFF PASS with 32 checks; own checks and hand-off of three revisions pass
+F1,l1d_bank_rev3,signoff,54.9,0.0,9.7,,0,2377.1,third revision's bank signed off again in the working build because its GDS was newer than its last run; same figures; SIGNOFF PASS with 30 checks
+F1,l1d_cache_rev4,signoff,18.9,0.0,14.0,,0,6021.3,fourth revision's metal-only stage on the third revision's top: 33 spare cells connected; 81 nets and masks M1-M7 and V1-V6 changed; SIGNOFF PASS with 31 checks; own checks and hand-off pass

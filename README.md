@@ -85,7 +85,7 @@ The fourth revision's top in F1, with each spare cell that the change uses marke
 
 ## Use
 
-The test command is `make test`, which CI runs through `.ci/run` (about 11 minutes).
+The test command is `make test`, which CI runs through `.ci/run` (about 35 minutes in a clean clone of fc0d839, 13 steps; the bench's register and reset runs grew with the fourth revision's tests, in every revision, and the two mutant steps take about 10 minutes each).
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bank through global placement with its flow and floorplan checks and an equivalence proof, the early sign-off of both levels, and for the third and fourth revisions the synthesis of the patched top, its lock, design and bench checks and its early sign-off.
 
 | Command | What it does | Time on 8 threads |

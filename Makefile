@@ -79,6 +79,15 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
+# $(call handoff_parasitics,TARGET,SIGN-OFF FOLDER)
+define handoff_parasitics
+$(1): $(addprefix $(2)/parasitics/,SS.spef TT.spef FF.spef)
+	cmp $$(word 1,$$^) $$(word 2,$$^)
+	cmp $$(word 1,$$^) $$(word 3,$$^)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
 # The port delays are resolved from the tree's arrival at the corner, which is much earlier at
 # FF than at SS, so a file serves its own corner alone.
 # $(call handoff_constraints,REVISION,SIGN-OFF SUFFIX,BANK FOLDER,TOP CONSTRAINTS,CORNER)
@@ -104,17 +113,8 @@ $(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache.v,$(FLOW_WORK)/signoff/l1d_
 $(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_bank.v,$(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/layout/final.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(1),$(2),$(4),$(5),$(corner))))
 
-$(HANDOFF)/$(1)/l1d_cache.spef: $(addprefix $(FLOW_WORK)/signoff/l1d_cache$(2)/parasitics/,SS.spef TT.spef FF.spef)
-	cmp $$(word 1,$$^) $$(word 2,$$^)
-	cmp $$(word 1,$$^) $$(word 3,$$^)
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/l1d_bank.spef: $(addprefix $(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/parasitics/,SS.spef TT.spef FF.spef)
-	cmp $$(word 1,$$^) $$(word 2,$$^)
-	cmp $$(word 1,$$^) $$(word 3,$$^)
-	mkdir -p $$(@D)
-	cp $$< $$@
+$(eval $(call handoff_parasitics,$(HANDOFF)/$(1)/l1d_cache.spef,$(FLOW_WORK)/signoff/l1d_cache$(2)))
+$(eval $(call handoff_parasitics,$(HANDOFF)/$(1)/l1d_bank.spef,$(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))))
 
 # flat readings, each mode at each corner with that corner's constraints
 $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) &: \

@@ -39,6 +39,14 @@ proc net_of {inst pin} {
   }
   return $net
 }
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  error "eco: [$net getName] has no driver"
+}
 
 # every net whose pins change, for the incremental route and the report
 set touched {}
@@ -270,14 +278,6 @@ set event_taps {
   {event_q[10][0]} {42 run}
   {event_q[11][0]} {2 stop}
 }
-proc driver_of {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  error "eco: [$net getName] has no driver"
-}
 # the loads that a net reaches through buffers
 proc final_loads {net} {
   set loads {}
@@ -292,16 +292,19 @@ proc final_loads {net} {
   }
   return $loads
 }
-foreach {register source} $event_taps {
-  set flop ""
-  foreach inst [$block getInsts] {
-    if {[string first "u_registers.$register\$" [string map {\\ ""} [$inst getName]]] == 0 && [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_R"} {
-      set flop $inst
-    }
+# the event registers by their RTL names, which synthesis suffixed with the kind of flip-flop
+set event_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_registers\.(event_q\[\d+\]\[\d+\])\$} [string map {\\ ""} [$inst getName]] -> register] &&
+      [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_R"} {
+    dict set event_flops $register $inst
   }
-  if {$flop eq ""} {
+}
+foreach {register source} $event_taps {
+  if {![dict exists $event_flops $register]} {
     error "eco: no register u_registers.$register"
   }
+  set flop [dict get $event_flops $register]
 
   # the gate that applies the reset, behind the buffers in front of D
   set net [net_of $flop D]
@@ -346,13 +349,7 @@ foreach {register source} $event_taps {
 # read multiplexer, bit 1
 # CONTROL reads COUNT_FREEZE in bit 1. The new term joins bit 1 of the read data ahead of the
 # clk-side read-data register.
-set capture [instance {u_reg_port.clk_rdata\[1\]$_DFFE_PP_}]
-set capture_gate ""
-foreach term [[net_of $capture D] getITerms] {
-  if {[$term isOutputSignal]} {
-    set capture_gate [$term getInst]
-  }
-}
+set capture_gate [driver_of [net_of [instance {u_reg_port.clk_rdata\[1\]$_DFFE_PP_}] D]]
 set read_bit [net_of $capture_gate A1]
 set read_bit_n [gate $read_group inv0 [list A $read_bit] rev4_read_bit1_n]
 set read_select_n [gate $read_group nand0 [list A [lindex $address_pairs 0] B [lindex $address_pairs 1]] rev4_read_select_n]

@@ -68,7 +68,7 @@ $(eval $(call flat_sessions,$(REV3_CHECKS_WORK),--top-netlist $(REV3_TOP_NETLIST
 $(eval $(call flat_sessions,$(REV4_CHECKS_WORK),--top-netlist $(REV4_TOP_NETLIST) --bank-netlist $(REV3_BANK_NETLIST) \
   --top-spef $(REV4_TOP_SPEF) --bank-spef $(REV3_BANK_SPEF),$(ECO_TOP_SDC),FORCE))
 
-.PHONY: flat-timing clock-tree clock-slew flat-timing-eco clock-tree-eco clock-slew-eco
+.PHONY: flat-timing clock-tree clock-slew
 flat-timing: $(FLAT_REPORTS)
 	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
 
@@ -78,35 +78,23 @@ clock-tree: $(FLAT_REPORTS)
 clock-slew: $(FLAT_REPORTS)
 	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^
 
-flat-timing-eco: $(ECO_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
+# The later revisions limit the transition on the clock paths, so every corner is held to it.
+# $(call flat_checks,SUFFIX,REPORTS)
+define flat_checks
+.PHONY: flat-timing-$(1) clock-tree-$(1) clock-slew-$(1)
+flat-timing-$(1): $(2)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $$^
 
-clock-tree-eco: $(ECO_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-tree $(filter %_SS.rpt,$^)
+clock-tree-$(1): $(2)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-tree $$(filter %_SS.rpt,$$^)
 
-# The second revision limits the transition on the clock paths, so every corner is held to it.
-clock-slew-eco: $(ECO_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
+clock-slew-$(1): $(2)
+	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $$^ --corners SS FF
+endef
 
-.PHONY: flat-timing-rev3 clock-tree-rev3 clock-slew-rev3
-flat-timing-rev3: $(REV3_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
-
-clock-tree-rev3: $(REV3_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-tree $(filter %_SS.rpt,$^)
-
-clock-slew-rev3: $(REV3_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
-
-.PHONY: flat-timing-rev4 clock-tree-rev4 clock-slew-rev4
-flat-timing-rev4: $(REV4_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py timing $^
-
-clock-tree-rev4: $(REV4_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-tree $(filter %_SS.rpt,$^)
-
-clock-slew-rev4: $(REV4_FLAT_REPORTS)
-	python3 $(PROJECT_DIR)/scripts/flat_sta.py clock-slew $^ --corners SS FF
+$(eval $(call flat_checks,eco,$(ECO_FLAT_REPORTS)))
+$(eval $(call flat_checks,rev3,$(REV3_FLAT_REPORTS)))
+$(eval $(call flat_checks,rev4,$(REV4_FLAT_REPORTS)))
 
 # cell mix of each level
 .PHONY: slvt-share hold-buffers slvt-share-eco hold-buffers-eco

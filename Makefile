@@ -12,6 +12,7 @@ SIGNOFF_ARGS ?=
 # continuous integration
 .PHONY: test
 test:
+	python3 scripts/ci.py --self-test
 	python3 scripts/ci.py
 
 # every level of the four revisions from a clean checkout to GDS, the sign-off command at each,

@@ -1,43 +1,154 @@
 #!/usr/bin/env python3
-"""Continuous integration: the checks that run on every landing, each a step that passes or fails."""
+"""Continuous integration: the checks that run on every landing, each a step that passes or fails.
 
+Steps run side by side as soon as the steps they follow have passed. Each sign-off step names its
+thread count, so that the steps that run together fill the machine's cores: the four function
+steps take 15 threads between them, and the flow's short steps run beside them. The bank's and the
+top's mutant runs take the most threads, since the later revisions' bench runs are bound by their
+longest test (5.5 minutes at 3 threads, 5.0 at 8). Each step's output
+goes to build/ci/logs/STEP.log, and the end of the log of a failed step is printed."""
+
+import argparse
+import os
 import subprocess
 import sys
+import threading
 import time
 
+LOGS = "build/ci/logs"
+
+
+def function_step(config, checks, threads, out):
+    return f"signoff run signoff/{config}.toml --only {checks} -j {threads} --out build/ci/{out}"
+
+
+def early_step(config, source, out):
+    return f"signoff run signoff/{config}.toml --early {source} --out build/ci/{out}"
+
+
+# (key, what it checks, command, the keys of the steps that it follows)
 STEPS = [
-    ("function and coverage of the bank", "signoff run signoff/l1d_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/l1d_bank"),
-    ("function and coverage of the top", "signoff run signoff/l1d_cache.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/l1d_cache"),
-    ("bank through global placement, floorplan check and equivalence", "make ci-flow"),
-    ("early sign-off of the placed bank", "signoff run signoff/l1d_bank.toml --early build/l1d_bank/l1d_bank_3_3_place_gp.def --out build/ci/l1d_bank_early"),
-    ("bank views and top synthesis", "make views-l1d_bank synth-l1d_cache"),
-    ("early sign-off of the synthesized top", "signoff run signoff/l1d_cache.toml --early build/l1d_cache/synth/l1d_cache.v --out build/ci/l1d_cache_early"),
-    ("third revision's sources and top synthesis", "make rev3-src synth-rev3"),
-    ("function of the third revision", "signoff run signoff/l1d_cache_rev3.toml --only lock,design,bench -j 8 --out build/ci/l1d_cache_rev3"),
-    ("lock and design of the third revision's bank", "signoff run signoff/l1d_bank_rev3.toml --only lock,design -j 8 --out build/ci/l1d_bank_rev3"),
-    ("early sign-off of the third revision's synthesized top",
-     "signoff run signoff/l1d_cache_rev3.toml --early build/rev3/synth/l1d_cache.v --out build/ci/l1d_cache_rev3_early"),
-    ("fourth revision's sources and top synthesis", "make rev4-src synth-rev4"),
-    ("function of the fourth revision", "signoff run signoff/l1d_cache_rev4.toml --only lock,design,bench -j 8 --out build/ci/l1d_cache_rev4"),
-    ("early sign-off of the fourth revision's synthesized top",
-     "signoff run signoff/l1d_cache_rev4.toml --early build/rev4/synth/l1d_cache.v --out build/ci/l1d_cache_rev4_early"),
+    ("sources", "the later revisions' patched sources", "make rev3-src rev4-src", []),
+    ("bank-function", "function, coverage and mutants of the bank",
+     function_step("l1d_bank", "lock,design,bench,coverage,mutants", 6, "l1d_bank"), []),
+    ("top-function", "function, coverage and mutants of the top",
+     function_step("l1d_cache", "lock,design,bench,coverage,mutants", 5, "l1d_cache"), []),
+    ("rev3-function", "function of the third revision",
+     function_step("l1d_cache_rev3", "lock,design,bench", 2, "l1d_cache_rev3"), ["sources"]),
+    ("rev4-function", "function of the fourth revision",
+     function_step("l1d_cache_rev4", "lock,design,bench", 2, "l1d_cache_rev4"), ["sources"]),
+    ("bank-flow", "bank through global placement, floorplan check and equivalence", "make ci-flow", ["sources"]),
+    ("bank-early", "early sign-off of the placed bank",
+     early_step("l1d_bank", "build/l1d_bank/l1d_bank_3_3_place_gp.def", "l1d_bank_early"), ["bank-flow"]),
+    ("top-synthesis", "bank views and top synthesis", "make views-l1d_bank synth-l1d_cache", ["bank-early"]),
+    ("top-early", "early sign-off of the synthesized top",
+     early_step("l1d_cache", "build/l1d_cache/synth/l1d_cache.v", "l1d_cache_early"), ["top-synthesis"]),
+    ("rev3-synthesis", "third revision's top synthesis", "make synth-rev3", ["top-early"]),
+    ("rev3-bank", "lock and design of the third revision's bank",
+     function_step("l1d_bank_rev3", "lock,design", 2, "l1d_bank_rev3"), ["rev3-synthesis"]),
+    ("rev3-early", "early sign-off of the third revision's synthesized top",
+     early_step("l1d_cache_rev3", "build/rev3/synth/l1d_cache.v", "l1d_cache_rev3_early"), ["rev3-bank"]),
+    ("rev4-synthesis", "fourth revision's top synthesis", "make synth-rev4", ["rev3-early"]),
+    ("rev4-early", "early sign-off of the fourth revision's synthesized top",
+     early_step("l1d_cache_rev4", "build/rev4/synth/l1d_cache.v", "l1d_cache_rev4_early"), ["rev4-synthesis"]),
 ]
 
 
+def check_graph(steps):
+    """Each step follows only steps listed before it, so that the graph has no cycle."""
+    seen = set()
+    for key, _, _, after in steps:
+        unknown = [a for a in after if a not in seen]
+        if unknown:
+            raise SystemExit(f"ci: step {key} follows {', '.join(unknown)}, which is not listed before it")
+        if key in seen:
+            raise SystemExit(f"ci: step {key} is listed twice")
+        seen.add(key)
+
+
+def run(steps, tail_lines, logs=LOGS):
+    check_graph(steps)
+    os.makedirs(logs, exist_ok=True)
+    lock = threading.Lock()
+    verdicts = {}
+    finished = threading.Condition(lock)
+    start_all = time.time()
+
+    def say(text):
+        print(f"[{(time.time() - start_all) / 60:5.1f} min] {text}", flush=True)
+
+    def work(key, name, command):
+        log = os.path.join(logs, f"{key}.log")
+        with lock:
+            say(f"start {name}: {command}")
+        begin = time.time()
+        with open(log, "w") as out:
+            done = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT)
+        minutes = (time.time() - begin) / 60
+        with lock:
+            verdicts[key] = done.returncode == 0
+            say(f"{'passed' if done.returncode == 0 else f'failed (exit {done.returncode})'} "
+                f"{name} in {minutes:.1f} min (log {log})")
+            if done.returncode != 0:
+                with open(log, errors="replace") as text:
+                    lines = text.readlines()
+                print("".join(f"  | {line}" for line in lines[-tail_lines:]), end="", flush=True)
+            finished.notify_all()
+
+    waiting = list(steps)
+    running = []
+    with lock:
+        while waiting or any(t.is_alive() for t in running):
+            for step in list(waiting):
+                key, name, command, after = step
+                if any(a in verdicts and not verdicts[a] for a in after):
+                    verdicts[key] = False
+                    say(f"not run {name}: a step that it follows failed")
+                    waiting.remove(step)
+                elif all(verdicts.get(a) for a in after):
+                    thread = threading.Thread(target=work, args=(key, name, command))
+                    running.append(thread)
+                    waiting.remove(step)
+                    thread.start()
+            if waiting or any(t.is_alive() for t in running):
+                finished.wait(timeout=5)
+    for thread in running:
+        thread.join()
+
+    names = {key: name for key, name, _, _ in steps}
+    failed = [key for key, _, _, _ in steps if not verdicts.get(key)]
+    for key in failed:
+        print(f"failed: {names[key]}")
+    print(f"{len(steps) - len(failed)} passed, {len(failed)} failed in {(time.time() - start_all) / 60:.1f} min")
+    return (1 if failed else 0), verdicts
+
+
 def main():
-    passed, failed = [], []
-    for name, command in STEPS:
-        start = time.time()
-        print(f"== {name}: {command}", flush=True)
-        done = subprocess.run(command, shell=True)
-        minutes = (time.time() - start) / 60
-        verdict = "passed" if done.returncode == 0 else f"failed (exit {done.returncode})"
-        print(f"== {name}: {verdict} in {minutes:.1f} min", flush=True)
-        (passed if done.returncode == 0 else failed).append(name)
-    for name in failed:
-        print(f"failed: {name}")
-    print(f"{len(passed)} passed, {len(failed)} failed")
-    return 1 if failed else 0
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--tail", type=int, default=40, help="lines of a failed step's log to print")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run a small graph of shell commands, one of which fails, and check the verdicts")
+    args = parser.parse_args()
+    if args.self_test:
+        return self_test()
+    return run(STEPS, args.tail)[0]
+
+
+def self_test():
+    """The runner must report a failed step, skip what follows it, and still run the rest."""
+    steps = [
+        ("a", "first", "true", []),
+        ("b", "failing", "echo planted failure; exit 3", ["a"]),
+        ("c", "after the failure", "true", ["b"]),
+        ("d", "beside", "sleep 1", ["a"]),
+    ]
+    code, verdicts = run(steps, 5, "build/ci/self-test")
+    expected = {"a": True, "b": False, "c": False, "d": True}
+    if code != 1 or verdicts != expected:
+        print(f"ci self-test: FAIL, the runner returned {code} and {verdicts}, not 1 and {expected}")
+        return 1
+    print("ci self-test: the failing step and the step after it fail, the rest pass")
+    return 0
 
 
 if __name__ == "__main__":

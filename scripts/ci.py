@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Continuous integration: the checks that run on every landing, each a step that passes or fails.
 
-Steps run side by side as soon as the steps they follow have passed. Each sign-off step names its
-thread count, so that the steps that run together fill the machine's cores: the four function
-steps take 15 threads between them, and the flow's short steps run beside them. The bank's and the
-top's mutant runs take the most threads, since the later revisions' bench runs are bound by their
-longest test (5.5 minutes at 3 threads, 5.0 at 8). Each step's output
-goes to build/ci/logs/STEP.log, and the end of the log of a failed step is printed."""
+Steps run side by side as soon as the steps they follow have passed. The four function steps each
+build the bench, its coverage and its mutants with the simulator, and one such build of the bank's
+bench took 6 GB: so at most two of them run at once (HEAVY_AT_ONCE), each on 7 threads, and the
+flow's short steps run beside them. Each step's output goes to build/ci/logs/STEP.log, and the end
+of the log of a failed step is printed."""
 
 import argparse
 import os
@@ -16,9 +15,11 @@ import threading
 import time
 
 LOGS = "build/ci/logs"
+HEAVY_AT_ONCE = 2
+FUNCTION_THREADS = 7
 
 
-def function_step(config, checks, threads, out):
+def function_step(config, checks, out, threads=FUNCTION_THREADS):
     return f"signoff run signoff/{config}.toml --only {checks} -j {threads} --out build/ci/{out}"
 
 
@@ -26,17 +27,17 @@ def early_step(config, source, out):
     return f"signoff run signoff/{config}.toml --early {source} --out build/ci/{out}"
 
 
-# (key, what it checks, command, the keys of the steps that it follows)
+# (key, what it checks, command, the keys of the steps that it follows[, True for a simulator-heavy step])
 STEPS = [
     ("sources", "the later revisions' patched sources", "make rev3-src rev4-src", []),
     ("bank-function", "function, coverage and mutants of the bank",
-     function_step("l1d_bank", "lock,design,bench,coverage,mutants", 6, "l1d_bank"), []),
+     function_step("l1d_bank", "lock,design,bench,coverage,mutants", "l1d_bank"), [], True),
     ("top-function", "function, coverage and mutants of the top",
-     function_step("l1d_cache", "lock,design,bench,coverage,mutants", 5, "l1d_cache"), []),
+     function_step("l1d_cache", "lock,design,bench,coverage,mutants", "l1d_cache"), [], True),
     ("rev3-function", "function of the third revision",
-     function_step("l1d_cache_rev3", "lock,design,bench", 2, "l1d_cache_rev3"), ["sources"]),
+     function_step("l1d_cache_rev3", "lock,design,bench", "l1d_cache_rev3"), ["sources"], True),
     ("rev4-function", "function of the fourth revision",
-     function_step("l1d_cache_rev4", "lock,design,bench", 2, "l1d_cache_rev4"), ["sources"]),
+     function_step("l1d_cache_rev4", "lock,design,bench", "l1d_cache_rev4"), ["sources"], True),
     ("bank-flow", "bank through global placement, floorplan check and equivalence", "make ci-flow", ["sources"]),
     ("bank-early", "early sign-off of the placed bank",
      early_step("l1d_bank", "build/l1d_bank/l1d_bank_3_3_place_gp.def", "l1d_bank_early"), ["bank-flow"]),
@@ -45,7 +46,7 @@ STEPS = [
      early_step("l1d_cache", "build/l1d_cache/synth/l1d_cache.v", "l1d_cache_early"), ["top-synthesis"]),
     ("rev3-synthesis", "third revision's top synthesis", "make synth-rev3", ["top-early"]),
     ("rev3-bank", "lock and design of the third revision's bank",
-     function_step("l1d_bank_rev3", "lock,design", 2, "l1d_bank_rev3"), ["rev3-synthesis"]),
+     function_step("l1d_bank_rev3", "lock,design", "l1d_bank_rev3", 2), ["rev3-synthesis"]),
     ("rev3-early", "early sign-off of the third revision's synthesized top",
      early_step("l1d_cache_rev3", "build/rev3/synth/l1d_cache.v", "l1d_cache_rev3_early"), ["rev3-bank"]),
     ("rev4-synthesis", "fourth revision's top synthesis", "make synth-rev4", ["rev3-early"]),
@@ -54,10 +55,15 @@ STEPS = [
 ]
 
 
+def normalise(steps):
+    """Each step as (key, name, command, after, heavy)."""
+    return [tuple(step) + (False,) * (5 - len(step)) for step in steps]
+
+
 def check_graph(steps):
     """Each step follows only steps listed before it, so that the graph has no cycle."""
     seen = set()
-    for key, _, _, after in steps:
+    for key, _, _, after, _ in steps:
         unknown = [a for a in after if a not in seen]
         if unknown:
             raise SystemExit(f"ci: step {key} follows {', '.join(unknown)}, which is not listed before it")
@@ -66,27 +72,29 @@ def check_graph(steps):
         seen.add(key)
 
 
-def run(steps, tail_lines, logs=LOGS):
+def run(steps, tail_lines, logs=LOGS, heavy_at_once=HEAVY_AT_ONCE):
+    """Run the steps; return the exit code, each step's verdict and the most heavy steps seen at once."""
+    steps = normalise(steps)
     check_graph(steps)
     os.makedirs(logs, exist_ok=True)
     lock = threading.Lock()
     verdicts = {}
     finished = threading.Condition(lock)
     start_all = time.time()
+    heavy_running = [0, 0]  # now, most at once
 
     def say(text):
         print(f"[{(time.time() - start_all) / 60:5.1f} min] {text}", flush=True)
 
-    def work(key, name, command):
+    def work(key, name, command, heavy):
         log = os.path.join(logs, f"{key}.log")
-        with lock:
-            say(f"start {name}: {command}")
         begin = time.time()
         with open(log, "w") as out:
             done = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT)
         minutes = (time.time() - begin) / 60
         with lock:
             verdicts[key] = done.returncode == 0
+            heavy_running[0] -= heavy
             say(f"{'passed' if done.returncode == 0 else f'failed (exit {done.returncode})'} "
                 f"{name} in {minutes:.1f} min (log {log})")
             if done.returncode != 0:
@@ -100,13 +108,16 @@ def run(steps, tail_lines, logs=LOGS):
     with lock:
         while waiting or any(t.is_alive() for t in running):
             for step in list(waiting):
-                key, name, command, after = step
+                key, name, command, after, heavy = step
                 if any(a in verdicts and not verdicts[a] for a in after):
                     verdicts[key] = False
                     say(f"not run {name}: a step that it follows failed")
                     waiting.remove(step)
-                elif all(verdicts.get(a) for a in after):
-                    thread = threading.Thread(target=work, args=(key, name, command))
+                elif all(verdicts.get(a) for a in after) and not (heavy and heavy_running[0] >= heavy_at_once):
+                    heavy_running[0] += heavy
+                    heavy_running[1] = max(heavy_running)
+                    say(f"start {name}: {command}")
+                    thread = threading.Thread(target=work, args=(key, name, command, heavy))
                     running.append(thread)
                     waiting.remove(step)
                     thread.start()
@@ -115,12 +126,12 @@ def run(steps, tail_lines, logs=LOGS):
     for thread in running:
         thread.join()
 
-    names = {key: name for key, name, _, _ in steps}
-    failed = [key for key, _, _, _ in steps if not verdicts.get(key)]
+    names = {step[0]: step[1] for step in steps}
+    failed = [step[0] for step in steps if not verdicts.get(step[0])]
     for key in failed:
         print(f"failed: {names[key]}")
     print(f"{len(steps) - len(failed)} passed, {len(failed)} failed in {(time.time() - start_all) / 60:.1f} min")
-    return (1 if failed else 0), verdicts
+    return (1 if failed else 0), verdicts, heavy_running[1]
 
 
 def main():
@@ -135,19 +146,24 @@ def main():
 
 
 def self_test():
-    """The runner must report a failed step, skip what follows it, and still run the rest."""
+    """The runner must report a failed step, skip what follows it, still run the rest, and never run
+    more heavy steps at once than it is allowed."""
     steps = [
         ("a", "first", "true", []),
         ("b", "failing", "echo planted failure; exit 3", ["a"]),
         ("c", "after the failure", "true", ["b"]),
         ("d", "beside", "sleep 1", ["a"]),
+        ("e", "heavy one", "sleep 2", [], True),
+        ("f", "heavy two", "sleep 2", [], True),
+        ("g", "heavy three", "sleep 2", [], True),
     ]
-    code, verdicts = run(steps, 5, "build/ci/self-test")
-    expected = {"a": True, "b": False, "c": False, "d": True}
-    if code != 1 or verdicts != expected:
-        print(f"ci self-test: FAIL, the runner returned {code} and {verdicts}, not 1 and {expected}")
+    code, verdicts, most_heavy = run(steps, 5, "build/ci/self-test", heavy_at_once=2)
+    expected = {"a": True, "b": False, "c": False, "d": True, "e": True, "f": True, "g": True}
+    if code != 1 or verdicts != expected or most_heavy != 2:
+        print(f"ci self-test: FAIL, the runner returned {code}, {verdicts} and {most_heavy} heavy steps at once, "
+              f"not 1, {expected} and 2")
         return 1
-    print("ci self-test: the failing step and the step after it fail, the rest pass")
+    print("ci self-test: the failing step and the step after it fail, the rest pass, and two heavy steps ran at once")
     return 0
 
 

@@ -374,7 +374,9 @@ All registers take their reset values at a reset of the ``clk`` side, not at a r
 The ``clk`` side performs each access in one ``clk`` cycle, the access cycle.
 It is the cycle that begins at the third rising edge of ``clk`` after the rising edge of ``reg_clk`` at which the cache takes the request, which is the first rising edge of ``reg_clk`` at which ``reg_req`` is high once ``reg_ack`` is low and, after a reset of the ``reg_clk`` side, once the ``clk`` side has ended the old handshake (see Resets).
 A write takes effect from the cycle after the access cycle, and a read returns the registers' values in the access cycle.
-Where that ``reg_clk`` edge and a ``clk`` edge lie closer together than the synchronizer resolves, the access cycle can begin one ``clk`` edge later.
+The request reaches the synchronizer's first flip-flop within one ``clk`` period of that ``reg_clk`` edge, setup included (the crossing's maximum delay in the constraints, which sign-off checks).
+So the access cycle begins at the third rising edge of ``clk`` when the first one comes later than the request's delay and setup, and otherwise, or where that flip-flop does not resolve, at the fourth: never earlier than the third and never later than the fourth.
+The request's delay is not given beyond that bound, so software and a bench that need the exact cycle allow for both; the project's bench, in simulation without delays, counts on the third wherever the ``reg_clk`` edge lies at least 0.2 ns from every ``clk`` edge, and otherwise allows a window of cycles around it.
 
 Freezing the counters
 ~~~~~~~~~~~~~~~~~~~~~

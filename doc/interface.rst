@@ -428,6 +428,8 @@ Every write to ``CONTROL`` also loads ``LB_ENABLE`` from bit 0, so software writ
      - A + 6
 
 A fill's last cycle is the cycle before ``fill_ready`` rises again when the port opens at once.
+A load served from a line buffer, or one that misses in the tags, reads no line, so ``LINE_READ_COUNT`` does not count it (from the RTL: the line read's strobe is the registered way enable of the arrays); the bench holds ``LB_HIT_COUNT``, ``LINE_READ_COUNT`` and ``ARB_WAIT_COUNT`` within bounds, not to exact values.
+The table does not give the sampling cycle of ``FILL_COUNT`` or ``DISCARD_COUNT`` for a fill that meets a store in flight, since this section does not give how long such a fill lasts; both are open.
 
 Resets
 ------

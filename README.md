@@ -85,7 +85,7 @@ The fourth revision's top in F1, with each spare cell that the change uses marke
 
 ## Use
 
-The test command is `make test`, which CI runs through `.ci/run`. It first checks its own step runner on planted steps (a failing one, and three heavy ones of which at most two may run at once), then runs 14 steps side by side, each as soon as the steps it follows have passed (scripts/ci.py); each step's log is in `build/ci/logs/`. At most two of the four function steps, which build the bench, coverage and mutants with the simulator, run at once, on 7 threads each: with all four at once (bank 6, top 5, later revisions 2 each) and a sign-off run beside them, one build of the bank's bench was killed for want of memory (6 GB of the machine's 47). Before that change a clean clone took 16 minutes, beside another run and at low priority, with all four at once; the 13 steps in a row had taken 35 minutes.
+The test command is `make test`, which CI runs through `.ci/run`. It first checks its own step runner on planted steps (a failing one, and three heavy ones of which at most two may run at once), then runs 14 steps side by side, each as soon as the steps it follows have passed (scripts/ci.py); each step's log is in `build/ci/logs/`. At most two of the four function steps, which build the bench, coverage and mutants with the simulator, run at once, on 7 threads each: with all four at once (bank 6, top 5, later revisions 2 each) and a sign-off run beside them, one build of the bank's bench was killed for want of memory (6 GB of the machine's 47). A clean clone of 893d99c then took 17 minutes (14 steps passed), beside a sign-off run and at low priority, and the CI's processes held at most 23 GB together; the 13 steps in a row had taken 35 minutes.
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bank through global placement with its flow and floorplan checks and an equivalence proof, the early sign-off of both levels, and for the third and fourth revisions the synthesis of the patched top, its lock, design and bench checks and its early sign-off.
 
 | Command | What it does | Time on 8 threads |

@@ -41,3 +41,10 @@ S4,l1d_bank_rev3,signoff-release,54.9,0.0,9.7,0,0,2377.1,continued at 6be5ad6 af
 S4,l1d_cache_rev3,signoff-release,18.8,0.0,14.0,,0,6021.3,failed only record (no power row); power recorded then SIGNOFF PASS with 32 checks; own checks and hand-off of three revisions pass
 F1,l1d_bank_rev3,signoff,54.9,0.0,9.7,,0,2377.1,third revision's bank signed off again in the working build because its GDS was newer than its last run; same figures; SIGNOFF PASS with 30 checks
 F1,l1d_cache_rev4,signoff,18.9,0.0,14.0,,0,6021.3,fourth revision's metal-only stage on the third revision's top: 33 spare cells connected; 81 nets and masks M1-M7 and V1-V6 changed; SIGNOFF PASS with 31 checks; own checks and hand-off pass
+S5,l1d_bank,signoff-release,74.2,0.0,12.6,0,0,2298.6,make signoff --release from a clean checkout at 0b45f09 (release 1.2); SIGNOFF PASS with 29 checks; all 104 figures equal S4's
+S5,l1d_cache,signoff-release,22.9,0.0,7.1,,0,5895.6,SIGNOFF PASS with 31 checks; all 112 figures equal S4's
+S5,l1d_bank_eco,signoff-release,54.0,0.0,9.7,0,0,2345.6,SIGNOFF PASS with 30 checks; all 109 figures equal S4's
+S5,l1d_cache_eco,signoff-release,18.9,0.0,14.2,,0,5910.2,SIGNOFF PASS with 32 checks; all 117 figures equal S4's
+S5,l1d_bank_rev3,signoff-release,54.9,0.0,9.7,0,0,2377.1,SIGNOFF PASS with 30 checks; all 109 figures equal S4's
+S5,l1d_cache_rev3,signoff-release,18.8,0.0,14.0,,0,6021.3,SIGNOFF PASS with 32 checks; all 117 figures equal S4's; final DEF equals the working build's
+S5,l1d_cache_rev4,signoff-release,18.9,0.0,14.0,,0,6021.3,metal-only stage wrote F1's report and DEF again; SIGNOFF PASS with 32 checks (record passed); all 117 figures equal F1's

@@ -10,38 +10,36 @@ The routed top level, 534.6 x 267.3 um: the four banks in a row along the north 
 
 ## Status
 
-Release 1.1 covers three revisions, and the fourth is built and signed off in the working build; release 1.2, which adds it, is open.
+Release 1.2 covers four revisions; release 1.1 covered the first three, which release 1.2 rebuilds with the same figures.
 The first revision serves the core's first stepping, with the targets of the statement of work (hold uncertainty 5 ps, maximum transition 100 ps).
 The second revision serves the second stepping and is an ECO on the first revision's routed databases, with a hold uncertainty of 10 ps and a maximum transition of 75 ps on data and clock paths (specification, Second revision).
 The third revision is a functional ECO on the second revision's routed databases that makes register address 12 a read-only `REVISION` register and adds spare groups to both levels (specification, Third revision).
 The fourth revision is a respin of the third revision's top in metal alone, made with 33 of its spare cells: `CONTROL` bit 1 becomes `COUNT_FREEZE`, which holds the ten event counters, and `REVISION` reads 4 (specification, Fourth revision). Its bank is the third revision's.
 The first three revisions are built by the same RTL, patches, constraints and scripts as in release 1.1.
 
-**Release 1.1 is signed off.** One clean-checkout run of `make signoff SIGNOFF_ARGS=--release` (S4) gave SIGNOFF PASS with the release bars at all six levels of the first three revisions (runs/release_second.rst, which also tables the three revisions' figures).
-
-**The fourth revision's top is signed off in the working build** (run F1, commit fc0d839, runs/rev4_first.rst): SIGNOFF PASS with 31 checks, on the third revision's bank signed off again in the same build, with its own checks and hand-off. Release 1.2 needs one clean-checkout `make signoff SIGNOFF_ARGS=--release` of the four revisions (seven configurations), which has not run.
+**Release 1.2 is signed off.** One clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 0b45f09 (S5, runs/release_third.rst) gave SIGNOFF PASS with the release bars at all seven configurations of the four revisions, and every own check of the four revisions passed; the first revision's hand-off agreed with sign-off, and the other three were still being written when the record was made. Every figure of the first three revisions' six reports equals release 1.1's (S4, runs/release_second.rst, which also tables the three revisions' figures). The fourth revision's first ECO and sign-off, in the working build, are recorded in runs/rev4_first.rst (F1).
 
 Closed:
 - RTL of both levels at full size, frozen at 6974bc8 with one later change for review item M-2 (a63d5df, runs/rtl_freeze.rst), a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`).
 - The later revisions' RTL and bench changes stand as patches in `eco/rev3/` and `eco/rev4/` that make applies to copies of the sources. The bench expects 0, 0, 3 and 4 at address 12, and checks that `CONTROL` bit 1 reads 0 in the first three revisions. In the fourth it places each of the eleven kinds of counted event one cycle before, in and after the access cycle of the setting and of the clearing write (66 cases), reads the counters twice across traffic while frozen, writes a counter while frozen, releases with 3 and 1, and resets either side while frozen. Planted faults in the third and fourth revisions' sign-offs are caught by the bench.
-- All four revisions routed with GDS and signed off by the sign-off command, the first three with the release bars from one run of `make signoff`, the fourth in the working build.
+- All four revisions routed with GDS and signed off by the sign-off command with the release bars, from one run of `make signoff` (S5).
 - The project's own checks of each revision on the final netlists and parasitics: flat timing in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold and ECO cells, moved instances, scan shift through every chain, the four-state reset run, and in the later revisions the reach, contents, drive, area and connections of the spare groups. Each was seen to fail on planted faults (`make check-selftest`, `check-selftest-eco`, `check-selftest-rev3`, `check-selftest-rev4`).
 - The fourth revision's stage holds every new net to a load limit from the SS Liberty before routing and stops on a planted net over it. No cell is added, removed, resized or moved, and the sign-off command's placement, base-layer and clock-tree freezes pass. 81 nets and the masks M1 to M7 and V1 to V6 changed.
 - Hand-off views of each revision from `make handoff`, each read flat at its own corner and compared with sign-off (integration notes, Hand-off views).
 - CI (`make test`) runs the sign-off command's lock, design, bench, coverage and mutant checks of both levels, the bank through global placement with its flow, floorplan and equivalence checks, the early sign-off of both levels, and for the third and fourth revisions the synthesis of the patched top, its lock, design and bench checks and its early sign-off.
 
 Open:
-- Release 1.2 (above).
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.
 - DRC is run on sampled 10 um windows, as the sign-off command draws them for ASAP7, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
 - Three mutants of the top and five of the bank survive, for the reasons in runs/mutants_second.rst: top 9 (`rtl/l1d_clock_gate.sv` line 8), 102 and 107 (`rtl/l1d_reg_port.sv` lines 47 and 74), and bank 18, 91, 94, 97 and 104 (`rtl/l1d_bank.sv` lines 115, 83, 91, 311 and 176). The patched RTL of the third and fourth revisions leaves the same survivors.
+- The interface specification does not give a fill's duration, nor the `FILL_COUNT` and `DISCARD_COUNT` sampling cycles, when a store is in flight, and the sampling cycle for a fill whose victim is clean and valid is not confirmed separately in simulation (interface, Freezing the counters).
 - The first revision's flat hold is +1.4 ps at FF and its top's hold at sign-off +7.1 ps: both pass with little margin.
 - The spare groups' AOI22 and OAI22 exist only at drive 1 and reach 15.5 um within 75 ps at SS. After the fourth revision, 47 of the top's 55 groups are whole, and the farthest port buffer lies 40.1 um from a whole group.
 - The fourth revision changed 13 of the metal and via masks, because the existing nets that gained a load were routed again whole. The comparison of the stage's netlist with the patched netlist by random simulation, which found two shared reset gates, is a development aid; the sign-off command's proof is the check.
 
-The fourth revision's figures come from run F1 in the working build (runs/rev4_first.rst); its bank's are the third revision's. Where the late change tightens a limit, the later revisions' limit follows a semicolon.
+The fourth revision's figures come from S5, release 1.2's run at commit 0b45f09, and equal F1's in the working build (runs/rev4_first.rst); its bank's are the third revision's. Where the late change tightens a limit, the later revisions' limit follows a semicolon.
 
-| Target | Limit | Fourth revision (F1) |
+| Target | Limit | Fourth revision (S5) |
 |---|---|---|
 | Load rate on the streaming workload | at least 1.9 a cycle | 2.00 |
 | Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load |
@@ -65,7 +63,7 @@ The fourth revision's figures come from run F1 in the working build (runs/rev4_f
 
 ![Fourth revision's top, with the used spare cells marked](runs/l1d_cache_rev4.png)
 
-The fourth revision's top in F1, with each spare cell that the change uses marked by a green square: the freeze register and its logic beside `LB_ENABLE`'s register at the west end of the register file, the read multiplexer's cells beside the read-data registers, and the trunk of spare buffers to the groups beside the event registers and the reset synchronizer.
+The fourth revision's top (F1, whose layout S5 gave again), with each spare cell that the change uses marked by a green square: the freeze register and its logic beside `LB_ENABLE`'s register at the west end of the register file, the read multiplexer's cells beside the read-data registers, and the trunk of spare buffers to the groups beside the event registers and the reset synchronizer.
 
 ## Layout of the repository
 
@@ -90,8 +88,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 
 | Command | What it does | Time on 8 threads |
 |---|---|---|
-| `make signoff` | the four revisions from RTL to GDS, the sign-off command at each of the seven configurations, the own checks of each revision and the hand-off views | about three and a half hours from a clean checkout for the first three revisions (S4), and about three quarters of an hour more for the fourth (estimate) |
-| `make release` | the sign-off command with the release bars at every configuration of the four revisions | about 3 hours (estimate) |
+| `make signoff` | the four revisions from RTL to GDS, the sign-off command at each of the seven configurations, the own checks of each revision and the hand-off views | from a clean checkout (S5): the seven sign-offs in 4 hours 48 minutes, the own checks 18 minutes more, and the hand-off about 10 minutes a revision |
+| `make release` | the sign-off command with the release bars at every configuration of the four revisions, after `make signoff` | about 3 hours (estimate) |
 | `make own-checks-eco`, `make own-checks-rev3`, `make own-checks-rev4` | the second, third or fourth revision's own checks | about 5 minutes each |
 | `make rev3-src`, `make synth-rev3`, `make rev4-src`, `make synth-rev4` | the patched copies of the sources for the third and fourth revisions, and their synthesis | about a minute each |
 | `make rev4-l1d_cache` | the fourth revision's metal-only stage on the third revision's top, with its check, final report and GDS | about 5 minutes |

@@ -146,6 +146,6 @@ The hand-off of the second, third and fourth revisions was still running in S5 w
 Beside the run
 --------------
 
-While S5 ran, CI was tried twice in other clones at low priority. In the first trial, with the four function steps at once, one compiler process was killed for want of memory: the kernel's log names one killed process, that CI's bench build log shows its compiler killed, and S5's log shows no error (its verdicts and figures above are complete). CI now runs at most two of those steps at once.
+While S5 ran, CI was tried three times in other clones at low priority. The first trial, with the four function steps at once on 4, 5, 3 and 3 threads, passed in 16 minutes. In the second, with 6, 5, 2 and 2 threads, one compiler process was killed for want of memory: the kernel's log names one killed process, that CI's bench build log shows its compiler killed, and S5's log shows no error (its verdicts and figures above are complete). CI now runs at most two of those steps at once, and the third trial passed in 17 minutes.
 
 Unchecked, as in release 1.1: the macros have typical timing only, DRC covers sampled windows, and ASAP7 has no LVS deck (layout traced to pins).

@@ -2,7 +2,7 @@ S5: four revisions from a clean checkout, with the release bars (release 1.2)
 =============================================================================
 
 S5 is a fresh clone of commit 0b45f09 in an empty build folder, with an empty home folder and the locked limits beside the clone from the start, run once as ``make signoff SIGNOFF_ARGS=--release`` on 8 layout threads and 8 sign-off threads.
-It started at 06:04 (UTC); the seven sign-offs had ended by 10:52 and the own checks of the four revisions by 11:10, and nothing was changed or restarted on the way. The hand-off, the last part of ``make signoff``, was still running when this record was written (below).
+It started at 06:04 (UTC) and ended at 11:43 with exit status 0, in 5 hours 39 minutes: the seven sign-offs had ended by 10:52, the own checks of the four revisions by 11:10, and the hand-off, about 8 minutes a revision, at 11:43. Nothing was changed or restarted on the way.
 Both levels of the first revision were laid out from RTL, the second revision's ECO ran on them, the third revision's ECO on the second's, and the fourth revision's metal-only stage on the third revision's top; the sign-off command ran with the release bars at each of the seven configurations, and then the own checks of the four revisions and the hand-off.
 
 The sign-off command's verdicts:
@@ -135,13 +135,16 @@ The move check reads 0 of 50,674 instances moved, removed, resized or added at t
 In F1 it had read 4 moved, because the working build's sign-off of the third revision's top predated the last renaming of the revision twins; a clean build has no such gap, as F1's record expected.
 The third revision's spare-group check reads 0 spare cells used, as its rule requires.
 
-``make handoff`` wrote the first revision's views, and its flat readings agree with sign-off:
+``make handoff`` wrote the views of each revision in ``build/handoff/rev1`` to ``rev4``, and each revision's flat readings agree with sign-off:
 
 .. code-block:: text
 
    handoff_timing: PASS, rev1, 11 of 12 figures agree with sign-off within 2 ps, 1 at a bank's port budget
+   handoff_timing: PASS, rev2, 11 of 12 figures agree with sign-off within 2 ps, 1 at a bank's port budget
+   handoff_timing: PASS, rev3, 11 of 12 figures agree with sign-off within 2 ps, 1 at a bank's port budget
+   handoff_timing: PASS, rev4, 11 of 12 figures agree with sign-off within 2 ps, 1 at a bank's port budget
 
-The hand-off of the second, third and fourth revisions was still running in S5 when this record was written, so its verdict and the run's exit status are not recorded here.
+The figure at a bank's port budget is func FF setup in each revision, as in release 1.1. The fourth revision's table of flat readings is F1's, line for line (func SS setup +18.9 ps, func FF hold +9.7 ps).
 
 Beside the run
 --------------

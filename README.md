@@ -17,7 +17,7 @@ The third revision is a functional ECO on the second revision's routed databases
 The fourth revision is a respin of the third revision's top in metal alone, made with 33 of its spare cells: `CONTROL` bit 1 becomes `COUNT_FREEZE`, which holds the ten event counters, and `REVISION` reads 4 (specification, Fourth revision). Its bank is the third revision's.
 The first three revisions are built by the same RTL, patches, constraints and scripts as in release 1.1.
 
-**Release 1.2 is signed off.** One clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 0b45f09 (S5, runs/release_third.rst) gave SIGNOFF PASS with the release bars at all seven configurations of the four revisions, and every own check of the four revisions passed; the first revision's hand-off agreed with sign-off, and the other three were still being written when the record was made. Every figure of the first three revisions' six reports equals release 1.1's (S4, runs/release_second.rst, which also tables the three revisions' figures). The fourth revision's first ECO and sign-off, in the working build, are recorded in runs/rev4_first.rst (F1).
+**Release 1.2 is signed off.** One clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 0b45f09 (S5, runs/release_third.rst) gave SIGNOFF PASS with the release bars at all seven configurations of the four revisions, every own check of the four revisions passed, and each revision's hand-off, read flat, agreed with sign-off; the run took 5 hours 39 minutes and ended with exit status 0. Every figure of the first three revisions' six reports equals release 1.1's (S4, runs/release_second.rst, which also tables the three revisions' figures). The fourth revision's first ECO and sign-off, in the working build, are recorded in runs/rev4_first.rst (F1).
 
 Closed:
 - RTL of both levels at full size, frozen at 6974bc8 with one later change for review item M-2 (a63d5df, runs/rtl_freeze.rst), a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`).
@@ -88,7 +88,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 
 | Command | What it does | Time on 8 threads |
 |---|---|---|
-| `make signoff` | the four revisions from RTL to GDS, the sign-off command at each of the seven configurations, the own checks of each revision and the hand-off views | from a clean checkout (S5): the seven sign-offs in 4 hours 48 minutes, the own checks 18 minutes more, and the hand-off about 10 minutes a revision |
+| `make signoff` | the four revisions from RTL to GDS, the sign-off command at each of the seven configurations, the own checks of each revision and the hand-off views | from a clean checkout (S5): the seven sign-offs in 4 hours 48 minutes, the own checks 18 minutes more, and the hand-off about 8 minutes a revision; 5 hours 39 minutes in all |
 | `make release` | the sign-off command with the release bars at every configuration of the four revisions, after `make signoff` | about 3 hours (estimate) |
 | `make own-checks-eco`, `make own-checks-rev3`, `make own-checks-rev4` | the second, third or fourth revision's own checks | about 5 minutes each |
 | `make rev3-src`, `make synth-rev3`, `make rev4-src`, `make synth-rev4` | the patched copies of the sources for the third and fourth revisions, and their synthesis | about a minute each |

@@ -55,7 +55,7 @@ So the first three revisions give release 1.1's figures exactly, among them:
      - 96.7%, 90% in each revision
      - the same, with the same survivors
 
-The own checks of the first three revisions gave S4's lines again, among them flat timing:
+The own checks of the first three revisions gave the figures that release 1.1 tabled for them (runs/release_second.rst), among them flat timing:
 
 .. code-block:: text
 
@@ -149,6 +149,6 @@ The figure at a bank's port budget is func FF setup in each revision, as in rele
 Beside the run
 --------------
 
-While S5 ran, CI was tried three times in other clones at low priority. The first trial, with the four function steps at once on 4, 5, 3 and 3 threads, passed in 16 minutes. In the second, with 6, 5, 2 and 2 threads, one compiler process was killed for want of memory: the kernel's log names one killed process, that CI's bench build log shows its compiler killed, and S5's log shows no error (its verdicts and figures above are complete). CI now runs at most two of those steps at once, and the third trial passed in 17 minutes.
+While S5 ran, CI was tried three times in other clones at low priority. The first trial, with the four function steps at once on 4, 5, 3 and 3 threads, passed in 16 minutes. In the second, with 6, 5, 2 and 2 threads, one compiler process was killed for want of memory: the kernel's log names one killed process, that CI's bench build log shows its compiler killed, and S5's log holds no killed process and no failed step (its verdicts and figures above are complete); its only two error lines are the second revision's top ECO stage reporting slew missed after its first and second rounds, which is what starts the next round, and the stage met every target in its third, as in release 1.1. CI now runs at most two of those steps at once, and the third trial passed in 17 minutes.
 
 Unchecked, as in release 1.1: the macros have typical timing only, DRC covers sampled windows, and ASAP7 has no LVS deck (layout traced to pins).

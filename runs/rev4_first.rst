@@ -173,4 +173,4 @@ Against the third revision's layout that the stage started from, it reads 0 move
 ``make handoff-rev4`` wrote ``build/handoff/rev4``, whose flat readings agree with sign-off at every mode and corner (func FF setup by the bank's budget, as in the earlier revisions).
 
 Unchecked or open: the macros have typical timing only, DRC covers sampled windows, ASAP7 has no LVS deck, and the random comparison that found the shared gates is not a committed check.
-Release 1.2, a clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of the four revisions, has not run yet. It ran later as S5 (runs/release_third.rst), which gave this run's DEF and figures again.
+Release 1.2, a clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of the four revisions, had not run when this record was written. It ran later as S5 (runs/release_third.rst), which gave this run's DEF and figures again.

@@ -11,13 +11,24 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # placement.
 level_work = $(or $(WORK_$(1)),$(FLOW_WORK)/$(1))
 
+# A level is one layout of a design. The 933 MHz grade's levels carry their design's name, and
+# another grade's levels set design_, config_, sdc_, design_json_, vts_, bank_, orfs_settings_
+# and orfs_step_settings_STEP_ (settings on the flow's command line) for themselves;
+# they use the first grade's floorplan, pin, power-grid and clock-tree scripts of their design.
+level_design = $(or $(design_$(1)),$(1))
+level_config = $(or $(config_$(1)),$(PROJECT_DIR)/flow/$(1)/config.mk)
+level_sdc = $(or $(sdc_$(1)),$(PROJECT_DIR)/constraints/$(1).sdc)
+level_scripts = $(PROJECT_DIR)/flow/$(call level_design,$(1))
+level_vts = $(or $(vts_$(1)),LVT RVT)
+level_bank = $(or $(bank_$(1)),l1d_bank)
+
 # The platform's list is replaced, so it has to be given on the command line: every flip-flop
 # and clock gate in the netlist comes from synthesis and scan replacement, and repair must not
 # add others or use the narrow cells.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 
 # RTL files of a level, as its design description lists them
-design_json = $(PROJECT_DIR)/$(if $(filter l1d_cache,$(1)),design.json,designs/$(1).json)
+design_json = $(or $(design_json_$(1)),$(PROJECT_DIR)/$(if $(filter l1d_cache,$(1)),design.json,designs/$(1).json))
 rtl_files = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))"))
 
 # views of the macros and of the placed bank
@@ -32,9 +43,9 @@ async_inputs_l1d_cache := rst_n reg_rst_n
 
 TECHNOLOGY_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
-slow_libs = $(foreach vt,LVT RVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(macro_libs_$(1))
-fast_libs = $(foreach vt,LVT RVT,$(filter-out %250407.lib.gz,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) $(subst _slow.lib,_fast.lib,$(macro_libs_$(1)))
-typical_libs = $(foreach vt,LVT RVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) $(subst _slow.lib,_typical.lib,$(macro_libs_$(1)))
+slow_libs = $(foreach vt,$(call level_vts,$(1)),$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(macro_libs_$(1))
+fast_libs = $(foreach vt,$(call level_vts,$(1)),$(filter-out %250407.lib.gz,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) $(subst _slow.lib,_fast.lib,$(macro_libs_$(1)))
+typical_libs = $(foreach vt,$(call level_vts,$(1)),$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) $(subst _slow.lib,_typical.lib,$(macro_libs_$(1)))
 
 # A stage runs again when the content of its inputs, or of an earlier stage's, has changed.
 # $(call content_key,KEY,FILES,WORDS)
@@ -42,24 +53,30 @@ content_key = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256s
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(call level_work,$(1)) \
+  DESIGN_CONFIG=$(call level_config,$(1)) WORK_HOME=$(call level_work,$(1)) \
   PROJECT_DIR=$(PROJECT_DIR) FLOW_WORK=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 CTS_ARGS='$(cts_options_$(1))'
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 CTS_ARGS='$(cts_options_$(1))' $(orfs_settings_$(1))
 orfs_results = $(call level_work,$(1))/results/asap7/$(1)/base
+# the routed database that a level hands on, and the stages that write it and its GDS; a grade
+# may set final_, final_done_ and final_gds_done_ to a later stage of its own
+level_final = $(or $(final_$(1)),$(call orfs_results,$(1)))
+level_final_done = $(or $(final_done_$(1)),$(call level_work,$(1))/done/6_report)
+level_final_gds_done = $(or $(final_gds_done_$(1)),$(call level_work,$(1))/done/gds)
 flow_run = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
 # files that each stage reads beyond the earlier stages
-step_inputs_1_synth = $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc
-step_inputs_2_1_floorplan = $(PROJECT_DIR)/flow/$(1)/outline.tcl $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
-step_inputs_2_2_floorplan_macro = $(PROJECT_DIR)/flow/$(1)/macros.tcl
-step_inputs_2_4_floorplan_pdn = $(PROJECT_DIR)/flow/$(1)/pdn.tcl
-step_inputs_3_1_place_gp_skip_io = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl $(wildcard $(PROJECT_DIR)/flow/$(1)/regions.tcl)
-step_inputs_3_2_place_iop = $(PROJECT_DIR)/flow/$(1)/pins.tcl
-step_inputs_3_4_place_resized = $(wildcard $(PROJECT_DIR)/flow/$(1)/release_regions.tcl)
+# A grade's own settings and scripts for a stage are listed in grade_inputs_STEP_LEVEL.
+step_inputs_1_synth = $(call level_config,$(1)) $(call level_sdc,$(1))
+step_inputs_2_1_floorplan = $(call level_scripts,$(1))/outline.tcl $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
+step_inputs_2_2_floorplan_macro = $(call level_scripts,$(1))/macros.tcl
+step_inputs_2_4_floorplan_pdn = $(call level_scripts,$(1))/pdn.tcl
+step_inputs_3_1_place_gp_skip_io = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl $(wildcard $(call level_scripts,$(1))/regions.tcl)
+step_inputs_3_2_place_iop = $(call level_scripts,$(1))/pins.tcl
+step_inputs_3_4_place_resized = $(wildcard $(call level_scripts,$(1))/release_regions.tcl)
 step_inputs_4_1_cts = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl $(PROJECT_DIR)/flow/scripts/cts_post.tcl \
-  $(wildcard $(PROJECT_DIR)/flow/$(1)/clock_trunk.tcl $(PROJECT_DIR)/flow/$(1)/clock_gate_tap.tcl)
-step_inputs_5_1_grt = $(wildcard $(PROJECT_DIR)/flow/$(1)/route_margins.tcl)
-step_inputs_gds = $(if $(filter l1d_cache,$(1)),$(FLOW_WORK)/l1d_bank/l1d_bank_final.gds)
+  $(wildcard $(call level_scripts,$(1))/clock_trunk.tcl $(call level_scripts,$(1))/clock_gate_tap.tcl)
+step_inputs_5_1_grt = $(wildcard $(call level_scripts,$(1))/route_margins.tcl)
+step_inputs_gds = $(if $(filter l1d_cache,$(call level_design,$(1))),$(FLOW_WORK)/$(call level_bank,$(1))/$(call level_bank,$(1))_final.gds)
 step_words_4_1_cts = $(cts_options_$(1))
 step_then_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
 step_then_3_5_place_dp = do-3_place do-3_place.sdc
@@ -71,25 +88,25 @@ step_then_6_report = do-6_final.sdc
 # $(call flow_step,LEVEL,STEP,EARLIER STEP)
 define flow_step
 $(call level_work,$(1))/keys/$(2).key: $(call level_work,$(1))/keys/$(3).key FORCE
-	@$$(call content_key,$$@,$$< $(call step_inputs_$(2),$(1)),$$(call step_words_$(2),$(1)))
+	@$$(call content_key,$$@,$$< $(call step_inputs_$(2),$(1)) $(grade_inputs_$(2)_$(1)),$$(strip $$(call step_words_$(2),$(1)) $(subst ',,$(orfs_step_settings_$(2)_$(1)))))
 
 $(call level_work,$(1))/done/$(2): $(call level_work,$(1))/keys/$(2).key $(call level_work,$(1))/done/$(3)
-	$$(call orfs,$(1)) do-$(2) $(step_then_$(2))
+	$$(call orfs,$(1)) $(orfs_step_settings_$(2)_$(1)) do-$(2) $(step_then_$(2))
 	@mkdir -p $$(dir $$@) && touch $$@
 endef
 
 # $(call flow_level,LEVEL)
 define flow_level
-$(call level_work,$(1))/keys/synth.key: $(call level_work,$(1))/synth/$(1).v
+$(call level_work,$(1))/keys/synth.key: $(call level_work,$(1))/synth/$(call level_design,$(1)).v
 	@$$(call content_key,$$@,$$<,)
 
 $(call level_work,$(1))/keys/1_synth.key: $(call level_work,$(1))/keys/synth.key FORCE
-	@$$(call content_key,$$@,$$< $(call step_inputs_1_synth,$(1)),$(FLOW_DONT_USE) $(FLOW_THREADS))
+	@$$(call content_key,$$@,$$< $(call step_inputs_1_synth,$(1)) $(grade_inputs_1_synth_$(1)),$(strip $(FLOW_DONT_USE) $(FLOW_THREADS) $(subst ',,$(orfs_settings_$(1)))))
 
 $(call level_work,$(1))/done/1_synth: $(call level_work,$(1))/keys/1_synth.key
 	mkdir -p $(call orfs_results,$(1))
-	cp $(call level_work,$(1))/synth/$(1).v $(call orfs_results,$(1))/1_2_yosys.v
-	cp $(PROJECT_DIR)/constraints/$(1).sdc $(call orfs_results,$(1))/1_2_yosys.sdc
+	cp $(call level_work,$(1))/synth/$(call level_design,$(1)).v $(call orfs_results,$(1))/1_2_yosys.v
+	cp $(call level_sdc,$(1)) $(call orfs_results,$(1))/1_2_yosys.sdc
 	$$(call orfs,$(1)) do-1_synth
 	@mkdir -p $$(dir $$@) && touch $$@
 
@@ -98,30 +115,30 @@ $(call level_work,$(1))/$(1)_%.def: $(call level_work,$(1))/done/% $(PROJECT_DIR
 
 # setup and hold of the placed design at the slow corner
 $(call level_work,$(1))/reports/timing_3_5.summary: $(call level_work,$(1))/done/3_5_place_dp $(PROJECT_DIR)/flow/scripts/report_timing.tcl \
-  $(PROJECT_DIR)/constraints/$(1).sdc
-	SIGNOFF_MODE=func REPORT_ODB=$(call orfs_results,$(1))/3_5_place_dp.odb REPORT_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+  $(call level_sdc,$(1))
+	SIGNOFF_MODE=func REPORT_ODB=$(call orfs_results,$(1))/3_5_place_dp.odb REPORT_SDC=$(call level_sdc,$(1)) \
 	  REPORT_LIBS='$(call slow_libs,$(1))' REPORT_OUT=$(call level_work,$(1))/reports/timing_3_5 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $$(flow_run) $(PROJECT_DIR)/flow/scripts/report_timing.tcl
 	cat $$@
 
 # the routed database as DEF, before extraction, and the GDS streamed from it
-$(call level_work,$(1))/$(1)_final.def: $(call level_work,$(1))/done/6_report
-	cp $(call orfs_results,$(1))/6_final.def $$@
+$(call level_work,$(1))/$(1)_final.def: $(call level_final_done,$(1))
+	cp $(call level_final,$(1))/6_final.def $$@
 
-$(call level_work,$(1))/$(1)_final.gds: $(call level_work,$(1))/done/gds
-	cp $(call orfs_results,$(1))/6_final.gds $$@
+$(call level_work,$(1))/$(1)_final.gds: $(call level_final_gds_done,$(1))
+	cp $(call level_final,$(1))/6_final.gds $$@
 
 # labelled picture of the routed layout, and for the top a small one with outlines alone
 $(call level_work,$(1))/$(1)_final.png: $(call level_work,$(1))/$(1)_final.def $(PROJECT_DIR)/flow/scripts/picture.py
 	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/flow/scripts/picture.py --def $$< --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(macro_lefs_$(1)) \
-	  --out $$@ $(if $(filter l1d_cache,$(1)),--width 1600 --small $(call level_work,$(1))/$(1)_final_small.png,--width 1000)
+	  --out $$@ $(if $(filter l1d_cache,$(call level_design,$(1))),--width 1600 --small $(call level_work,$(1))/$(1)_final_small.png,--width 1000)
 
 # constraints, macros and supplies after global placement, in both modes
 $(call level_work,$(1))/checks/3_3_place_gp.passed: $(call level_work,$(1))/done/3_3_place_gp $(PROJECT_DIR)/flow/scripts/checks.tcl \
-  $(PROJECT_DIR)/constraints/$(1).sdc
+  $(call level_sdc,$(1))
 	mkdir -p $(call level_work,$(1))/checks
 	for mode in func shift; do \
-	  SIGNOFF_MODE=$$$$mode CHECK_ASYNC_INPUTS='$(async_inputs_$(1))' CHECK_ODB=$(call orfs_results,$(1))/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	  SIGNOFF_MODE=$$$$mode CHECK_ASYNC_INPUTS='$(async_inputs_$(call level_design,$(1)))' CHECK_ODB=$(call orfs_results,$(1))/3_3_place_gp.odb CHECK_SDC=$(call level_sdc,$(1)) \
 	    CHECK_LIBS='$(call slow_libs,$(1))' $$(flow_run) $(PROJECT_DIR)/flow/scripts/checks.tcl \
 	    > $(call level_work,$(1))/checks/3_3_place_gp_$$$$mode.log 2>&1 || { grep "^check:" $(call level_work,$(1))/checks/3_3_place_gp_$$$$mode.log; exit 1; }; \
 	done
@@ -129,9 +146,9 @@ $(call level_work,$(1))/checks/3_3_place_gp.passed: $(call level_work,$(1))/done
 
 # floorplan and scan targets of a placed stage
 $(call level_work,$(1))/checks/floorplan_%.passed: $(call level_work,$(1))/$(1)_%.def $(PROJECT_DIR)/scripts/check_floorplan.py \
-  $(PROJECT_DIR)/flow/$(1)/config.mk
+  $(call level_config,$(1))
 	mkdir -p $(call level_work,$(1))/checks
-	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) --def $$< --config $(PROJECT_DIR)/flow/$(1)/config.mk \
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) --def $$< --config $(call level_config,$(1)) \
 	  --lef $(CELL_LEFS) $(macro_lefs_$(1))
 	touch $$@
 
@@ -148,24 +165,13 @@ final-$(1): $(call level_work,$(1))/$(1)_final.def $(call level_work,$(1))/$(1)_
 picture-$(1): $(call level_work,$(1))/$(1)_final.png
 endef
 
-FLOW_LEVELS := l1d_bank l1d_cache
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_1_floorplan,1_synth)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_2_floorplan_macro,2_1_floorplan)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_3_floorplan_tapcell,2_2_floorplan_macro)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),2_4_floorplan_pdn,2_3_floorplan_tapcell)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_1_place_gp_skip_io,2_4_floorplan_pdn)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_2_place_iop,3_1_place_gp_skip_io)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_3_place_gp,3_2_place_iop)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_4_place_resized,3_3_place_gp)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),3_5_place_dp,3_4_place_resized)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),4_1_cts,3_5_place_dp)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),5_1_grt,4_1_cts)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),5_2_route,5_1_grt)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),5_3_fillcell,5_2_route)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),6_1_fill,5_3_fillcell)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),6_report,6_1_fill)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),gds,6_report)))
+# each stage after the one that it follows
+FLOW_STEPS := 2_1_floorplan:1_synth 2_2_floorplan_macro:2_1_floorplan 2_3_floorplan_tapcell:2_2_floorplan_macro \
+  2_4_floorplan_pdn:2_3_floorplan_tapcell 3_1_place_gp_skip_io:2_4_floorplan_pdn 3_2_place_iop:3_1_place_gp_skip_io \
+  3_3_place_gp:3_2_place_iop 3_4_place_resized:3_3_place_gp 3_5_place_dp:3_4_place_resized 4_1_cts:3_5_place_dp \
+  5_1_grt:4_1_cts 5_2_route:5_1_grt 5_3_fillcell:5_2_route 6_1_fill:5_3_fillcell 6_report:6_1_fill gds:6_report
+# $(call flow_chain,LEVEL): every stage of a level, and its views
+flow_chain = $(eval $(call flow_level,$(1)))$(foreach step,$(FLOW_STEPS),$(eval $(call flow_step,$(1),$(firstword $(subst :, ,$(step))),$(lastword $(subst :, ,$(step))))))$(eval $(call views_level,$(1)))
 
 # the top's GDS takes in the bank's
 $(call level_work,l1d_cache)/keys/gds.key: $(FLOW_WORK)/l1d_bank/l1d_bank_final.gds
@@ -173,12 +179,12 @@ $(call level_work,l1d_cache)/keys/gds.key: $(FLOW_WORK)/l1d_bank/l1d_bank_final.
 # A level's abstract and timing views of the routed database, each corner in a session of its
 # own, from constraints without driving cells. The bank's serve the top, the top's the hand-off,
 # and the typical views serve sign-off alone.
-level_views = $(addprefix $(FLOW_WORK)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib)
+level_views = $(addprefix $(FLOW_WORK)/$(1)/views/$(call level_design,$(1)),.lef _slow.lib _fast.lib _typical.lib)
 
 # $(call views_level,LEVEL)
 define views_level
-$(call level_views,$(1)) &: $(FLOW_WORK)/$(1)/done/6_report $(PROJECT_DIR)/flow/scripts/views.tcl $(PROJECT_DIR)/flow/scripts/abstract.tcl \
-  $(PROJECT_DIR)/constraints/$(1).sdc $(filter $(FLOW_WORK)/%,$(macro_libs_$(1)))
+$(call level_views,$(1)) &: $(call level_final_done,$(1)) $(PROJECT_DIR)/flow/scripts/views.tcl $(PROJECT_DIR)/flow/scripts/abstract.tcl \
+  $(call level_sdc,$(1)) $(filter $(FLOW_WORK)/%,$(macro_libs_$(1)))
 	mkdir -p $(FLOW_WORK)/$(1)/views
 	for corner in slow fast typical; do \
 	  case $$$$corner in \
@@ -186,8 +192,8 @@ $(call level_views,$(1)) &: $(FLOW_WORK)/$(1)/done/6_report $(PROJECT_DIR)/flow/
 	    fast) libs='$(call fast_libs,$(1))';; \
 	    typical) libs='$(call typical_libs,$(1))';; \
 	  esac; \
-	  NO_DRIVING_CELLS=1 VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" VIEW_ODB=$(call orfs_results,$(1))/6_final.odb \
-	    VIEW_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_OUT=$(FLOW_WORK)/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NO_DRIVING_CELLS=1 VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" VIEW_ODB=$(call level_final,$(1))/6_final.odb \
+	    VIEW_SDC=$(call level_sdc,$(1)) VIEW_OUT=$(FLOW_WORK)/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $$(flow_run) $(PROJECT_DIR)/flow/scripts/views.tcl > $(FLOW_WORK)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -195,7 +201,8 @@ $(call level_views,$(1)) &: $(FLOW_WORK)/$(1)/done/6_report $(PROJECT_DIR)/flow/
 views-$(1): $(call level_views,$(1))
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call views_level,$(level))))
+FLOW_LEVELS := l1d_bank l1d_cache
+$(foreach level,$(FLOW_LEVELS),$(call flow_chain,$(level)))
 
 # The floorplan check must fail on a placed bank with faults put in.
 $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank/l1d_bank_3_3_place_gp.def $(PROJECT_DIR)/scripts/check_floorplan.py \

@@ -33,6 +33,10 @@ TARGETS = {
         "bank_chains": 4,
     },
 }
+# The 1,066 MHz grade keeps the released outlines, and its utilization follows from its cells.
+TARGETS["l1d_bank_1066"] = dict(TARGETS["l1d_bank"], design="l1d_bank", outline=(103.788, 145.260))
+del TARGETS["l1d_bank_1066"]["utilization"]
+TARGETS["l1d_cache_1066"] = dict(TARGETS["l1d_cache"], design="l1d_cache", outline=(534.6, 267.3))
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -82,9 +86,15 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
+def read_settings(path, project=None):
+    """The exported settings of a config.mk and of the files that it includes from the project."""
+    project = project or os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     settings = {}
     for line in open(path):
+        found = re.match(r"\s*include\s+\$\(PROJECT_DIR\)/(\S+)\s*$", line)
+        if found:
+            settings.update(read_settings(os.path.join(project, found.group(1)), project))
+            continue
         found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)
@@ -222,6 +232,9 @@ def main():
                       if c["master"] in sizes and not c["master"].startswith(("FILLER", "DECAP")))
     utilization = 100.0 * placed_area / core_area
     print("%s: outline %.3f x %.3f um, utilization %.1f%%" % (args.level, width, height, utilization))
+    if "outline" in target:
+        check.expect(abs(width - target["outline"][0]) < 0.001 and abs(height - target["outline"][1]) < 0.001,
+                     "outline %.3f x %.3f um is not the released %.3f x %.3f um" % ((width, height) + target["outline"]))
     if "utilization" in target:
         check.expect(abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
                      "utilization %.1f%% is not within %.1f points of %.0f%%" % (utilization, UTILIZATION_TOLERANCE, target["utilization"]))
@@ -256,7 +269,7 @@ def main():
     # macros stand on the routing grid, so an edge may fall short of the core edge by under a row
     slack = 270
 
-    if args.level == "l1d_bank":
+    if target.get("design", args.level) == "l1d_bank":
         ways = sorted(macros, key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
         check.expect(len(ways) == 4, "%d data macros, not 4" % len(ways))
         boxes = [box(macros[n], sizes, dbu) for n in ways]
@@ -309,7 +322,8 @@ def main():
             check.expect(start and ("PIN", "scan_out[%d]" % index) in forward(design, start), "scan_out[%d] does not come from %s" % (index, bank))
 
     # scan flip-flops and chains
-    flops = [n for n, c in design["components"].items() if re.match(r"(SDF|DFF|ASYNC)", c["master"])]
+    # spare flip-flops have their clocks tied and stay off the chains
+    flops = [n for n, c in design["components"].items() if re.match(r"(SDF|DFF|ASYNC)", c["master"]) and not n.startswith("spare_")]
     plain = [n for n in flops if not design["components"][n]["master"].startswith("SDFH")]
     check.expect(flops and not plain, "%d flip-flops, %d without scan: %s" % (len(flops), len(plain), " ".join(plain[:5])))
     chained = []

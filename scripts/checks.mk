@@ -53,7 +53,7 @@ ECO_FLAT_INPUTS := --top-netlist $(ECO_TOP_NETLIST) --bank-netlist $(ECO_BANK_NE
 # flat sessions, one per mode and corner, side by side
 # $(call flat_sessions,WORK,INPUTS,SDC,FORCE)
 define flat_sessions
-$(call flat_reports,$(1)) &: $(PROJECT_DIR)/scripts/flat_sta.py $(PROJECT_DIR)/scripts/flat_sta.tcl $(3) $(4)
+$(call flat_reports,$(1)) &: $(PROJECT_DIR)/scripts/flat_sta.py $(PROJECT_DIR)/scripts/flat_sta.tcl $(PROJECT_DIR)/scripts/flat_load.tcl $(3) $(4)
 	mkdir -p $(1)/flat
 	printf '%s\n' $(subst _, ,$(FLAT_SESSIONS)) | paste -d ' ' - - | xargs -P $(CHECK_THREADS) -L 1 sh -c \
 	  'python3 $(PROJECT_DIR)/scripts/flat_sta.py session --tool $(FLAT_STA) --mode $$$$0 --corner $$$$1 \

@@ -39,12 +39,14 @@ def main():
     parser.add_argument("--lef", nargs="+", default=CELL_LEFS)
     parser.add_argument("--pattern", default=r"(^|[/.])hold\d+$", help="instance names of the hold cells")
     parser.add_argument("--spares", default=r"(^|[/.])spare_", help="instance names of the spare cells")
+    parser.add_argument("--with-spares", action="store_true",
+                        help="count the spare cells with the hold cells, as for a level laid out with its spares")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT)
     args = parser.parse_args()
 
     pattern = re.compile(args.pattern)
     spare = re.compile(args.spares)
-    counted = "hold cells and cells added by the ECO" if args.before else "hold cells"
+    counted = "hold cells and cells added by the ECO" if args.before else "hold and spare cells" if args.with_spares else "hold cells"
     faults = []
     shares = []
     try:
@@ -70,7 +72,7 @@ def main():
                 width, height = sizes[master]
                 area = width * height
                 cell_area += area
-                hold = bool(pattern.search(name))
+                hold = bool(pattern.search(name)) or (args.with_spares and bool(spare.search(name)))
                 added = earlier is not None and name not in earlier
                 if hold:
                     hold_area += area

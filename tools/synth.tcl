@@ -22,6 +22,10 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 # The other flip-flops, latches and scan cells are barred, and so are the narrow cells
 # that the placer and router find hard to reach.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# a level may bar more, such as the flip-flops of a threshold voltage other than its primary one
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

@@ -20,26 +20,28 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version
 
 # synthesis at the slow corner
 # $(call synth_level,LEVEL,BLACK BOXES[,WORK,RTL FILES,TARGET])
-# WORK and RTL FILES default to the level's folder and its design description's files.
+# WORK and RTL FILES default to the level's folder and its design description's files. A level
+# whose synth_dont_use_LEVEL names cells bars them too, such as the flip-flops of a Vt.
 define synth_level
 $(eval synth_work := $(or $(3),$(FLOW_WORK)/$(1)))
 $(eval synth_files := $(or $(4),$(call rtl_files,$(1))))
+$(eval synth_design := $(call level_design,$(1)))
 $(synth_work)/keys/rtl.key: $(macro_libs_$(1)) $(macro_lefs_$(1)) FORCE
-	@$$(call content_key,$$@,$(synth_files) $(call design_json,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(PROJECT_DIR)/tools/synth.tcl $(macro_libs_$(1)) $(macro_lefs_$(1)),$(TOOL_VERSIONS) $(2))
+	@$$(call content_key,$$@,$(synth_files) $(call design_json,$(1)) $(call level_sdc,$(1)) $(PROJECT_DIR)/tools/synth.tcl $(macro_libs_$(1)) $(macro_lefs_$(1)),$(TOOL_VERSIONS) $(2)$(if $(synth_dont_use_$(1)), $(synth_dont_use_$(1))))
 
-$(synth_work)/synth/$(1).v: $(synth_work)/keys/rtl.key
+$(synth_work)/synth/$(synth_design).v: $(synth_work)/keys/rtl.key
 	rm -rf $(synth_work)/synth
 	mkdir -p $(synth_work)/synth
-	cd $(PROJECT_DIR) && SYNTH_TOP=$(1) SYNTH_OUT=$(synth_work)/synth PLATFORM_DIR=$(PLATFORM_DIR) \
+	cd $(PROJECT_DIR) && SYNTH_TOP=$(synth_design) SYNTH_OUT=$(synth_work)/synth PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACRO_LIBS='$(macro_libs_$(1))' SYNTH_MACRO_LEFS='$(macro_lefs_$(1))' SYNTH_BLACKBOXES='$(2)' \
-	  SYNTH_RTL='$(synth_files)' SYNTH_SDC=constraints/$(1).sdc \
+	  SYNTH_RTL='$(synth_files)' SYNTH_SDC=$(patsubst $(PROJECT_DIR)/%,%,$(call level_sdc,$(1))) SYNTH_DONT_USE='$(synth_dont_use_$(1))' \
 	  $(GATESYN) tools/synth.tcl > $(synth_work)/synth/synth.log 2>&1 || { tail -20 $(synth_work)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(synth_work)/synth/synth.log
 	awk '/^=== / { unit = $$$$2 } / cells$$$$/ && unit { printf "%-24s %7d %10.1f\n", unit, $$$$1, $$$$2; unit = "" }' \
 	  $(synth_work)/synth/cell_usage.txt > $(synth_work)/synth/cell_counts.txt
 
 .PHONY: $(or $(5),synth-$(1))
-$(or $(5),synth-$(1)): $(synth_work)/synth/$(1).v
+$(or $(5),synth-$(1)): $(synth_work)/synth/$(synth_design).v
 endef
 
 $(eval $(call synth_level,l1d_bank,))
@@ -53,7 +55,7 @@ define equivalence_level
 $(FLOW_WORK)/$(1)/equivalence/passed: $(FLOW_WORK)/$(1)/$(1)_3_3_place_gp.def
 	rm -rf $(FLOW_WORK)/$(1)/equivalence
 	mkdir -p $(FLOW_WORK)/$(1)/equivalence/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(filter-out %l1d_bank_slow.lib,$(call slow_libs,$(1))),--lib $(lib)) \
+	$(GATESYN) ref --top $(call level_design,$(1)) $(foreach lib,$(filter-out %l1d_bank_slow.lib,$(call slow_libs,$(1))),--lib $(lib)) \
 	  $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --findings $(FLOW_WORK)/$(1)/equivalence/in/reference.found \
 	  -o $(FLOW_WORK)/$(1)/equivalence/in/reference.v $(call rtl_files,$(1)) > $(FLOW_WORK)/$(1)/equivalence/reference.log 2>&1
 	cp $(FLOW_WORK)/$(1)/$(1)_3_3_place_gp_equivalence.v $(FLOW_WORK)/$(1)/equivalence/in/netlist.v
@@ -61,8 +63,8 @@ $(FLOW_WORK)/$(1)/equivalence/passed: $(FLOW_WORK)/$(1)/$(1)_3_3_place_gp.def
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(call level_design,$(1))'"; \
+	  echo "verilog_design2_top: '$(call level_design,$(1))'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(filter-out %l1d_bank_slow.lib,$(call slow_libs,$(1))),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(FLOW_WORK)/$(1)/equivalence/in/reference.found; \

@@ -3,6 +3,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/rev3.mk
 include eco/rev4.mk
+include g1066/g1066.mk
 -include model/murphi/model.mk
 
 SIGNOFF_THREADS ?= 8
@@ -120,7 +121,7 @@ $(eval $(call handoff_parasitics,$(HANDOFF)/$(1)/l1d_bank.spef,$(FLOW_WORK)/sign
 # flat readings, each mode at each corner with that corner's constraints
 $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(1)/flat/$(session).rpt) &: \
   $(addprefix $(HANDOFF)/$(1)/,l1d_cache.v l1d_bank.v l1d_cache.spef l1d_bank.spef $(foreach session,$(HANDOFF_SESSIONS),l1d_cache_$(session).sdc)) \
-  $(addprefix $(PROJECT_DIR)/scripts/,handoff_timing.py handoff_sdc.py flat_sta.py flat_sta.tcl)
+  $(addprefix $(PROJECT_DIR)/scripts/,handoff_timing.py handoff_sdc.py flat_sta.py flat_sta.tcl flat_load.tcl)
 	mkdir -p $(HANDOFF_WORK)/$(1)/flat
 	printf '%s\n' $(subst _, ,$(HANDOFF_SESSIONS)) | paste -d ' ' - - | xargs -P $(CHECK_THREADS) -L 1 sh -c \
 	  'python3 $(PROJECT_DIR)/scripts/handoff_timing.py read --tool $(FLAT_STA) --mode $$$$0 --corner $$$$1 \

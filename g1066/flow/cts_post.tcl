@@ -1,0 +1,27 @@
+# the first grade's repair after the tree
+source $::env(GRADE_POST_CTS_TCL)
+
+# Setup repair with SLVT where LVT and RVT left a path short. SLVT is barred everywhere else,
+# so it stays on the paths that need it.
+if {$::env(GRADE_SLVT_REPAIR)} {
+  set slvt [get_lib_cells */*_ASAP7_75t_SL]
+  unset_dont_use $slvt
+  set kept {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern ne "*_ASAP7_75t_SL"} {
+      lappend kept $pattern
+    }
+  }
+  set_dont_use $kept
+  repair_timing -setup -setup_margin $::env(GRADE_SLVT_MARGIN) -repair_tns 100
+  set_dont_use $slvt
+  detailed_placement
+  check_placement -verbose
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  puts "cts_post: $count SLVT cells after the setup repair"
+}

@@ -1,0 +1,6 @@
+# placement: spare groups before detailed placement
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/g1066/flow/spares.tcl
+
+# Slew repair here and after global routing aims 10% under the limit, because routing lengthens
+# the long nets to the east ports past the estimate.
+export SLEW_MARGIN = 10

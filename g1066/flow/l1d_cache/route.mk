@@ -1,0 +1,1 @@
+# routing: the first grade's settings

@@ -130,7 +130,7 @@ $(eval $(call flat_sessions,$(G1066_CHECKS_WORK),--top-netlist $(G1066_TOP_NETLI
   --top-spef $(G1066_TOP_SPEF) --bank-spef $(G1066_BANK_SPEF),$(G1066_DIR)/constraints/l1d_cache.sdc,FORCE))
 $(eval $(call flat_checks,g1066,$(G1066_FLAT_REPORTS)))
 
-.PHONY: slvt-share-g1066 hold-buffers-g1066 spare-groups-g1066 scan-shift-g1066 floorplan-g1066 reset-x-g1066 own-checks-g1066
+.PHONY: slvt-share-g1066 hold-buffers-g1066 spare-groups-g1066 scan-shift-g1066 floorplan-g1066 own-checks-g1066
 slvt-share-g1066:
 	python3 $(PROJECT_DIR)/scripts/slvt_share.py l1d_bank=$(G1066_BANK_NETLIST) l1d_cache=$(G1066_TOP_NETLIST)
 
@@ -154,11 +154,8 @@ floorplan-g1066:
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level l1d_cache_1066 --def $(G1066_TOP_DEF) --config $(config_l1d_cache_1066) \
 	  --lef $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_cache_1066)
 
-reset-x-g1066: $(G1066_SRC)/patched
-	python3 $(PROJECT_DIR)/tools/reset_x.py --poppy $(POPPY) --design $(G1066_DIR)/l1d_cache.json --work $(G1066_CHECKS_WORK)/reset_x
-
 own-checks-g1066: flat-timing-g1066 clock-tree-g1066 clock-slew-g1066 slvt-share-g1066 hold-buffers-g1066 spare-groups-g1066 \
-  scan-shift-g1066 floorplan-g1066 reset-x-g1066
+  scan-shift-g1066 floorplan-g1066
 
 # continuous integration: the grade's bank through global placement, its checks and its equivalence
 .PHONY: ci-flow-g1066

@@ -119,3 +119,11 @@ reset-x-rev4: $(FLOW_WORK)/rev4/src/patched
 	  --work $(FLOW_WORK)/checks/rev4/reset_x
 
 own-checks-rev4: reset-x-rev4
+
+# the four-state run on the 1,066 MHz grade's RTL
+.PHONY: reset-x-g1066
+reset-x-g1066: $(FLOW_WORK)/g1066/src/patched
+	python3 $(PROJECT_DIR)/tools/reset_x.py --poppy $(POPPY) --design $(PROJECT_DIR)/g1066/l1d_cache.json \
+	  --work $(FLOW_WORK)/checks/g1066/reset_x
+
+own-checks-g1066: reset-x-g1066

@@ -7,6 +7,8 @@ include g1066/g1066.mk
 -include model/murphi/model.mk
 
 SIGNOFF_THREADS ?= 8
+# threads of the 1,066 MHz grade's chain, which runs beside the first grade's
+G1066_THREADS ?= 6
 # for example --record, after a change that moves the recorded figures
 SIGNOFF_ARGS ?=
 
@@ -16,12 +18,19 @@ test:
 	python3 scripts/ci.py --self-test
 	python3 scripts/ci.py
 
-# every level of the four revisions from a clean checkout to GDS, the sign-off command at each,
-# then the project's own checks of each revision and their hand-off views
-.PHONY: signoff signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
-.PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
-signoff: signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
-	$(MAKE) -k level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 handoff
+# every level of both grades from a clean checkout to GDS, the sign-off command at each, then the
+# project's own checks of each revision and of the 1,066 MHz grade, and their hand-off views
+# The two grades' chains share nothing, so they run side by side, each on its own threads.
+.PHONY: signoff signoff-933 signoff-1066 signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
+.PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3 signoff-l1d_cache_rev4 signoff-l1d_bank_1066 signoff-l1d_cache_1066
+signoff:
+	$(MAKE) -j2 signoff-933 signoff-1066
+	$(MAKE) -k level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 own-checks-g1066 handoff
+
+signoff-933: signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
+
+signoff-1066:
+	$(MAKE) signoff-l1d_cache_1066 FLOW_THREADS=$(G1066_THREADS) SIGNOFF_THREADS=$(G1066_THREADS)
 
 signoff-l1d_bank: final-l1d_bank views-l1d_bank
 	signoff run signoff/l1d_bank.toml --out build/signoff/l1d_bank -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
@@ -47,8 +56,16 @@ signoff-l1d_cache_rev3: signoff-l1d_cache_eco signoff-l1d_bank_rev3 views-rev3-l
 signoff-l1d_cache_rev4: signoff-l1d_cache_rev3 views-rev4-l1d_cache rev4-src synth-rev4
 	signoff run signoff/l1d_cache_rev4.toml --out build/signoff/l1d_cache_rev4 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# the release bars at every level of the four revisions, after make signoff
-RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco l1d_bank_rev3 l1d_cache_rev3 l1d_cache_rev4
+# the 1,066 MHz grade, laid out from its own RTL
+signoff-l1d_bank_1066: final-l1d_bank_1066 views-l1d_bank_1066 g1066-src
+	signoff run signoff/l1d_bank_1066.toml --out build/signoff/l1d_bank_1066 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-l1d_cache_1066: signoff-l1d_bank_1066 final-l1d_cache_1066 views-l1d_cache_1066
+	signoff run signoff/l1d_cache_1066.toml --out build/signoff/l1d_cache_1066 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# the release bars at every level of both grades, after make signoff
+RELEASE_CONFIGS := l1d_bank l1d_cache l1d_bank_eco l1d_cache_eco l1d_bank_rev3 l1d_cache_rev3 l1d_cache_rev4 l1d_bank_1066 \
+  l1d_cache_1066
 .PHONY: release
 release:
 	for config in $(RELEASE_CONFIGS); do \
@@ -101,15 +118,16 @@ $(HANDOFF)/$(1)/l1d_cache_%_$(5).sdc: $(FLOW_WORK)/signoff/l1d_cache$(2)/layout/
 	  --bank-lib $$(word 3,$$^) --work $(HANDOFF_WORK)/$(1) --out $$@
 endef
 
-# The bank's sign-off suffix is the top's unless a sixth argument names it.
-# $(call handoff_revision,REVISION,SIGN-OFF SUFFIX,TOP FOLDER,BANK FOLDER,TOP CONSTRAINTS[,BANK SIGN-OFF SUFFIX])
+# The bank's sign-off suffix is the top's unless a sixth argument names it, and the top's GDS is
+# the top folder's l1d_cache_final.gds unless a seventh names it.
+# $(call handoff_revision,REVISION,SIGN-OFF SUFFIX,TOP FOLDER,BANK FOLDER,TOP CONSTRAINTS[,BANK SIGN-OFF SUFFIX[,TOP GDS]])
 define handoff_revision
 $(eval handoff_bank_$(1) := $(if $(6),$(6),$(2)))
 $(eval handoff_files_$(1) := $(addprefix $(HANDOFF)/$(1)/,l1d_cache.gds l1d_cache.lef l1d_cache_slow.lib l1d_cache_fast.lib \
   l1d_cache_typical.lib l1d_cache.v l1d_bank.v l1d_cache.spef l1d_bank.spef $(foreach session,$(HANDOFF_SESSIONS),l1d_cache_$(session).sdc) \
   timing.txt))
 
-$(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache.gds,$(3)/l1d_cache_final.gds)
+$(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache.gds,$(or $(7),$(3)/l1d_cache_final.gds))
 $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache$(view),$(3)/views/l1d_cache$(view))))
 $(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_cache.v,$(FLOW_WORK)/signoff/l1d_cache$(2)/layout/final.v))
 $(eval $(call handoff_copy,$(HANDOFF)/$(1)/l1d_bank.v,$(FLOW_WORK)/signoff/l1d_bank$(handoff_bank_$(1))/layout/final.v))
@@ -179,5 +197,14 @@ handoff-rev4:
 	@echo "handoff-rev4: no fourth-revision sign-off in $(FLOW_WORK)/signoff/l1d_cache_rev4, nothing written"
 endif
 
+# the 1,066 MHz grade: its own top and bank
+ifneq ($(wildcard $(FLOW_WORK)/signoff/l1d_cache_1066/layout/final.v),)
+$(eval $(call handoff_revision,g1066,_1066,$(FLOW_WORK)/l1d_cache_1066,$(FLOW_WORK)/l1d_bank_1066,$(PROJECT_DIR)/g1066/constraints/l1d_cache.sdc,,$(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_final.gds))
+else
+.PHONY: handoff-g1066
+handoff-g1066:
+	@echo "handoff-g1066: no sign-off of the 1,066 MHz grade in $(FLOW_WORK)/signoff/l1d_cache_1066, nothing written"
+endif
+
 .PHONY: handoff
-handoff: handoff-rev1 handoff-rev2 handoff-rev3 handoff-rev4
+handoff: handoff-rev1 handoff-rev2 handoff-rev3 handoff-rev4 handoff-g1066

@@ -157,6 +157,14 @@ floorplan-g1066:
 own-checks-g1066: flat-timing-g1066 clock-tree-g1066 clock-slew-g1066 slvt-share-g1066 hold-buffers-g1066 spare-groups-g1066 \
   scan-shift-g1066 floorplan-g1066
 
+# the grade's routed top with its LVT cells blue and its SLVT cells red
+$(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_vt.png: $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_final.def $(PROJECT_DIR)/flow/scripts/picture.py
+	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/flow/scripts/picture.py --def $< --vt --width 1600 --out $@ \
+	  --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_cache_1066)
+
+.PHONY: picture-vt-g1066
+picture-vt-g1066: $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_vt.png
+
 # continuous integration: the grade's bank through global placement, its checks and its equivalence
 .PHONY: ci-flow-g1066
 ci-flow-g1066: checks-l1d_bank_1066 equivalence-l1d_bank_1066

@@ -41,6 +41,9 @@ AREA_COLOUR = 0x90ff70
 PIN_COLOUR = 0xe8e8e8
 CLOCK_COLOUR = 0xff4040
 MARK_COLOUR = 0x40ff60
+# logic cells by threshold voltage, with --vt
+VT_COLOURS = {"L": 0x3070c0, "SL": 0xff5030}
+VT_CELL = re.compile(r"(?!FILLER|DECAP|TAPCELL)\w+_ASAP7_75t_(SL|L)$")
 TEXT_COLOUR = 0xffffff
 LABEL_BACK = 0x000000
 
@@ -77,10 +80,10 @@ def read_lefs(paths):
     return macros, sites
 
 
-def read_def(path, macros, sites, mark=None):
-    """Die, rows, placed block macros, signal pins, the pins on clock nets and the places of the
-    components whose names match mark."""
-    design = {"rows": [], "blocks": [], "pins": {}, "clock_pins": set(), "marks": []}
+def read_def(path, macros, sites, mark=None, vt=False):
+    """Die, rows, placed block macros, signal pins, the pins on clock nets, the places of the
+    components whose names match mark, and with vt the LVT and SLVT logic cells."""
+    design = {"rows": [], "blocks": [], "pins": {}, "clock_pins": set(), "marks": [], "vt": {kind: [] for kind in VT_COLOURS}}
     blocks = {name for name, macro in macros.items() if macro["class"] == "BLOCK"}
     section, statement = None, None
     for line in open(path):
@@ -114,6 +117,11 @@ def read_def(path, macros, sites, mark=None):
                     place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                     if place:
                         design["marks"].append((int(place.group(1)), int(place.group(2))))
+                kind = VT_CELL.fullmatch(words[2]) if vt else None
+                if kind:
+                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                    if place:
+                        design["vt"][kind.group(1)].append((int(place.group(1)), int(place.group(2)), words[2]))
         if statement is None:
             continue
 
@@ -228,10 +236,11 @@ def main():
     parser.add_argument("--small", help="a second picture, of outlines without labels")
     parser.add_argument("--small-width", type=int, default=300)
     parser.add_argument("--mark", help="components to mark with a square, as a regular expression of their names")
+    parser.add_argument("--vt", action="store_true", help="fill the LVT logic cells blue and the SLVT ones red")
     args = parser.parse_args()
 
     macros, sites = read_lefs(args.lef)
-    design = read_def(args.def_path, macros, sites, args.mark)
+    design = read_def(args.def_path, macros, sites, args.mark, args.vt)
     if design["name"] not in AREA_ROLES:
         sys.exit("picture: no roles for the design %s" % design["name"])
     if not design["rows"]:
@@ -303,6 +312,11 @@ def main():
     macro_frames = {kind: canvas.layer("frame " + kind, colour, HOLLOW, 3) for kind, colour in MACRO_COLOURS.items()}
     pin_layer = canvas.layer("pins", PIN_COLOUR, 0)
     clock_layer = canvas.layer("clock", CLOCK_COLOUR, 0)
+    for kind, colour in VT_COLOURS.items():
+        vt_layer = canvas.layer("vt " + kind, colour, 0)
+        for x, y, master in design["vt"][kind]:
+            width, height = macros[master]["size"]
+            canvas.box(vt_layer, db.DBox(x / dbu, y / dbu, x / dbu + width, y / dbu + height))
     mark_layer = canvas.layer("marks", MARK_COLOUR, 0)
     for x, y in design["marks"]:
         canvas.box(mark_layer, db.DBox(x / dbu - 2, y / dbu - 2, x / dbu + 2, y / dbu + 2))

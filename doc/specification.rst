@@ -17,6 +17,7 @@ The review of the plan and its findings are in :doc:`design_review`, and notes f
    protocol_models
    design_review
    integration
+   ci
 
 Levels
 ------
@@ -472,3 +473,114 @@ The targets are those of the third revision (Third revision, Targets), with thes
      - ``make own-checks-rev4``
 
 ``make signoff`` also builds the fourth revision and signs off its top.
+
+The 1,066 MHz grade
+-------------------
+
+The 1,066 MHz grade serves the cluster's performance bin, which tracks LPDDR5X at 8,533 MT/s.
+Its clock is the eighth of that rate, 0.9375 ns, rounded down to 0.937 ns as 1.071 ns was.
+It is the fourth revision's function laid out again from RTL, with a full mask set, in the released outlines and with the released pins, so that it takes the same place in the floorplan of the SoC.
+The 933 MHz grade's four revisions stay as released.
+
+``REVISION`` numbers layouts in one sequence for both grades, so the grade reads 5.
+That is its only change of function, a patch in ``g1066/rtl.patch`` that applies after the fourth revision's, with ``g1066/bench.patch`` setting the value that the bench expects.
+``make g1066-src`` writes the patched copy of the sources to ``build/g1066/src``.
+The bench runs every test of the grade with ``+period_ns=0.937``, so that the activity behind its power and IR-drop figures has the grade's time base.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Target
+   * - Clock
+     - ``clk`` 0.937 ns in functional mode and 10 ns in shift mode, ``reg_clk`` 10 ns
+   * - Uncertainty
+     - setup 35 ps, hold 10 ps, on every clock and in both modes
+   * - Setup and hold
+     - 0 ps or better, setup at SS and hold at SS and FF, with 5% on-chip variation, at each level and flat across the levels
+   * - Port budgets
+     - the first grade's: loads and stores 430 ps in and 480 ps out, fill and evict 590 ps in and 530 ps out, register port 4 ns, scan ports 4 ns in shift
+   * - Maximum transition
+     - 75 ps at every pin, data and clock, in every mode and corner, and clock-pin slew at most 75 ps at SS and FF measured flat
+   * - Clock tree
+     - insertion at most 595 ps and skew within 100 ps, measured flat
+   * - SLVT cells
+     - at most 25% of the cells of each level, held under 20% in the implementation
+   * - Hold and spare cells
+     - under 10% of the cell area of each level, spare cells under 2%
+   * - Static IR drop
+     - 1% in a bank and 2% at the top, with the macros at 1.61 mW per active 256x128 and 0.58 mW per 256x32
+   * - Standard-cell area
+     - within 10% of the fourth revision's, 2,377 um2 in the bank and 6,021 um2 at the top, as a budget
+   * - Outlines and pins
+     - the released ones, 103.788 x 145.260 um and 534.6 x 267.3 um, pins unchanged
+   * - Load rate and load-to-use latency
+     - at least 1.9 loads a cycle and at most 6 cycles, as in the first grade
+
+The grade sits where the first grade sits, and the wire across the core to its neighbours keeps its delay, so the port budgets stay those of the statement of work.
+The block's own share of each port path therefore shrinks by the whole 134 ps between the two periods.
+The register and scan ports keep 4 ns on their 100 MHz clocks.
+The macros' power is the first grade's scaled by frequency: 1.4 mW x 1.071/0.937 = 1.600 mW and 0.5 mW x 1.071/0.937 = 0.572 mW, rounded up to 1.61 mW and 0.58 mW.
+The area budget counts the spare cells, and 10% more cell area raises a bank's utilization by under two points, since the macros fill most of its core.
+Every cycle-level figure of the first grade holds, because the RTL is the fourth revision's but for ``REVISION``.
+
+Bank boundary
+~~~~~~~~~~~~~
+
+The top's share of each path across the bank's edge is the first grade's share of its 1,036 ps (the period less setup uncertainty), applied to the grade's 902 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Bank ports
+     - First grade
+     - Grade's input or output delay
+     - Left to the bank
+   * - inputs but ``rd_way_en``
+     - 600 ps
+     - 522 ps
+     - 380 ps to the input register
+   * - ``rd_way_en``
+     - 576 ps
+     - 501 ps
+     - 346 ps to the macro pins, after their 55 ps setup
+   * - outputs
+     - 800 ps
+     - 697 ps
+     - 205 ps from the clock
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade uses the first grade's floorplan, pin, power-grid and clock-trunk scripts, and its own settings stand apart, by stage, in ``g1066/flow/``.
+LVT is its primary threshold voltage, that of its flip-flops, its clock buffers and the ties that the flow adds, and synthesis and repair use LVT and RVT.
+SLVT is used only where setup needs it: it serves the repair ahead of placement, is taken back to LVT before the clock tree, and comes back only in the setup repair after the tree and in the ECO stage.
+Spare groups of the third revision's composition, drive and reach are placed before detailed placement, with gates held dont_touch and flip-flops with their clocks tied, and each ``REVISION`` bit keeps its own tie cell with a twin of the other polarity beside it.
+Two stages then change the routed level in place, each checking setup, hold and transition again on parasitics extracted afresh: the ECO stage (``g1066/flow/eco.tcl``) mends the last setup and transition misses with faster cells of the same footprint, and leakage recovery (``g1066/flow/leakage.tcl``) takes cells with over 60 ps of setup slack to a higher threshold voltage of the same footprint.
+Neither moves a cell or changes a wire, and the final report and GDS are written from the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Place
+   * - RTL and bench changes
+     - ``g1066/rtl.patch`` and ``g1066/bench.patch``
+   * - Design descriptions
+     - ``g1066/l1d_bank.json`` and ``g1066/l1d_cache.json``
+   * - Constraints
+     - ``g1066/constraints/``
+   * - Flow settings, ECO and leakage stages
+     - ``g1066/flow/``, rules in ``g1066/g1066.mk``
+   * - Sign-off configurations
+     - ``signoff/l1d_bank_1066.toml`` and ``signoff/l1d_cache_1066.toml``
+   * - Own checks
+     - ``make own-checks-g1066``
+
+``make signoff`` builds the grade beside the first grade's four revisions and signs off its two levels.

@@ -52,6 +52,17 @@ STEPS = [
     ("rev4-synthesis", "fourth revision's top synthesis", "make synth-rev4", ["rev3-early"]),
     ("rev4-early", "early sign-off of the fourth revision's synthesized top",
      early_step("l1d_cache_rev4", "build/rev4/synth/l1d_cache.v", "l1d_cache_rev4_early"), ["rev4-synthesis"]),
+    ("g1066-sources", "the 1,066 MHz grade's patched sources", "make g1066-src", ["sources"]),
+    ("g1066-function", "function of the 1,066 MHz grade",
+     function_step("l1d_cache_1066", "lock,design,bench", "l1d_cache_1066"), ["g1066-sources"], True),
+    ("g1066-bank-flow", "the grade's bank through global placement, floorplan check and equivalence", "make ci-flow-g1066",
+     ["g1066-sources"]),
+    ("g1066-bank-early", "early sign-off of the grade's placed bank",
+     early_step("l1d_bank_1066", "build/l1d_bank_1066/l1d_bank_1066_3_3_place_gp.def", "l1d_bank_1066_early"), ["g1066-bank-flow"]),
+    ("g1066-synthesis", "the grade's bank views and top synthesis", "make views-l1d_bank_1066 synth-l1d_cache_1066",
+     ["g1066-bank-early"]),
+    ("g1066-early", "early sign-off of the grade's synthesized top",
+     early_step("l1d_cache_1066", "build/l1d_cache_1066/synth/l1d_cache.v", "l1d_cache_1066_early"), ["g1066-synthesis"]),
 ]
 
 

@@ -10,14 +10,17 @@ The routed top level, 534.6 x 267.3 um: the four banks in a row along the north 
 
 ## Status
 
-Release 1.2 covers four revisions; release 1.1 covered the first three, which release 1.2 rebuilds with the same figures.
+Release 1.2 covers four revisions.
 The first revision serves the core's first stepping, with the targets of the statement of work (hold uncertainty 5 ps, maximum transition 100 ps).
 The second revision serves the second stepping and is an ECO on the first revision's routed databases, with a hold uncertainty of 10 ps and a maximum transition of 75 ps on data and clock paths (specification, Second revision).
 The third revision is a functional ECO on the second revision's routed databases that makes register address 12 a read-only `REVISION` register and adds spare groups to both levels (specification, Third revision).
 The fourth revision is a respin of the third revision's top in metal alone, made with 33 of its spare cells: `CONTROL` bit 1 becomes `COUNT_FREEZE`, which holds the ten event counters, and `REVISION` reads 4 (specification, Fourth revision). Its bank is the third revision's.
-The first three revisions are built by the same RTL, patches, constraints and scripts as in release 1.1.
 
-**Release 1.2 is signed off.** One clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 0b45f09 (S5, runs/release_third.rst) gave SIGNOFF PASS with the release bars at all seven configurations of the four revisions, every own check of the four revisions passed, and each revision's hand-off, read flat, agreed with sign-off; the run took 5 hours 39 minutes and ended with exit status 0. Every figure of the first three revisions' six reports equals release 1.1's (S4, runs/release_second.rst, which also tables the three revisions' figures). The fourth revision's first ECO and sign-off, in the working build, are recorded in runs/rev4_first.rst (F1).
+S3 signed off the first and second revisions from a clean checkout with the release bars (runs/release_first.rst).
+Release 1.1 covered the first three revisions (S4, runs/release_second.rst, which tables their figures).
+Release 1.2 builds them by the same RTL, patches, constraints and scripts as release 1.1, and every figure of their six reports equals release 1.1's (runs/release_third.rst).
+
+**Release 1.2 is signed off.** One clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 0b45f09 (S5, runs/release_third.rst) gave SIGNOFF PASS with the release bars at all seven configurations of the four revisions, every own check of the four revisions passed, and each revision's hand-off, read flat, agreed with sign-off; the run took 5 hours 39 minutes and ended with exit status 0. The fourth revision's first ECO and sign-off, in the working build, are recorded in runs/rev4_first.rst (F1).
 
 Closed:
 - RTL of both levels at full size, frozen at 6974bc8 with one later change for review item M-2 (a63d5df, runs/rtl_freeze.rst), a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`).
@@ -76,6 +79,7 @@ The fourth revision's top (F1, whose layout S5 gave again), with each spare cell
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst` |
 | `eco/` | the second revision's ECO rounds, the third revision's patches, cone extraction and ECO stage (`eco/rev3/`, `eco/rev3.tcl`), and the fourth revision's patches and metal-only stage (`eco/rev4/`, `eco/rev4.tcl`) |
+| `g1066/` | the 1,066 MHz speed grade's patches of the sources, constraints, flow settings, and its in-place ECO and leakage stages |
 | `signoff/` | sign-off configurations of the four revisions, locked limits and the list of open items |
 | `scripts/` | the project's own checks and the CI runner |
 | `doc/` | the specification, interface, micro-architecture, floorplan, review and integration notes |
@@ -83,8 +87,8 @@ The fourth revision's top (F1, whose layout S5 gave again), with each spare cell
 
 ## Use
 
-The test command is `make test`, which CI runs through `.ci/run`. It first checks its own step runner on planted steps (a failing one, and three heavy ones of which at most two may run at once), then runs 14 steps side by side, each as soon as the steps it follows have passed (scripts/ci.py); each step's log is in `build/ci/logs/`. At most two of the four function steps, which build the bench, coverage and mutants with the simulator, run at once, on 7 threads each: with all four at once (bank 6, top 5, later revisions 2 each) and a sign-off run beside them, one build of the bank's bench was killed for want of memory (6 GB of the machine's 47). A clean clone of 893d99c then took 17 minutes (14 steps passed), beside a sign-off run and at low priority, and the CI's processes held at most 23 GB together; the 13 steps in a row had taken 35 minutes.
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bank through global placement with its flow and floorplan checks and an equivalence proof, the early sign-off of both levels, and for the third and fourth revisions the synthesis of the patched top, its lock, design and bench checks and its early sign-off.
+The test command is `make test`, which CI runs through `.ci/run`.
+Its steps, their order, their limits on memory and their run time are described in doc/ci.rst.
 
 | Command | What it does | Time on 8 threads |
 |---|---|---|

@@ -100,7 +100,7 @@ $(call level_work,$(1))/done/eco: $(call level_work,$(1))/keys/eco.key $(call le
 $(call level_work,$(1))/keys/leakage.key: $(call level_work,$(1))/keys/eco.key FORCE
 	@$$(call content_key,$$@,$$< $(addprefix $(G1066_DIR)/flow/,leakage.tcl routed_load.tcl),$(G1066_LEAKAGE_MARGIN))
 
-$(call level_work,$(1))/done/leakage: $(call level_work,$(1))/keys/leakage.key $(call level_work,$(1))/done/eco
+$(call level_work,$(1))/done/leakage: $(call level_work,$(1))/keys/leakage.key $(call level_work,$(1))/done/eco $(call step_inputs_gds,$(1))
 	rm -rf $(final_$(1))
 	mkdir -p $(final_$(1))
 	$$(call routed_run,$(1),leakage,$(call level_work,$(1))/results/asap7/$(1)/eco/6_final.odb,$(final_$(1))/6_1_fill.odb,\
@@ -166,8 +166,16 @@ $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_vt.png: $(FLOW_WORK)/l1d_cache_1066/l
 picture-vt-g1066: $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_vt.png
 
 # continuous integration: the grade's bank through global placement, its checks and its equivalence
+# The floorplan check must fail on the grade's placed bank with faults put in, a narrower outline
+# among them.
+$(FLOW_WORK)/l1d_bank_1066/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank_1066/l1d_bank_1066_3_3_place_gp.def \
+  $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/tests/check_floorplan_faults.py $(PROJECT_DIR)/tests/fault_harness.py
+	python3 $(PROJECT_DIR)/tests/check_floorplan_faults.py --level l1d_bank_1066 --def $< --config $(config_l1d_bank_1066) \
+	  --lef $(CELL_LEFS) $(macro_lefs_l1d_bank_1066)
+	touch $@
+
 .PHONY: ci-flow-g1066
-ci-flow-g1066: checks-l1d_bank_1066 equivalence-l1d_bank_1066
+ci-flow-g1066: checks-l1d_bank_1066 $(FLOW_WORK)/l1d_bank_1066/checks/floorplan_faults.passed equivalence-l1d_bank_1066
 
 # The gap study: the third revision's bank and the fourth revision's top as signed off, timed flat
 # with the grade's constraints, each endpoint's worst path sorted into path classes.

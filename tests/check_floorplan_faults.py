@@ -44,6 +44,12 @@ def outline_stretched(design, settings):
                   design, count=1), settings
 
 
+def outline_not_released(design, settings):
+    return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                  lambda m: "DIEAREA ( %s %s ) ( %d %s )" % (m.group(1), m.group(2), int(m.group(3)) - 54, m.group(4)),
+                  design, count=1), settings
+
+
 # each fault with the words of the failure that it must cause
 FAULTS = [
     (mirrored_way_turned_back, "not mirrored pairs"),
@@ -53,6 +59,12 @@ FAULTS = [
     (seventh_routing_layer, "MAX_ROUTING_LAYER is M7"),
     (fifth_way_macro, "utilization"),
     (outline_stretched, "has aspect"),
+]
+# A grade's bank keeps the released outline, whose utilization follows from its cells, and takes
+# its routing layers from the first grade's settings.
+GRADE_FAULTS = [fault for fault in FAULTS if fault[0] not in (seventh_routing_layer, fifth_way_macro)] + [
+    (fifth_way_macro, "data macros, not 4"),
+    (outline_not_released, "is not the released"),
 ]
 
 
@@ -71,6 +83,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--level", default="l1d_bank", choices=["l1d_bank", "l1d_bank_1066"])
     args = parser.parse_args()
 
     design = open(args.def_file).read()
@@ -87,9 +100,9 @@ def main():
             os.makedirs(work)
             inputs = write_inputs(work, design, settings)
         def_file, config = inputs
-        return fault_harness.run_command([sys.executable, CHECK, "--level", "l1d_bank", "--def", def_file,
+        return fault_harness.run_command([sys.executable, CHECK, "--level", args.level, "--def", def_file,
                                           "--config", config, "--lef"] + args.lef)
-    return fault_harness.run(FAULTS, check, put_in, prefix="FAIL:")
+    return fault_harness.run(FAULTS if args.level == "l1d_bank" else GRADE_FAULTS, check, put_in, prefix="FAIL:")
 
 
 if __name__ == "__main__":

@@ -139,8 +139,8 @@ hold-buffers-g1066:
 	python3 $(PROJECT_DIR)/scripts/hold_buffers.py --with-spares l1d_bank=$(G1066_BANK_NETLIST) l1d_cache=$(G1066_TOP_NETLIST)
 
 spare-groups-g1066:
-	python3 $(PROJECT_DIR)/scripts/spare_groups.py --used /dev/null --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) \
-	  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_cache_1066) l1d_bank=$(G1066_BANK_DEF) l1d_cache=$(G1066_TOP_DEF)
+	python3 $(PROJECT_DIR)/scripts/spare_groups.py --used /dev/null l1d_bank=$(G1066_BANK_DEF) l1d_cache=$(G1066_TOP_DEF) \
+	  --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_cache_1066)
 
 scan-shift-g1066:
 	for level in l1d_bank l1d_cache; do \

@@ -34,6 +34,7 @@ LEVELS = ["%s=%s" % (level, os.path.join(ROOT, "build", "signoff", level + "_rev
           for level in ("l1d_bank", "l1d_cache")]
 
 SPARE = re.compile(r"spare_g(\d+)_(\w+)$")
+REVISION_TWIN = re.compile(r"spare_revision\d+_tie(hi|lo)$")
 GROUP = {
     "inv0": "INVx2", "inv1": "INVx2", "nand0": "NAND2x2", "nand1": "NAND2x2", "nor0": "NOR2x2", "nor1": "NOR2x2",
     "xor0": "XOR2x2", "aoi0": "AOI22x1", "oai0": "OAI22x1", "buf0": "BUFx2", "buf1": "BUFx2", "dff0": "SDFHx1",
@@ -293,6 +294,9 @@ def check_groups(level, components, faults):
     groups = {}
     for name, (master, _) in components.items():
         found = SPARE.match(name)
+        # a tie cell of the other polarity beside a REVISION bit's own, for a later change of its value
+        if REVISION_TWIN.match(name) and master.startswith(("TIEHI", "TIELO")):
+            continue
         if name.startswith("spare_") and not (found and found.group(2) in GROUP):
             faults.append("%s: %s is no spare group's cell" % (level, name))
             continue

@@ -66,4 +66,4 @@ reason = "the interface ignores bits 5:0 of a fill's line address and bits 3:0 o
 [[fault]]
 name = "revision_reads_4"
 patch = "tests/faults/g1066_revision_reads_4.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=regs,period_ns=0.937"

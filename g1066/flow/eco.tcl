@@ -1,6 +1,6 @@
-# The last transition and setup misses of the routed level, mended in place: cells on the failing
-# paths go to a faster threshold voltage of the same footprint, SLVT included, so no cell moves and
-# no wire changes. Timing is checked again on parasitics extracted afresh.
+# The last setup misses of the routed level, mended in place: cells on the failing paths go to a
+# faster threshold voltage of the same footprint, SLVT included, so no cell moves and no wire
+# changes. Timing is checked again on parasitics extracted afresh.
 source [file join [file dirname [file normalize [info script]]] routed_load.tcl]
 
 set spef_root [file rootname $::env(ROUTED_ODB_OUT)]
@@ -8,24 +8,31 @@ extract ${spef_root}_before.spef
 set setup_before [worst_slack -max -corner slow]
 set tns_before [total_negative_slack -max -corner slow]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
+  dict set places $inst [$inst getLocation]
 }
 
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  repair_design -match_cell_footprint
-}
 if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 
-# A change that is not a threshold swap of the same cell, such as a hold fix that sizes a cell,
-# would leave its wires short of the new pins, so it is taken back.
+# A change that is not a threshold swap of the same cell in its place, such as a hold fix that
+# sizes a cell or a move off a sagging rail, would leave its wires short of its pins, so it is
+# taken back.
 set swapped 0
 set slvt 0
 set reverted 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {![dict exists $masters $inst]} {
+    error "eco.tcl: the repair added [$inst getName], which would need routing"
+  }
+  if {[$inst getLocation] ne [dict get $places $inst]} {
+    $inst setLocation {*}[dict get $places $inst]
+    incr reverted
+  }
   set was [dict get $masters $inst]
   if {$name eq $was} continue
   if {[regsub {_ASAP7_75t_(SL|L|R)$} $name ""] ne [regsub {_ASAP7_75t_(SL|L|R)$} $was ""]} {

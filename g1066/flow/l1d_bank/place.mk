@@ -1,2 +1,3 @@
-# placement: spare groups before detailed placement
+# placement: the released pins, and spare groups before detailed placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/g1066/flow/l1d_bank/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/g1066/flow/spares.tcl

@@ -5,7 +5,7 @@ The plan was reviewed against the statement of work before design work began, an
 Each finding below has the case that fails, its severity, the fix taken (or the reason for none), and the test or run that covers it.
 Test names are runs and directed tests of the top-level testbench (``tb/``) or case files in ``tests/cases/``.
 Findings R-1 to R-6 come from the second reading, and M-1 to M-2 from the protocol models (:doc:`protocol_models`).
-Findings DR-12 to DR-15 come from the review of the plan for the third revision (:doc:`specification`, Third revision), and DR-16 to DR-19 from the review of the plan for the fourth revision (:doc:`specification`, Fourth revision), each made before any work on its revision.
+Findings DR-12 to DR-15 come from the review of the plan for the third revision (:doc:`specification`, Third revision), DR-16 to DR-19 from the review of the plan for the fourth revision (:doc:`specification`, Fourth revision), and DR-20 to DR-23 from the review of the plan for the 1,066 MHz grade (:doc:`specification`, The 1,066 MHz grade), each made before any work on its revision or grade.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,24 @@ Findings DR-12 to DR-15 come from the review of the plan for the third revision 
      - minor
      - The specification says that software writes bit 0 back with its current value, 3 to freeze and 1 to release.
      - bench run ``regs``, which freezes with 3, releases with 1 and checks that ``LB_HIT_COUNT`` goes on rising
+   * - DR-20
+     - The plan scaled the neighbours' port budgets by 0.937/1.071 (evict 464 ps out, fill 517 ps in). The grade sits in the same place, so the wire to the L2 across the core keeps its delay, and an evict path that uses 438 ps inside the block would need 1,003 ps in the SoC while both levels pass sign-off. Fill inputs would be 73 ps short in the same way, and loads and stores 53 to 60 ps.
+     - serious
+     - The grade's locked limits carry the statement of work's budgets (430 and 480 ps, 590 and 530 ps), and the block's own share of each port path shrinks by the whole 134 ps.
+     - the grade's port budgets at sign-off and in flat timing, and the port classes of the gap study (G0, runs/g1066_gap.rst)
+   * - DR-21
+     - An RTL change made for the grade, such as a copied hit-way register, would be proved by sign-off's equivalence only against the grade's own patched RTL, so a copy that drops a hold term of the original could steer two banks to another way and still pass.
+     - serious
+     - Each RTL change of the grade also needs a proof against the fourth revision's RTL. So far the grade has no RTL change besides ``REVISION``'s value; with the released pins the load ports' paths into the stage-1 registers still miss (runs/g1066_layout.rst), so a change may follow, with its proof.
+     - the grade's RTL patch, which changes one constant, and the locked bench on the grade; the proof of any later change
+   * - DR-22
+     - A new layout that reads ``REVISION`` 4 breaks the register's definition as the revision of the layout, and 5 could later name two layouts.
+     - minor
+     - ``REVISION`` numbers layouts in one sequence for both grades, so the grade reads 5, by a patch after the fourth revision's, and its bench patch expects 5.
+     - bench run ``regs`` on the grade, and the planted fault ``revision_reads_4`` of the grade's top sign-off, which the bench catches
+   * - DR-23
+     - The bench drives ``clk`` at 1.071 ns unless told otherwise, so the grade's cell switching read per unit of time would come out 12.5% low while only the macros were scaled by frequency.
+     - minor
+     - Every bench run of the grade takes ``+period_ns=0.937``.
+     - the grade's workload, which runs 4,000 cycles from 2,187.4 ns to 5,935.4 ns, 3,748 ns or 0.937 ns a cycle, and its power figure at sign-off (G9, runs/g1066_signoff.rst)
+

@@ -460,3 +460,29 @@ The final layouts hold 15,665 flip-flops on the six chains, 2,920 in each bank a
 The first stage of a synchronizer is a flip-flop loaded from an asynchronous input or from a register of the other clock.
 Its second stage always follows it in the chain, so that no chain ends on a first stage.
 ``scan_en`` drives its 2,941 pins in the bank, and 3,637 at the top (P1), through a buffer tree of at most 24 loads a buffer, built by halving the sinks by location.
+
+The 1,066 MHz grade
+-------------------
+
+The grade is laid out again from RTL by the first grade's floorplan, macro, pin, power-grid, clock-trunk and scan scripts, in the released outlines and with the released pins, so that it takes the first grade's place in the SoC.
+Its own settings stand in ``g1066/flow/``, one file for each stage.
+
+Shared with the first grade:
+
+- the outlines (103.788 x 145.260 um and 534.6 x 267.3 um), now given as numbers instead of being sized from the netlist, and checked against the released ones by the floorplan check;
+- the macros' places and orientations, the channels and the band;
+- every signal pin, its layer, its place and its size: the grade places its pins by the shapes in ``g1066/flow/l1d_bank/pins.txt`` and ``g1066/flow/l1d_cache/pins.txt``, which ``make released-pins`` writes from the first grade's routed DEFs, and its floorplan check holds its layout to them;
+- the power grid of both levels;
+- the clock trunk of the top and the tree's balance with no skew on purpose, the bank's RAMs on the tree, and the clock-gate tap of the fill buffer;
+- the placement regions of the top and the scan chains.
+
+Different in the grade:
+
+- LVT is the primary threshold voltage: the flip-flops and the clock trees are LVT, where the first grade's were mostly RVT. The bank's tree has 4 levels, and a register's clock comes about 140 ps after the bank's clock pin at SS, against 274 ps for a tree of RVT buffers (G2, runs/g1066_layout.rst).
+- SLVT is used on the paths from the load, store and fill ports, which lie between the west ports and the tag copies and in the east column.
+- Each level gets its spare groups before detailed placement, 16 in the bank and 59 at the top, at the third revision's spacing and with its composition, and each ``REVISION`` bit's tie cell keeps a twin of the other polarity beside it.
+- Slew repair at the top aims 10% under the limit ahead of and after global routing.
+- The tag copies' RAMs are clocked about 70 ps after the registers at SS, through an LVT buffer each, for the load ports' paths into them.
+- Two stages follow routing and change cells in place, without moving a cell or a wire: the ECO stage and leakage recovery (:doc:`specification`, The 1,066 MHz grade).
+
+With pins of the flow's own choice, the grade's bank held the four RAMs at 55.0% utilization and the top at 49.5%, counting standard cells, taps and macros after detailed routing (G8).

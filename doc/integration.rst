@@ -179,3 +179,26 @@ In rev1 this applies to setup in func mode at TT and FF.
 
 The timing views leave out path exceptions given with ``-through`` or ``-to``, so they can be tighter than the block.
 The macros have a typical view only, so the figures that rest on them are estimates.
+
+The 1,066 MHz grade
+-------------------
+
+The grade drops into the first grade's place: its outline, pins, pin layers, abstract and supply straps are the released ones, and its ports keep the statement of work's budgets, counted from the mean clock arrival at the block's registers as before.
+Its clock is 0.937 ns, with 35 ps of setup and 10 ps of hold uncertainty, and its transition limit is 75 ps on data and clock paths.
+Software tells it from the first grade's revisions by ``REVISION``, which reads 5 (:doc:`specification`, The 1,066 MHz grade).
+Its macros draw 1.61 mW for each active 256x128 and 0.58 mW for the 256x32.
+
+``make handoff-g1066`` writes its views to ``build/handoff/g1066``, with the same files as a revision of the first grade, once the grade's sign-off has run.
+The netlists, parasitics and bank are the grade's own, and its constraints are written from ``g1066/constraints/l1d_cache.sdc``.
+The views' cells are of three threshold voltages, so a reader of its netlist needs the LVT, RVT and SLVT libraries of each corner.
+
+Leakage recovery after routing leaves each level's standard cells mostly RVT, and the grade's leakage differs from the first grade's mainly at the top, where the load ports' paths use SLVT.
+
+Spare connections
+~~~~~~~~~~~~~~~~~
+
+Each level of the grade carries spare groups within 25 um of every register and port buffer, for a later change in metal.
+A respin pays for each mask that changes, and a connection touches the layers that the router gives it.
+In the fourth revision, a net between cells of one group or to a neighbouring register lay on M1 to M3 with V1 and V2, a net across 20 to 50 um reached M4 or M5, and a net along the register file reached M7.
+Where an existing net gains a load, the router lays that whole net again, so its change touches every layer that the net already used: in the fourth revision those nets took the change to M7 and V6, and 13 masks changed in all (runs/rev4_first.rst).
+A change that keeps to M1 to M3 needs new connections within a group or to a pin nearby, and either new nets only or a router that keeps the existing nets' wires.

@@ -57,7 +57,7 @@ $(foreach level,$(G1066_LEVELS), \
   $(eval grade_inputs_1_synth_$(level) := $(PROJECT_DIR)/flow/$(design_$(level))/config.mk) \
   $(eval grade_inputs_2_1_floorplan_$(level) := $(G1066_DIR)/flow/$(design_$(level))/floorplan.mk $(G1066_DIR)/flow/outline.tcl) \
   $(eval grade_inputs_3_1_place_gp_skip_io_$(level) := $(G1066_DIR)/flow/$(design_$(level))/place.mk) \
-  $(eval grade_inputs_3_2_place_iop_$(level) := $(G1066_DIR)/flow/$(design_$(level))/pins.tcl) \
+  $(eval grade_inputs_3_2_place_iop_$(level) := $(G1066_DIR)/flow/$(design_$(level))/pins.txt $(G1066_DIR)/flow/released_pins.tcl) \
   $(eval grade_inputs_3_5_place_dp_$(level) := $(G1066_DIR)/flow/spares.tcl) \
   $(eval grade_inputs_4_1_cts_$(level) := $(G1066_DIR)/flow/$(design_$(level))/cts.mk $(G1066_DIR)/flow/cts_pre.tcl \
     $(G1066_DIR)/flow/cts_post.tcl) \
@@ -118,13 +118,13 @@ $(call level_work,l1d_cache_1066)/keys/gds.key: $(FLOW_WORK)/l1d_bank_1066/l1d_b
 $(eval $(call equivalence_level,l1d_bank_1066,clk,))
 $(eval $(call equivalence_level,l1d_cache_1066,clk reg_clk,l1d_bank))
 
-# The released pins of each level, as the flow's pin commands, written from the first grade's routed
-# DEF; the grade places its pins by them, and its floorplan check holds its layout to them.
+# The released pins of each level, as shapes, written from the first grade's routed DEF; the grade
+# places its pins by them, and its floorplan check holds its layout to them.
 .PHONY: released-pins
 released-pins: $(FLOW_WORK)/l1d_bank/l1d_bank_final.def $(FLOW_WORK)/l1d_cache/l1d_cache_final.def
 	for level in l1d_bank l1d_cache; do \
 	  python3 $(PROJECT_DIR)/scripts/released_pins.py write --level $$level --def $(FLOW_WORK)/$$level/$${level}_final.def \
-	    --out $(G1066_DIR)/flow/$$level/pins.tcl || exit 1; \
+	    --out $(G1066_DIR)/flow/$$level/pins.txt || exit 1; \
 	done
 
 # the grade's own checks on what its sign-off left, as for the fourth revision
@@ -159,8 +159,8 @@ scan-shift-g1066:
 	done
 
 floorplan-g1066:
-	python3 $(PROJECT_DIR)/scripts/released_pins.py check --def $(G1066_BANK_DEF) --pins $(G1066_DIR)/flow/l1d_bank/pins.tcl
-	python3 $(PROJECT_DIR)/scripts/released_pins.py check --def $(G1066_TOP_DEF) --pins $(G1066_DIR)/flow/l1d_cache/pins.tcl
+	python3 $(PROJECT_DIR)/scripts/released_pins.py check --def $(G1066_BANK_DEF) --pins $(G1066_DIR)/flow/l1d_bank/pins.txt
+	python3 $(PROJECT_DIR)/scripts/released_pins.py check --def $(G1066_TOP_DEF) --pins $(G1066_DIR)/flow/l1d_cache/pins.txt
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level l1d_bank_1066 --def $(G1066_BANK_DEF) --config $(config_l1d_bank_1066) \
 	  --lef $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_bank_1066)
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level l1d_cache_1066 --def $(G1066_TOP_DEF) --config $(config_l1d_cache_1066) \

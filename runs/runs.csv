@@ -48,3 +48,21 @@ S5,l1d_cache_eco,signoff-release,18.9,0.0,14.2,,0,5910.2,SIGNOFF PASS with 32 ch
 S5,l1d_bank_rev3,signoff-release,54.9,0.0,9.7,0,0,2377.1,SIGNOFF PASS with 30 checks; all 109 figures equal S4's
 S5,l1d_cache_rev3,signoff-release,18.8,0.0,14.0,,0,6021.3,SIGNOFF PASS with 32 checks; all 117 figures equal S4's; final DEF equals the working build's
 S5,l1d_cache_rev4,signoff-release,18.9,0.0,14.0,,0,6021.3,metal-only stage wrote F1's report and DEF again; SIGNOFF PASS with 32 checks (record passed); all 117 figures equal F1's
+G0,l1d_cache,gap-study,-123.8,-6602.8,9.7,,,,the third revision's bank and the fourth revision's top timed flat at 0.937 ns with the grade's constraints: fill address compare -123.8 ps; load ports to other registers -121.2 ps; load ports to the tag copies -97.4 ps; bank's own paths -10.4 ps; hold met in both modes
+G1,l1d_bank_1066,signoff-timing,3.4,0.0,13.2,,,,first grade's settings with the grade's constraints and LVT flip-flops; clock tree of RVT buffers with 7 levels
+G1,l1d_cache_1066,signoff-timing,-109.5,-4162.0,,,,,load ports to the tag copies: the tag RAMs clocked 178 ps before the registers' mean; one output at 77.5 ps of transition
+G2,l1d_cache_1066,final-flow,-102.2,-1979.1,33.2,,,,LVT clock trees: bank insertion 140 ps in place of 274 ps and the RAMs level with the registers; load-port logic about 100 ps short in LVT
+G3,l1d_cache_1066,final-flow,-3.5,-3.5,20.2,,,,SLVT allowed in every repair: 14873 of 56309 cells SLVT (26%)
+G4,l1d_cache_1066,final-flow,-342.4,-13850.9,27.8,,,,SLVT barred before the tree: global placement at -1.1 ns and a load address bit through 19 slew buffers
+G6,l1d_cache_1066,final-flow,-20.5,-63.8,,,,,SLVT ahead of placement and back to LVT before the tree (4500 cells); 11805 SLVT after the tree's repair
+G7,l1d_cache_1066,eco-flow,0.8,0.0,,,,,in-place ECO of 52 threshold swaps; one output transition of 77.5 ps left and the stage stopped
+G8,l1d_bank_1066,leakage-flow,13.0,0.0,13.0,,,,no ECO needed; leakage recovery 3379 cells LVT to RVT: cells' TT leakage 12.27 to 4.76 uW
+G8,l1d_cache_1066,leakage-flow,2.5,0.0,21.2,,,,slew repair 10% under the limit; ECO of 24 swaps (18 to SLVT) from -8.6 ps; leakage recovery SLVT 12.2% to 8.4% and cells' TT leakage 145.2 to 103.1 uW
+G8,l1d_bank_1066,signoff,19.9,0.0,12.2,,0,2610.7,G8's bank with pins of the flow's own choice; SIGNOFF PASS with 28 checks and --record; IR 0.33%; power 21.5 mW
+G8,l1d_cache_1066,signoff-fail,12.0,0.0,15.8,,0,6929.6,levels failed on a bank GDS written again during the run and faults on an item name without its period; 28 checks passed; own checks passed (flat +11.0 and +12.0 ps); 1700 of 1728 pins away from the released ones
+G9,l1d_bank_1066,leakage-flow,11.4,0.0,11.5,,,,released pins; no ECO needed; leakage recovery LVT 34.0% to 10.9%
+G9,l1d_cache_1066,eco-flow,-23.7,-175.4,,,,,released pins: load address pins to the tag copies; the ECO stage's repair changed connections and the stage stopped
+G10,l1d_cache_1066,final-flow,-20.6,-207.6,4.4,,,,hold repaired after the SLVT repair aiming at +30 ps; tag RAMs clocked 70 ps later through a buffer; load address to stage-1 registers 20 ps short
+G11,l1d_cache_1066,eco-flow,-24.0,-267.5,17.1,,,,useful skew of 40 ps asked of the tree builder and ignored under its skew limit of 0; two transition misses
+G12,l1d_cache_1066,eco-flow,-20.7,-137.7,4.4,,,,G10 again: the ECO stage's threshold swaps gained nothing on SLVT paths, and a hold fix in its repair left a net open
+G13,l1d_cache_1066,eco-flow,-13.0,-53.9,-0.7,,,,pins with the released shapes in database units (651 widths had been rounded by 1 nm); -17.2 ps after routing; 77 threshold swaps; a hold fix in the stage's repair left a net open

@@ -19,6 +19,26 @@ l1d_bank,setup_slack_ns,0.074249
 l1d_bank,synth_cells,8753
 l1d_bank,timed_endpoints,13580
 l1d_bank,wire_length_um,173434
+l1d_bank_1066,bench_cycles,4000
+l1d_bank_1066,bench_fill_evict_rate,0.059
+l1d_bank_1066,bench_fill_rate,0.091
+l1d_bank_1066,bench_load_rate,2
+l1d_bank_1066,bench_store_rate,0.5
+l1d_bank_1066,bench_store_rate_dirty,0.5
+l1d_bank_1066,bench_workload_end_ns,5935.4
+l1d_bank_1066,bench_workload_start_ns,2187.4
+l1d_bank_1066,cell_area_um2,2610.71
+l1d_bank_1066,core_area_um2,15076.2
+l1d_bank_1066,die_area_um2,15076.2
+l1d_bank_1066,excepted_endpoints,1
+l1d_bank_1066,exceptions,3
+l1d_bank_1066,hold_slack_ns,0.01222
+l1d_bank_1066,period_ns,0.937
+l1d_bank_1066,power_mw,21.4809
+l1d_bank_1066,setup_slack_ns,0.019941
+l1d_bank_1066,synth_cells,8772
+l1d_bank_1066,timed_endpoints,13580
+l1d_bank_1066,wire_length_um,165354
 l1d_bank_eco,bench_cycles,4000
 l1d_bank_eco,bench_fill_evict_rate,0.059
 l1d_bank_eco,bench_fill_rate,0.091
@@ -80,6 +100,27 @@ l1d_cache,setup_slack_ns,0.022934
 l1d_cache,synth_cells,20096
 l1d_cache,timed_endpoints,20835
 l1d_cache,wire_length_um,930558
+l1d_cache_1066,bench_cycles,4000
+l1d_cache_1066,bench_fill_evict_rate,0.059
+l1d_cache_1066,bench_fill_rate,0.091
+l1d_cache_1066,bench_load_rate,2
+l1d_cache_1066,bench_store_rate,0.5
+l1d_cache_1066,bench_store_rate_dirty,0.5
+l1d_cache_1066,bench_workload_end_ns,5935.4
+l1d_cache_1066,bench_workload_start_ns,2187.4
+l1d_cache_1066,cell_area_um2,6929.6
+l1d_cache_1066,core_area_um2,142899
+l1d_cache_1066,die_area_um2,142899
+l1d_cache_1066,excepted_endpoints,302
+l1d_cache_1066,exceptions,9
+l1d_cache_1066,hold_slack_ns,0.015776
+l1d_cache_1066,max_delays_ns,0.937
+l1d_cache_1066,period_ns,0.937
+l1d_cache_1066,power_mw,32.4453
+l1d_cache_1066,setup_slack_ns,0.011962
+l1d_cache_1066,synth_cells,19974
+l1d_cache_1066,timed_endpoints,20839
+l1d_cache_1066,wire_length_um,942117
 l1d_cache_eco,bench_cycles,4000
 l1d_cache_eco,bench_fill_evict_rate,0.059
 l1d_cache_eco,bench_fill_rate,0.091

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""The signal pins of a released level: written from its routed DEF as the layout flow's pin
-commands, so that a later layout of the level places every pin where the release has it, and
-checked against a later layout's DEF."""
+"""The signal pins of a released level: written from its routed DEF as a list of shapes, from which
+a later layout of the level places every pin as the release has it, and checked against a later
+layout's DEF."""
 
 import argparse
 import re
@@ -9,13 +9,11 @@ import sys
 
 PIN = re.compile(r"^\s*- (\S+) \+ NET .*?\+ USE (\S+).*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
                  r"\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.S | re.M)
-COMMAND = re.compile(r"^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}", re.M)
 
 
 def read_def(path):
-    """{pin: (layer, centre x, centre y, width, height)} of the signal pins, in um."""
+    """{pin: (layer, x1, y1, x2, y2)} of the signal pins' shapes on the die, in database units."""
     text = open(path).read()
-    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     if not section:
         sys.exit("released_pins: %s has no PINS section" % path)
@@ -28,8 +26,7 @@ def read_def(path):
         if orient != "N":
             sys.exit("released_pins: pin %s stands %s, and only N is read" % (name, orient))
         x1, y1, x2, y2, x, y = (int(value) for value in (x1, y1, x2, y2, x, y))
-        pins[name.replace("\\", "")] = (layer, (x + (x1 + x2) / 2) / dbu, (y + (y1 + y2) / 2) / dbu,
-                                        (x2 - x1) / dbu, (y2 - y1) / dbu)
+        pins[name.replace("\\", "")] = (layer, x + x1, y + y1, x + x2, y + y2)
     if not pins:
         sys.exit("released_pins: %s has no signal pins" % path)
     return pins
@@ -38,21 +35,26 @@ def read_def(path):
 def write(args):
     pins = read_def(args.def_file)
     with open(args.out, "w") as out:
-        out.write("# the released signal pins of %s, written by scripts/released_pins.py from its routed DEF\n" % args.level)
+        out.write("# the released signal pins of %s as name, layer and shape in database units, written by\n"
+                  "# scripts/released_pins.py from its routed DEF\n" % args.level)
         for name in sorted(pins):
-            layer, x, y, width, height = pins[name]
-            out.write("place_pin -pin_name %s -layer %s -location {%.4f %.4f} -pin_size {%.4f %.4f}\n" % (
-                name, layer, x, y, width, height))
+            out.write("%s %s %d %d %d %d\n" % ((name,) + pins[name]))
     print("released_pins: %d pins of %s written to %s" % (len(pins), args.level, args.out))
     return 0
 
 
 def check(args):
     released = {}
-    for name, layer, x, y, width, height in COMMAND.findall(open(args.pins).read()):
-        released[name] = (layer, float(x), float(y), float(width), float(height))
+    for line in open(args.pins):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 6:
+            print("released_pins: FAIL, %s has a line that cannot be read: %s" % (args.pins, line.strip()))
+            return 1
+        released[words[0]] = (words[1],) + tuple(int(value) for value in words[2:])
     if not released:
-        print("released_pins: FAIL, no pin commands in %s" % args.pins)
+        print("released_pins: FAIL, no pins in %s" % args.pins)
         return 1
     placed = read_def(args.def_file)
     faults = []
@@ -61,11 +63,11 @@ def check(args):
             faults.append("%s is released but not in the layout" % name)
         elif name not in released:
             faults.append("%s is in the layout but not released" % name)
-        elif placed[name][0] != released[name][0] or any(abs(a - b) > 0.0005 for a, b in zip(placed[name][1:], released[name][1:])):
-            faults.append("%s is at %s, released at %s" % (name, placed[name], released[name]))
+        elif placed[name] != released[name]:
+            faults.append("%s is %s, released as %s" % (name, placed[name], released[name]))
     for fault in faults[:10]:
         print("FAIL: %s" % fault)
-    print("released_pins: %s, %d of %d pins where the release has them" % (
+    print("released_pins: %s, %d of %d pins as the release has them" % (
         "FAIL" if faults else "PASS", len(released) - len(faults), len(released)))
     return 1 if faults else 0
 
@@ -73,7 +75,7 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    one = commands.add_parser("write", help="the pin commands of a released layout")
+    one = commands.add_parser("write", help="the pin shapes of a released layout")
     one.add_argument("--level", required=True)
     one.add_argument("--def", dest="def_file", required=True)
     one.add_argument("--out", required=True)

@@ -1,6 +1,6 @@
 # Kimzeyite-L1D
 
-Kimzeyite-L1D is the 64 KB, 4-way, line-buffered level-one data cache of a mobile out-of-order core, in ASAP7 at 933 MHz (1.071 ns).
+Kimzeyite-L1D is the 64 KB, 4-way, line-buffered level-one data cache of a mobile out-of-order core, in ASAP7 at 933 MHz (1.071 ns), with a second speed grade at 1,066 MHz (0.937 ns).
 It has two load ports, one store port, 512-bit fill and evict ports to the L2, and a register port on its own 100 MHz clock.
 Four bank partitions (`l1d_bank`, each with four 256x128 data macros and a 16-entry line-buffer slice) sit in a row in the top level (`l1d_cache`, with two tag copies, a 256x32 of replacement and dirty bits, line-buffer match, arbitration, store queue and return crossbar).
 
@@ -10,63 +10,64 @@ The routed top level, 534.6 x 267.3 um: the four banks in a row along the north 
 
 ## Status
 
-Release 1.2 covers four revisions.
-The first revision serves the core's first stepping, with the targets of the statement of work (hold uncertainty 5 ps, maximum transition 100 ps).
-The second revision serves the second stepping and is an ECO on the first revision's routed databases, with a hold uncertainty of 10 ps and a maximum transition of 75 ps on data and clock paths (specification, Second revision).
-The third revision is a functional ECO on the second revision's routed databases that makes register address 12 a read-only `REVISION` register and adds spare groups to both levels (specification, Third revision).
-The fourth revision is a respin of the third revision's top in metal alone, made with 33 of its spare cells: `CONTROL` bit 1 becomes `COUNT_FREEZE`, which holds the ten event counters, and `REVISION` reads 4 (specification, Fourth revision). Its bank is the third revision's.
+Release 1.2 covers the 933 MHz grade's four revisions and is signed off: one clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 0b45f09 (S5, runs/release_third.rst) gave SIGNOFF PASS with the release bars at all seven configurations, every own check passed, and each revision's hand-off agreed with sign-off.
+The first revision serves the core's first stepping, and the second, third and fourth revisions the later steppings with 10 ps of hold uncertainty and a 75 ps transition limit; the second and third are ECOs of the revision before, and the fourth is a respin of the third's top in metal alone, in which `CONTROL` bit 1 becomes `COUNT_FREEZE` and `REVISION` reads 4 (specification, Second revision to Fourth revision).
+Their figures stand in their release records (runs/release_first.rst, runs/release_second.rst, runs/release_third.rst).
 
-S3 signed off the first and second revisions from a clean checkout with the release bars (runs/release_first.rst).
-Release 1.1 covered the first three revisions (S4, runs/release_second.rst, which tables their figures).
-Release 1.2 builds them by the same RTL, patches, constraints and scripts as release 1.1, and every figure of their six reports equals release 1.1's (runs/release_third.rst).
+The 1,066 MHz grade (0.937 ns) is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade).
+**The grade is not signed off.** Its layout G8 met timing at both levels, passed sign-off at the bank and every check at the top but `levels` and `faults`, and passed the grade's own checks, but with pins of the flow's own choice (runs/g1066_signoff.rst).
+With the released pins (G9 to G13, runs/g1066_layout.rst) the bank meets its targets and the top misses setup on the load ports' paths by 13.0 ps after its ECO stage (G13).
+Release 1.3, which adds the grade and signs off nine configurations from a clean checkout, has not run.
 
-**Release 1.2 is signed off.** One clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 0b45f09 (S5, runs/release_third.rst) gave SIGNOFF PASS with the release bars at all seven configurations of the four revisions, every own check of the four revisions passed, and each revision's hand-off, read flat, agreed with sign-off; the run took 5 hours 39 minutes and ended with exit status 0. The fourth revision's first ECO and sign-off, in the working build, are recorded in runs/rev4_first.rst (F1).
+| Target | Limit | 933 MHz, fourth revision (S5) | 1,066 MHz grade, G8 (pins of its own) |
+|---|---|---|---|
+| Clock | 1.071 ns; 0.937 ns | 1.071 ns | 0.937 ns |
+| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | 2.00 |
+| Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load | 5 or 6, checked on every load |
+| `REVISION` (register 12), `CONTROL` bit 1 | 4; 5 | 4, `COUNT_FREEZE` | 5, `COUNT_FREEZE` |
+| Signal pins | the released ones | released | 705 of the bank's 715 and 1,700 of the top's 1,728 moved; released from G9 on; in G13 the top misses setup by 13.0 ps (flow) |
+| Bank setup and hold WNS at sign-off | 0 ps | +54.9 ps, +9.7 ps | +19.9 ps, +12.2 ps |
+| Top setup and hold WNS at sign-off | 0 ps | +18.9 ps, +14.0 ps | +12.0 ps, +15.8 ps |
+| Flat setup and hold across the levels | 0 ps | +10.2 ps, +9.7 ps | +11.0 ps, +12.0 ps |
+| Flat insertion and skew at SS | 595 ps, 100 ps | 494.6 ps, 54.5 ps | 438.9 ps, 35.1 ps |
+| Worst clock-pin slew, flat | 75 ps at SS and FF | 72.2 ps at SS, 55.2 ps at FF | 60.5 ps at SS, 54.0 ps at FF |
+| Worst pin slew at sign-off | 75 ps | bank 70.3 ps, top 72.2 ps | bank 71.2 ps, top 68.5 ps |
+| SLVT cells, each level | at most 25% | 0% | bank 0%, top 8.4% |
+| Hold and spare cells | under 10% of cell area | bank 6.66%, top 4.10% | bank 8.21%, top 6.23% |
+| Spare cells | under 2% of cell area | top 1.60% | bank 1.07%, top 1.49%, every group whole |
+| Standard-cell area | within 10% of the fourth revision's (grade) | bank 2,377 um2, top 6,021 um2 | bank 2,610.7 um2 (+9.8%), top 6,929.6 um2 (+15.1%, missed) |
+| IR drop, bank and top | 1% and 2% | 0.55%, 0.35% | 0.33%, 0.41% |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
+| Mutants caught, top | 85%, and 70% in control | 96.7% and 90% | 96.7% and 90% |
+| Power on the workload | stated | 102.2 mW, top with its banks | bank 21.5 mW, top alone 32.4 mW |
+| Outline, top | the released 534.6 x 267.3 um | 534.6 x 267.3 um | 534.6 x 267.3 um |
+
+The fourth revision's figures come from S5 at commit 0b45f09, its bank's being the third revision's.
+The grade's come from G8's sign-off and own checks in the working build (runs/g1066_signoff.rst).
+
+![The 1,066 MHz grade's top, LVT cells blue and SLVT cells red](runs/l1d_cache_1066.png)
+
+The 1,066 MHz grade's top as laid out in G8, with its LVT cells blue and its SLVT cells red: SLVT lies on the load ports' paths between the west pins and the tag copies, and LVT along the band's edge to the banks and in the east column.
 
 Closed:
-- RTL of both levels at full size, frozen at 6974bc8 with one later change for review item M-2 (a63d5df, runs/rtl_freeze.rst), a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`).
-- The later revisions' RTL and bench changes stand as patches in `eco/rev3/` and `eco/rev4/` that make applies to copies of the sources. The bench expects 0, 0, 3 and 4 at address 12, and checks that `CONTROL` bit 1 reads 0 in the first three revisions. In the fourth it places each of the eleven kinds of counted event one cycle before, in and after the access cycle of the setting and of the clearing write (66 cases), reads the counters twice across traffic while frozen, writes a counter while frozen, releases with 3 and 1, and resets either side while frozen. Planted faults in the third and fourth revisions' sign-offs are caught by the bench.
-- All four revisions routed with GDS and signed off by the sign-off command with the release bars, from one run of `make signoff` (S5).
-- The project's own checks of each revision on the final netlists and parasitics: flat timing in both modes at SS and FF, flat insertion delay and skew, clock-pin slew, SLVT share, hold and ECO cells, moved instances, scan shift through every chain, the four-state reset run, and in the later revisions the reach, contents, drive, area and connections of the spare groups. Each was seen to fail on planted faults (`make check-selftest`, `check-selftest-eco`, `check-selftest-rev3`, `check-selftest-rev4`).
-- The fourth revision's stage holds every new net to a load limit from the SS Liberty before routing and stops on a planted net over it. No cell is added, removed, resized or moved, and the sign-off command's placement, base-layer and clock-tree freezes pass. 81 nets and the masks M1 to M7 and V1 to V6 changed.
-- Hand-off views of each revision from `make handoff`, each read flat at its own corner and compared with sign-off (integration notes, Hand-off views).
-- CI (`make test`) runs the sign-off command's lock, design, bench, coverage and mutant checks of both levels, the bank through global placement with its flow, floorplan and equivalence checks, the early sign-off of both levels, and for the third and fourth revisions the synthesis of the patched top, its lock, design and bench checks and its early sign-off.
+- RTL of both levels at full size (runs/rtl_freeze.rst), a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). The later revisions' and the grade's changes stand as patches (`eco/rev3/`, `eco/rev4/`, `g1066/`) that make applies to copies of the sources, and their benches expect 0, 0, 3, 4 and 5 at address 12.
+- Every revision of the 933 MHz grade signed off with the release bars (S5).
+- The project's own checks on each revision's and the grade's final netlists and parasitics: flat timing in both modes at SS and FF, flat insertion and skew, clock-pin slew, SLVT share, hold, ECO and spare cells, moved instances, scan shift through every chain, the four-state reset run, and the spare groups; each was seen to fail on planted faults (`make check-selftest`, `-eco`, `-rev3`, `-rev4`).
+- The grade's gap study (G0, runs/g1066_gap.rst), its flow with its in-place ECO and leakage recovery stages (runs/g1066_layout.rst), and its floorplan check against the released outlines and pins, seen to fail on a narrower outline and on G8's pins.
+- Hand-off views of each revision of the 933 MHz grade (`make handoff`), each read flat at its own corner and compared with sign-off.
+- CI (`make test`, doc/ci.rst).
 
 Open:
+- The 1,066 MHz grade: with the released pins the top misses setup on the load ports' paths, so neither the grade's sign-off, its hand-off views nor release 1.3 has run on them. Four attempts with the released pins (G10 to G13) have not closed it; the next are useful skew by the tree builder within a skew limit, and then an RTL change with its proof against the fourth revision's RTL (DR-21).
+- G8's top had 6,929.6 um2 of standard cells, 15.1% over the fourth revision's, against a budget of 10%.
+- Running both grades' chains side by side in `make signoff` is not yet timed, nor its peak memory measured.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.
-- DRC is run on sampled 10 um windows, as the sign-off command draws them for ASAP7, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
-- Three mutants of the top and five of the bank survive, for the reasons in runs/mutants_second.rst: top 9 (`rtl/l1d_clock_gate.sv` line 8), 102 and 107 (`rtl/l1d_reg_port.sv` lines 47 and 74), and bank 18, 91, 94, 97 and 104 (`rtl/l1d_bank.sv` lines 115, 83, 91, 311 and 176). The patched RTL of the third and fourth revisions leaves the same survivors.
+- DRC is run on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
+- Three mutants of the top and five of the bank survive (runs/mutants_second.rst); the later revisions' and the grade's RTL leave the same survivors.
 - The interface specification does not give a fill's duration, nor the `FILL_COUNT` and `DISCARD_COUNT` sampling cycles, when a store is in flight, and the sampling cycle for a fill whose victim is clean and valid is not confirmed separately in simulation (interface, Freezing the counters).
-- The first revision's flat hold is +1.4 ps at FF and its top's hold at sign-off +7.1 ps: both pass with little margin.
-- The spare groups' AOI22 and OAI22 exist only at drive 1 and reach 15.5 um within 75 ps at SS. After the fourth revision, 47 of the top's 55 groups are whole, and the farthest port buffer lies 40.1 um from a whole group.
-- The fourth revision changed 13 of the metal and via masks, because the existing nets that gained a load were routed again whole. The comparison of the stage's netlist with the patched netlist by random simulation, which found two shared reset gates, is a development aid; the sign-off command's proof is the check.
-
-The fourth revision's figures come from S5, release 1.2's run at commit 0b45f09, and equal F1's in the working build (runs/rev4_first.rst); its bank's are the third revision's. Where the late change tightens a limit, the later revisions' limit follows a semicolon.
-
-| Target | Limit | Fourth revision (S5) |
-|---|---|---|
-| Load rate on the streaming workload | at least 1.9 a cycle | 2.00 |
-| Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load |
-| `REVISION` (register 12), `CONTROL` bit 1 | 4, `COUNT_FREEZE` | 4, `COUNT_FREEZE` (bench regs and resets runs) |
-| Bank setup and hold WNS | 0 ps (hold uncertainty 10 ps) | +54.9 ps, +9.7 ps (the third revision's bank) |
-| Top setup and hold WNS at sign-off | 0 ps | +18.9 ps, +14.0 ps |
-| Flat setup and hold across the levels | 0 ps | +10.2 ps, +9.7 ps |
-| Flat insertion and skew at SS | 595 ps, 100 ps | 494.6 ps, 54.5 ps (nominal) |
-| Worst clock-pin slew, flat | 75 ps at SS and FF | 72.2 ps at SS, 55.2 ps at FF |
-| Worst pin slew at sign-off, every mode and corner | 75 ps | bank 70.3 ps, top 72.2 ps |
-| New nets' load before routing | under each driver's limit at SS | fullest 9.16 of 9.76 fF (`BUFx2`) |
-| Cells added, removed, resized or moved by the ECO | none | none (3 revision ties gain and 3 lose their connection) |
-| Hold and ECO cells, spares included | under 10% of cell area | bank 6.66%, top 4.10% |
-| Spare cells | under 2% of cell area | top 1.60%, 33 used, 47 of 55 groups whole |
-| SLVT cells, each level | at most 25% | 0% |
-| IR drop, bank and top | 1% and 2% | 0.55%, 0.35% |
-| Coverage, lines and branches | 90% | 100%, 100% |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% and 90% |
-| Top power on the workload | stated | 102.2 mW |
-| Outline, top | 2:1, at most 142,900 um2 | 534.6 x 267.3 um (142,899 um2), unchanged |
-
-![Fourth revision's top, with the used spare cells marked](runs/l1d_cache_rev4.png)
-
-The fourth revision's top (F1, whose layout S5 gave again), with each spare cell that the change uses marked by a green square: the freeze register and its logic beside `LB_ENABLE`'s register at the west end of the register file, the read multiplexer's cells beside the read-data registers, and the trunk of spare buffers to the groups beside the event registers and the reset synchronizer.
+- The first revision's flat hold is +1.4 ps at FF and its top's hold at sign-off +7.1 ps.
+- The spare groups' AOI22 and OAI22 exist only at drive 1 and reach 15.5 um within 75 ps at SS. After the fourth revision, 47 of the top's 55 groups are whole. The fourth revision changed 13 of the metal and via masks, because the existing nets that gained a load were routed again whole (integration notes, Spare connections).
+- The scripts that place the grade's spare groups repeat the third revision's ECO code for them, which is kept as released.
 
 ## Layout of the repository
 
@@ -80,7 +81,7 @@ The fourth revision's top (F1, whose layout S5 gave again), with each spare cell
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst` |
 | `eco/` | the second revision's ECO rounds, the third revision's patches, cone extraction and ECO stage (`eco/rev3/`, `eco/rev3.tcl`), and the fourth revision's patches and metal-only stage (`eco/rev4/`, `eco/rev4.tcl`) |
 | `g1066/` | the 1,066 MHz speed grade's patches of the sources, constraints, flow settings, and its in-place ECO and leakage stages |
-| `signoff/` | sign-off configurations of the four revisions, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the four revisions and of the 1,066 MHz grade, locked limits and the list of open items |
 | `scripts/` | the project's own checks and the CI runner |
 | `doc/` | the specification, interface, micro-architecture, floorplan, review and integration notes |
 | `runs/` | records of the runs that decided something |
@@ -92,8 +93,10 @@ Its steps, their order, their limits on memory and their run time are described 
 
 | Command | What it does | Time on 8 threads |
 |---|---|---|
-| `make signoff` | the four revisions from RTL to GDS, the sign-off command at each of the seven configurations, the own checks of each revision and the hand-off views | from a clean checkout (S5): the seven sign-offs in 4 hours 48 minutes, the own checks 18 minutes more, and the hand-off about 8 minutes a revision; 5 hours 39 minutes in all |
-| `make release` | the sign-off command with the release bars at every configuration of the four revisions, after `make signoff` | about 3 hours (estimate) |
+| `make signoff` | both grades from RTL to GDS, the 933 MHz grade's chain on 8 threads beside the 1,066 MHz grade's on 6, the sign-off command at each of the nine configurations, the own checks of each revision and of the grade, and the hand-off views | the first grade's alone from a clean checkout (S5): 5 hours 39 minutes; both grades together not yet timed |
+| `make release` | the sign-off command with the release bars at every configuration of both grades, after `make signoff` | about 3 hours (estimate) |
+| `make g1066-src`, `make final-l1d_bank_1066`, `make final-l1d_cache_1066` | the grade's patched sources, and each of its levels to its final DEF and GDS | a few minutes each |
+| `make own-checks-g1066`, `make handoff-g1066`, `make gap-study-g1066` | the grade's own checks, its hand-off views, and the gap study of the released layouts at the grade's clock | 5 to 10 minutes each |
 | `make own-checks-eco`, `make own-checks-rev3`, `make own-checks-rev4` | the second, third or fourth revision's own checks | about 5 minutes each |
 | `make rev3-src`, `make synth-rev3`, `make rev4-src`, `make synth-rev4` | the patched copies of the sources for the third and fourth revisions, and their synthesis | about a minute each |
 | `make rev4-l1d_cache` | the fourth revision's metal-only stage on the third revision's top, with its check, final report and GDS | about 5 minutes |

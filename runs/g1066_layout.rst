@@ -1,4 +1,4 @@
-G1 to G13: the 1,066 MHz grade's layouts
+G1 to G15: the 1,066 MHz grade's layouts
 =========================================
 
 The grade's two levels were laid out in the working build, each attempt from the stage that it changed, and judged on the routed layout.
@@ -52,6 +52,12 @@ G1 to G8 let the flow place the pins, and G8's sign-off (runs/g1066_signoff.rst)
    * - G13
      - each pin given the released layer and shape in database units, where the flow's pin command had rounded 651 of the top's pin widths by 1 nm
      - the pins equal the release at both levels and the bank's abstract equals the first grade's; top flow setup -17.2 ps after routing at ``ld0_req_addr[7]`` to ``u_load_ctrl.ld0_req_ready``, -13.0 ps after the ECO stage's 77 swaps, hold -0.7 ps at FF into ``u_tag1.u_ram``; the stage stopped on a net that its repair's hold step left open
+   * - G14
+     - flip-flops whose inputs still missed 25 ps after the SLVT repair, and whose outputs had 45 ps, clocked later through a buffer beside each (154 of them); taken back after the run
+     - top flow setup -30.1 ps after routing at ``ld0_req_addr[9]`` to ``u_load_ctrl.s1_alloc[0]``: the choice made on the estimates after the tree missed the registers that fail after routing
+   * - G15
+     - G13 with the SLVT repair after the tree aiming at +60 ps in place of +30 ps; taken back after the run
+     - 13,911 SLVT cells after the tree's repair against 11,940, and top flow setup -17.3 ps after routing at ``ld0_req_addr`` to ``u_load_ctrl.ld0_req_ready``, as in G13: the stage-1 paths are SLVT already, and hold -8.6 ps at FF into ``u_tag1.u_ram``
 
 Cause and fix
 -------------
@@ -72,7 +78,10 @@ The last 20 ps are mended by the ECO stage (G7, G8), and a 10% slew margin ahead
 With the released pins (G9 on) the load ports' paths are longer than with pins of the flow's own choice, and the top misses by 17 to 45 ps after routing.
 The tag copies' RAMs clocked later (G10) cured the paths into them, whose read paths out had 62 and 73 ps to spare, but the paths from the load address pins to the stage-1 registers of the load pipeline (``s1_alloc``, ``ld1_req_ready``, ``s1_wait``) stayed 20 ps short in SLVT.
 The tree builder spends no useful skew under a skew limit of 0 (G11), which the first grade set so that the port registers stay at the mean arrival from which the budgets count.
-The next attempts are useful skew under a limit that keeps the port registers near the mean, and the ECO stage's own threshold swaps without the repair's hold step; if the stage-1 paths still miss, their RTL changes, with a proof against the fourth revision's RTL.
+Clocking the failing flip-flops later on the estimates after the tree (G14) chose the wrong ones, and more SLVT (G15) gained nothing, since the stage-1 paths are SLVT already.
+The committed settings are G13's.
+The next attempts are useful skew chosen on routed timing, as an ECO on the clock leaves of the few failing stage-1 registers and the tag copies (their outputs had 38 to 148 ps to spare in G13), and the ECO stage's own threshold swaps without the repair's hold step.
+If the stage-1 paths still miss, their RTL changes, with a proof against the fourth revision's RTL (DR-21).
 
 Leakage recovery
 ----------------

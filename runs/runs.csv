@@ -66,3 +66,5 @@ G10,l1d_cache_1066,final-flow,-20.6,-207.6,4.4,,,,hold repaired after the SLVT r
 G11,l1d_cache_1066,eco-flow,-24.0,-267.5,17.1,,,,useful skew of 40 ps asked of the tree builder and ignored under its skew limit of 0; two transition misses
 G12,l1d_cache_1066,eco-flow,-20.7,-137.7,4.4,,,,G10 again: the ECO stage's threshold swaps gained nothing on SLVT paths, and a hold fix in its repair left a net open
 G13,l1d_cache_1066,eco-flow,-13.0,-53.9,-0.7,,,,pins with the released shapes in database units (651 widths had been rounded by 1 nm); -17.2 ps after routing; 77 threshold swaps; a hold fix in the stage's repair left a net open
+G14,l1d_cache_1066,eco-flow,-30.1,-194.9,-2.2,,,,154 flip-flops with input slack under 25 ps and output slack over 45 ps after the tree's repair clocked later through a buffer; worse after routing; taken back
+G15,l1d_cache_1066,eco-flow,-17.3,-196.5,-8.6,,,,SLVT repair after the tree aiming at +60 ps: 13911 SLVT cells; no gain on the stage-1 paths; taken back

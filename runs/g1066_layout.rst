@@ -1,4 +1,4 @@
-G1 to G15: the 1,066 MHz grade's layouts
+G1 to G20: the 1,066 MHz grade's layouts
 =========================================
 
 The grade's two levels were laid out in the working build, each attempt from the stage that it changed, and judged on the routed layout.
@@ -58,6 +58,21 @@ G1 to G8 let the flow place the pins, and G8's sign-off (runs/g1066_signoff.rst)
    * - G15
      - G13 with the SLVT repair after the tree aiming at +60 ps in place of +30 ps; taken back after the run
      - 13,911 SLVT cells after the tree's repair against 11,940, and top flow setup -17.3 ps after routing at ``ld0_req_addr`` to ``u_load_ctrl.ld0_req_ready``, as in G13: the stage-1 paths are SLVT already, and hold -8.6 ps at FF into ``u_tag1.u_ram``
+   * - G16
+     - G13, with the 14 stage-1 registers of the load pipeline that capture the ports' compares (``ld0_req_ready``, ``ld1_req_ready``, ``s1_alloc``, ``s1_wait``) clocked later through a buffer beside each
+     - top flow setup +0.4 ps after routing and +4.9 ps after the ECO stage; hold -4.2 ps at FF into ``u_tag1.u_ram``, and six transition misses: the tag RAMs' delay buffers, which the tool had placed far from the RAMs, drove their clock pins at 158 ps, and two ``evict_data`` outputs read 76 ps
+   * - G17
+     - G16 with two delay buffers at each tag RAM's clock pin and a slew margin of 20%
+     - the buffers still came 88.7 ps late and the misses grew to 31 transitions; setup +7.6 ps, hold -3.2 ps at FF
+   * - G18
+     - G16 with one ``BUFx6f`` for each tag RAM, placed by the tool
+     - 24.5 ps of delay only: setup -11.5 ps after the ECO stage, 11 transition misses
+   * - G19
+     - the stage-1 registers clocked later as in G16, and no delay at the tag RAMs
+     - top flow setup -10.6 ps after routing and -2.2 ps after the ECO stage at ``u_load_ctrl.win_new1`` and ``u_tag0.u_ram``'s address, hold +15.0 ps at FF; 15 ``evict_data`` outputs at 76 to 88 ps, whose ``BUFx4f`` drivers are held from the tree on
+   * - G20
+     - G19 with ``win_new`` among the later-clocked registers, a ``BUFx6f`` at each tag RAM's clock, and every fill and evict output driver made at least ``BUFx6f`` before the tree (543 of them); taken back after the run
+     - one transition miss left, but setup -42.1 ps after the ECO stage, at ``fill_addr`` to ``u_fill_ctrl.stale_offer`` and at ``evict_addr[11]``: the larger drivers crowded the east column
 
 Cause and fix
 -------------
@@ -76,12 +91,13 @@ G6 keeps SLVT for the repair that precedes placement, so that the port logic is 
 The last 20 ps are mended by the ECO stage (G7, G8), and a 10% slew margin ahead of and after routing removed the one transition miss that the stage cannot mend in place.
 
 With the released pins (G9 on) the load ports' paths are longer than with pins of the flow's own choice, and the top misses by 17 to 45 ps after routing.
-The tag copies' RAMs clocked later (G10) cured the paths into them, whose read paths out had 62 and 73 ps to spare, but the paths from the load address pins to the stage-1 registers of the load pipeline (``s1_alloc``, ``ld1_req_ready``, ``s1_wait``) stayed 20 ps short in SLVT.
+The tag copies' RAMs clocked later (G10) appeared to cure the paths into them, whose read paths out had 62 and 73 ps to spare, but the paths from the load address pins to the stage-1 registers of the load pipeline (``s1_alloc``, ``ld1_req_ready``, ``s1_wait``) stayed 20 ps short in SLVT.
 The tree builder spends no useful skew under a skew limit of 0 (G11), which the first grade set so that the port registers stay at the mean arrival from which the budgets count.
 Clocking the failing flip-flops later on the estimates after the tree (G14) chose the wrong ones, and more SLVT (G15) gained nothing, since the stage-1 paths are SLVT already.
-The committed settings are G13's.
-The next attempts are useful skew chosen on routed timing, as an ECO on the clock leaves of the few failing stage-1 registers and the tag copies (their outputs had 38 to 148 ps to spare in G13), and the ECO stage's own threshold swaps without the repair's hold step.
-If the stage-1 paths still miss, their RTL changes, with a proof against the fourth revision's RTL (DR-21).
+In G13 the stage-1 registers that fail after routing had 38 to 148 ps to spare at their outputs, so G16 on clock those registers (``ld0_req_ready``, ``ld1_req_ready``, ``s1_alloc``, ``s1_wait``) through a buffer beside each.
+The tag copies' delayed clocks of G10 to G18 are dropped: the buffers that the tool placed drove the RAMs' clock pins at 158 ps, past the 75 ps limit on clock paths, which the ECO stage had not reached in G10 to G13 because it stopped first, and buffers at the pins or of greater drive gave too little delay or more transition misses.
+The committed settings are G19's: setup -2.2 ps after the ECO stage, hold +15.0 ps at FF, and 15 ``evict_data`` outputs over 75 ps.
+The next attempts are the output drivers of those 15 ports alone, made stronger, and ``win_new`` and the tag copies' address paths; if the stage-1 paths still miss, their RTL changes, with a proof against the fourth revision's RTL (DR-21).
 
 Leakage recovery
 ----------------

@@ -68,3 +68,8 @@ G12,l1d_cache_1066,eco-flow,-20.7,-137.7,4.4,,,,G10 again: the ECO stage's thres
 G13,l1d_cache_1066,eco-flow,-13.0,-53.9,-0.7,,,,pins with the released shapes in database units (651 widths had been rounded by 1 nm); -17.2 ps after routing; 77 threshold swaps; a hold fix in the stage's repair left a net open
 G14,l1d_cache_1066,eco-flow,-30.1,-194.9,-2.2,,,,154 flip-flops with input slack under 25 ps and output slack over 45 ps after the tree's repair clocked later through a buffer; worse after routing; taken back
 G15,l1d_cache_1066,eco-flow,-17.3,-196.5,-8.6,,,,SLVT repair after the tree aiming at +60 ps: 13911 SLVT cells; no gain on the stage-1 paths; taken back
+G16,l1d_cache_1066,eco-flow,4.9,0.0,-4.2,,,,14 stage-1 registers clocked later through a buffer beside each; tag RAM clock pins at 158 ps of transition from tool-placed delay buffers; two evict outputs at 76 ps
+G17,l1d_cache_1066,eco-flow,7.6,0.0,-3.2,,,,two delay buffers at each tag RAM clock pin and a 20% slew margin: 88.7 ps of delay and 31 transition misses
+G18,l1d_cache_1066,eco-flow,-11.5,-15.1,-4.1,,,,one BUFx6f for each tag RAM: 24.5 ps of delay; 11 transition misses
+G19,l1d_cache_1066,eco-flow,-2.2,-3.7,15.0,,,,stage-1 registers clocked later and no delay at the tag RAMs: 15 evict outputs at 76 to 88 ps; the committed settings
+G20,l1d_cache_1066,eco-flow,-42.1,-292.3,11.8,,,,543 fill and evict output drivers made BUFx6f and win_new clocked later: crowded east column; taken back

@@ -1,11 +1,27 @@
-# Useful skew: the tag copies' RAMs take their clock through a delay buffer, because their read
-# paths have time to spare and the load ports' paths into them have none.
-foreach pin $::env(GRADE_DELAYED_CLOCK_PINS) {
-  set before [get_property [get_pins $pin] arrival_max_rise]
-  insert_buffer -buffer_cell $::env(GRADE_CLOCK_DELAY_CELL) -load_pins [get_pins $pin] -buffer_name clk_delay -net_name clk_delay
+# Useful skew: the stage-1 registers that capture the load ports' compares take their clock
+# through a buffer placed beside each, because their inputs have no time to spare and their
+# outputs have.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set skewed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set chosen 0
+  foreach pattern $::env(GRADE_SKEWED_REGISTERS) {
+    if {[string match $pattern $name] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set chosen 1
+    }
+  }
+  if {!$chosen} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(GRADE_SKEW_CELL) -load_pins [get_pins [string map {\\ ""} $name]/CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_skew -net_name clk_skew
+  incr skewed
+}
+if {$skewed} {
   detailed_placement
   estimate_parasitics -placement
-  puts [format "cts_post: %s clocked %.1f ps later" $pin [expr {[get_property [get_pins $pin] arrival_max_rise] - $before}]]
+  puts "cts_post: $skewed stage-1 registers clocked later through a buffer beside each"
 }
 
 # the first grade's repair after the tree

@@ -6,7 +6,7 @@ export GRADE_POST_CTS_TCL = $(PROJECT_DIR)/flow/l1d_cache/clock_gate_tap.tcl
 export GRADE_SLVT_REPAIR = 1
 export GRADE_SLVT_MARGIN = 30
 
-# The tag copies' RAMs are clocked later through an LVT buffer each, 70 ps at SS by the estimate
-# after the tree.
-export GRADE_DELAYED_CLOCK_PINS = u_tag0.u_ram/clk u_tag1.u_ram/clk
-export GRADE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+# The stage-1 registers of the load pipeline that capture the ports' compares are clocked later
+# through an LVT buffer beside each.
+export GRADE_SKEW_CELL = BUFx2_ASAP7_75t_L
+export GRADE_SKEWED_REGISTERS = u_load_ctrl.ld0_req_ready* u_load_ctrl.ld1_req_ready* u_load_ctrl.s1_alloc* u_load_ctrl.s1_wait*

@@ -1,4 +1,4 @@
-G1 to G20: the 1,066 MHz grade's layouts
+G1 to G22: the 1,066 MHz grade's layouts
 =========================================
 
 The grade's two levels were laid out in the working build, each attempt from the stage that it changed, and judged on the routed layout.
@@ -73,6 +73,9 @@ G1 to G8 let the flow place the pins, and G8's sign-off (runs/g1066_signoff.rst)
    * - G20
      - G19 with ``win_new`` among the later-clocked registers, a ``BUFx6f`` at each tag RAM's clock, and every fill and evict output driver made at least ``BUFx6f`` before the tree (543 of them); taken back after the run
      - one transition miss left, but setup -42.1 ps after the ECO stage, at ``fill_addr`` to ``u_fill_ctrl.stale_offer`` and at ``evict_addr[11]``: the larger drivers crowded the east column
+   * - G21, G22
+     - G19, with a fill or evict output's driver made ``BUFx6f`` before the tree where the port read over 55 ps (G21) or 40 ps (G22) on the placement's wires; taken back
+     - no port read over either aim on the placement's wires, so no driver changed and the results were G19's: the misses come from wires that only routing lengthens
 
 Cause and fix
 -------------
@@ -97,7 +100,7 @@ Clocking the failing flip-flops later on the estimates after the tree (G14) chos
 In G13 the stage-1 registers that fail after routing had 38 to 148 ps to spare at their outputs, so G16 on clock those registers (``ld0_req_ready``, ``ld1_req_ready``, ``s1_alloc``, ``s1_wait``) through a buffer beside each.
 The tag copies' delayed clocks of G10 to G18 are dropped: the buffers that the tool placed drove the RAMs' clock pins at 158 ps, past the 75 ps limit on clock paths, which the ECO stage had not reached in G10 to G13 because it stopped first, and buffers at the pins or of greater drive gave too little delay or more transition misses.
 The committed settings are G19's: setup -2.2 ps after the ECO stage, hold +15.0 ps at FF, and 15 ``evict_data`` outputs over 75 ps.
-The next attempts are the output drivers of those 15 ports alone, made stronger, and ``win_new`` and the tag copies' address paths; if the stage-1 paths still miss, their RTL changes, with a proof against the fourth revision's RTL (DR-21).
+The next attempts are the output drivers of those 15 ports, chosen on routed timing and made stronger in an ECO with incremental routing, and ``win_new`` and the tag copies' address paths; if the stage-1 paths still miss, their RTL changes, with a proof against the fourth revision's RTL (DR-21).
 
 Leakage recovery
 ----------------

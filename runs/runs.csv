@@ -73,3 +73,5 @@ G17,l1d_cache_1066,eco-flow,7.6,0.0,-3.2,,,,two delay buffers at each tag RAM cl
 G18,l1d_cache_1066,eco-flow,-11.5,-15.1,-4.1,,,,one BUFx6f for each tag RAM: 24.5 ps of delay; 11 transition misses
 G19,l1d_cache_1066,eco-flow,-2.2,-3.7,15.0,,,,stage-1 registers clocked later and no delay at the tag RAMs: 15 evict outputs at 76 to 88 ps; the committed settings
 G20,l1d_cache_1066,eco-flow,-42.1,-292.3,11.8,,,,543 fill and evict output drivers made BUFx6f and win_new clocked later: crowded east column; taken back
+G21,l1d_cache_1066,eco-flow,-2.2,-3.7,15.0,,,,fill and evict output drivers made BUFx6f where the port read over 55 ps on the placement's wires: none did; G19's results; taken back
+G22,l1d_cache_1066,eco-flow,-2.2,-3.7,15.0,,,,the same with an aim of 40 ps: none; taken back

@@ -16,7 +16,7 @@ Their figures stand in their release records (runs/release_first.rst, runs/relea
 
 The 1,066 MHz grade (0.937 ns) is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade).
 **The grade is not signed off.** Its layout G8 met timing at both levels, passed sign-off at the bank and every check at the top but `levels` and `faults`, and passed the grade's own checks, but with pins of the flow's own choice (runs/g1066_signoff.rst).
-With the released pins (G9 to G20, runs/g1066_layout.rst) the bank meets its targets; the top misses setup on the load ports' paths by 2.2 ps after its ECO stage and 15 of its evict outputs miss the 75 ps transition limit (G19).
+With the released pins (G9 to G22, runs/g1066_layout.rst) the bank meets its targets; the top misses setup on the load ports' paths by 2.2 ps after its ECO stage and 15 of its evict outputs miss the 75 ps transition limit (G19).
 Release 1.3, which adds the grade and signs off nine configurations from a clean checkout, has not run.
 
 | Target | Limit | 933 MHz, fourth revision (S5) | 1,066 MHz grade, G8 (pins of its own) |
@@ -58,7 +58,7 @@ Closed:
 - CI (`make test`, doc/ci.rst).
 
 Open:
-- The 1,066 MHz grade: with the released pins the top misses setup on the load ports' paths, so neither the grade's sign-off, its hand-off views nor release 1.3 has run on them. Eleven attempts with the released pins (G10 to G20) have not closed it; the next are stronger drivers for the 15 evict outputs alone and later clocks for the last stage-1 registers, and then an RTL change with its proof against the fourth revision's RTL (DR-21).
+- The 1,066 MHz grade: with the released pins the top misses setup on the load ports' paths, so neither the grade's sign-off, its hand-off views nor release 1.3 has run on them. Thirteen attempts with the released pins (G10 to G22) have not closed it; the next are stronger drivers for the 15 evict outputs, chosen on routed timing in an ECO with incremental routing, and later clocks for the last stage-1 registers, and then an RTL change with its proof against the fourth revision's RTL (DR-21).
 - G8's top had 6,929.6 um2 of standard cells, 15.1% over the fourth revision's, against a budget of 10%.
 - Running both grades' chains side by side in `make signoff` is not yet timed, nor its peak memory measured.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.

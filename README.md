@@ -63,7 +63,7 @@ Open:
 - Running both grades' chains side by side in `make signoff` is not yet timed, nor its peak memory measured.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.
 - DRC is run on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
-- Three mutants of the top and five of the bank survive (runs/mutants_second.rst); the later revisions' and the grade's RTL leave the same survivors.
+- Three mutants of the top and five of the bank survive (runs/mutants_second.rst); the later revisions' RTL leaves the same survivors, and the grade's sign-off of G8 gave the same shares caught (its survivors were not compared one by one).
 - The interface specification does not give a fill's duration, nor the `FILL_COUNT` and `DISCARD_COUNT` sampling cycles, when a store is in flight, and the sampling cycle for a fill whose victim is clean and valid is not confirmed separately in simulation (interface, Freezing the counters).
 - The first revision's flat hold is +1.4 ps at FF and its top's hold at sign-off +7.1 ps.
 - The spare groups' AOI22 and OAI22 exist only at drive 1 and reach 15.5 um within 75 ps at SS. After the fourth revision, 47 of the top's 55 groups are whole. The fourth revision changed 13 of the metal and via masks, because the existing nets that gained a load were routed again whole (integration notes, Spare connections).

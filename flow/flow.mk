@@ -128,6 +128,9 @@ $(call level_work,$(1))/$(1)_final.def: $(call level_final_done,$(1))
 $(call level_work,$(1))/$(1)_final.gds: $(call level_final_gds_done,$(1))
 	cp $(call level_final,$(1))/6_final.gds $$@
 
+# a top's GDS takes in its bank's
+$(call level_work,$(1))/keys/gds.key: $(call step_inputs_gds,$(1))
+
 # labelled picture of the routed layout, and for the top a small one with outlines alone
 $(call level_work,$(1))/$(1)_final.png: $(call level_work,$(1))/$(1)_final.def $(PROJECT_DIR)/flow/scripts/picture.py
 	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/flow/scripts/picture.py --def $$< --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(macro_lefs_$(1)) \
@@ -172,9 +175,6 @@ FLOW_STEPS := 2_1_floorplan:1_synth 2_2_floorplan_macro:2_1_floorplan 2_3_floorp
   5_1_grt:4_1_cts 5_2_route:5_1_grt 5_3_fillcell:5_2_route 6_1_fill:5_3_fillcell 6_report:6_1_fill gds:6_report
 # $(call flow_chain,LEVEL): every stage of a level, and its views
 flow_chain = $(eval $(call flow_level,$(1)))$(foreach step,$(FLOW_STEPS),$(eval $(call flow_step,$(1),$(firstword $(subst :, ,$(step))),$(lastword $(subst :, ,$(step))))))$(eval $(call views_level,$(1)))
-
-# the top's GDS takes in the bank's
-$(call level_work,l1d_cache)/keys/gds.key: $(FLOW_WORK)/l1d_bank/l1d_bank_final.gds
 
 # A level's abstract and timing views of the routed database, each corner in a session of its
 # own, from constraints without driving cells. The bank's serve the top, the top's the hand-off,

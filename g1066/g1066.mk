@@ -34,6 +34,7 @@ macro_libs_l1d_cache_1066 := $(ASAP7_NLDM)/fakeram_256x128.lib $(ASAP7_NLDM)/fak
 macro_lefs_l1d_cache_1066 := $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(FLOW_WORK)/l1d_bank_1066/views/l1d_bank.lef
 async_inputs_l1d_cache_1066 := $(async_inputs_l1d_cache)
 vts_l1d_cache_1066 := LVT RVT SLVT
+G1066_CELL_LEFS := $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # LVT is the primary threshold voltage, that of the flip-flops, the clock buffers and the ties that
 # the flow adds. Synthesis maps the flip-flops to it.
@@ -113,7 +114,6 @@ endef
 $(foreach level,$(G1066_LEVELS),$(eval $(call routed_stages,$(level))))
 
 $(foreach level,$(G1066_LEVELS),$(call flow_chain,$(level)))
-$(call level_work,l1d_cache_1066)/keys/gds.key: $(FLOW_WORK)/l1d_bank_1066/l1d_bank_1066_final.gds
 
 $(eval $(call equivalence_level,l1d_bank_1066,clk,))
 $(eval $(call equivalence_level,l1d_cache_1066,clk reg_clk,l1d_bank))
@@ -150,7 +150,7 @@ hold-buffers-g1066:
 
 spare-groups-g1066:
 	python3 $(PROJECT_DIR)/scripts/spare_groups.py --used /dev/null l1d_bank=$(G1066_BANK_DEF) l1d_cache=$(G1066_TOP_DEF) \
-	  --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_cache_1066)
+	  --lef $(TECHNOLOGY_LEF) $(G1066_CELL_LEFS) $(macro_lefs_l1d_cache_1066)
 
 scan-shift-g1066:
 	for level in l1d_bank l1d_cache; do \
@@ -162,9 +162,9 @@ floorplan-g1066:
 	python3 $(PROJECT_DIR)/scripts/released_pins.py check --def $(G1066_BANK_DEF) --pins $(G1066_DIR)/flow/l1d_bank/pins.txt
 	python3 $(PROJECT_DIR)/scripts/released_pins.py check --def $(G1066_TOP_DEF) --pins $(G1066_DIR)/flow/l1d_cache/pins.txt
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level l1d_bank_1066 --def $(G1066_BANK_DEF) --config $(config_l1d_bank_1066) \
-	  --lef $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_bank_1066)
+	  --lef $(G1066_CELL_LEFS) $(macro_lefs_l1d_bank_1066)
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level l1d_cache_1066 --def $(G1066_TOP_DEF) --config $(config_l1d_cache_1066) \
-	  --lef $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_cache_1066)
+	  --lef $(G1066_CELL_LEFS) $(macro_lefs_l1d_cache_1066)
 
 own-checks-g1066: flat-timing-g1066 clock-tree-g1066 clock-slew-g1066 slvt-share-g1066 hold-buffers-g1066 spare-groups-g1066 \
   scan-shift-g1066 floorplan-g1066
@@ -172,12 +172,11 @@ own-checks-g1066: flat-timing-g1066 clock-tree-g1066 clock-slew-g1066 slvt-share
 # the grade's routed top with its LVT cells blue and its SLVT cells red
 $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_vt.png: $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_final.def $(PROJECT_DIR)/flow/scripts/picture.py
 	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/flow/scripts/picture.py --def $< --vt --width 1600 --out $@ \
-	  --lef $(TECHNOLOGY_LEF) $(CELL_LEFS) $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lefs_l1d_cache_1066)
+	  --lef $(TECHNOLOGY_LEF) $(G1066_CELL_LEFS) $(macro_lefs_l1d_cache_1066)
 
 .PHONY: picture-vt-g1066
 picture-vt-g1066: $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_vt.png
 
-# continuous integration: the grade's bank through global placement, its checks and its equivalence
 # The floorplan check must fail on the grade's placed bank with faults put in, a narrower outline
 # among them.
 $(FLOW_WORK)/l1d_bank_1066/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank_1066/l1d_bank_1066_3_3_place_gp.def \
@@ -186,6 +185,7 @@ $(FLOW_WORK)/l1d_bank_1066/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank
 	  --lef $(CELL_LEFS) $(macro_lefs_l1d_bank_1066)
 	touch $@
 
+# continuous integration: the grade's bank through global placement, its checks and its equivalence
 .PHONY: ci-flow-g1066
 ci-flow-g1066: checks-l1d_bank_1066 $(FLOW_WORK)/l1d_bank_1066/checks/floorplan_faults.passed equivalence-l1d_bank_1066
 

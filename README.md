@@ -43,7 +43,7 @@ Release 1.3, which adds the grade and signs off nine configurations from a clean
 | Outline, top | the released 534.6 x 267.3 um | 534.6 x 267.3 um | 534.6 x 267.3 um |
 
 The fourth revision's figures come from S5 at commit 0b45f09, its bank's being the third revision's.
-The grade's come from G8's sign-off and own checks in the working build (runs/g1066_signoff.rst).
+The grade's come from G8's sign-off and own checks in the working build, on layouts made with the settings of commit 41a9605 (runs/g1066_signoff.rst); the figures with the released pins come from G19, whose settings are those of commit 34eddfc (runs/g1066_layout.rst).
 
 ![The 1,066 MHz grade's top, LVT cells blue and SLVT cells red](runs/l1d_cache_1066.png)
 
@@ -58,7 +58,7 @@ Closed:
 - CI (`make test`, doc/ci.rst).
 
 Open:
-- The 1,066 MHz grade: with the released pins the top misses setup on the load ports' paths, so neither the grade's sign-off, its hand-off views nor release 1.3 has run on them. Thirteen attempts with the released pins (G10 to G22) have not closed it; the next are stronger drivers for the 15 evict outputs, chosen on routed timing in an ECO with incremental routing, and later clocks for the last stage-1 registers, and then an RTL change with its proof against the fourth revision's RTL (DR-21).
+- The 1,066 MHz grade: with the released pins the top misses setup on the load ports' paths and the transition limit at 15 evict outputs (both listed in `signoff/pending` with their figures), so neither the grade's sign-off, its hand-off views nor release 1.3 has run on them. Thirteen attempts with the released pins (G10 to G22) have not closed it; the next are stronger drivers for the 15 evict outputs, chosen on routed timing in an ECO with incremental routing, and later clocks for the last stage-1 registers, and then an RTL change with its proof against the fourth revision's RTL (DR-21).
 - G8's top had 6,929.6 um2 of standard cells, 15.1% over the fourth revision's, against a budget of 10%.
 - Running both grades' chains side by side in `make signoff` is not yet timed, nor its peak memory measured.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.

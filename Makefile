@@ -20,12 +20,15 @@ test:
 
 # every level of both grades from a clean checkout to GDS, the sign-off command at each, then the
 # project's own checks of each revision and of the 1,066 MHz grade, and their hand-off views
-# The two grades' chains share nothing, so they run side by side, each on its own threads.
+# The two grades' chains share nothing, so they run side by side, each on its own threads; the
+# first grade's bank sign-off of a revision may run beside its top's of the revision before, since
+# neither reads the other. The own checks and hand-offs, each revision in folders of its own, then
+# run two at a time.
 .PHONY: signoff signoff-933 signoff-1066 signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
 .PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3 signoff-l1d_cache_rev4 signoff-l1d_bank_1066 signoff-l1d_cache_1066
 signoff:
 	$(MAKE) -j2 signoff-933 signoff-1066
-	$(MAKE) -k level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 own-checks-g1066 handoff
+	$(MAKE) -k -j2 level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 own-checks-g1066 handoff
 
 signoff-933: signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
 

@@ -74,6 +74,9 @@ $(foreach level,$(G1066_LEVELS),$(eval $(FLOW_WORK)/$(level)/keys/rtl.key: $(G10
 # footprint. Leakage recovery then takes cells with more setup slack than its margin to a higher
 # threshold voltage of the same footprint. The report and GDS follow from the result.
 G1066_ECO_MARGIN := 5
+# registers clocked later stay within this share of the period of the mean arrival (sign-off's
+# limit for registers on the ports' paths is 5%)
+G1066_ECO_PORT_SKEW := 0.048
 G1066_LEAKAGE_MARGIN := 60
 $(foreach level,$(G1066_LEVELS), \
   $(eval final_$(level) := $(call level_work,$(level))/results/asap7/$(level)/leakage) \
@@ -90,13 +93,13 @@ routed_run = ROUTED_SLOW_LIBS='$(call slow_libs,$(1))' ROUTED_FAST_LIBS='$(call 
 define routed_stages
 $(call level_work,$(1))/keys/eco.key: $(call level_work,$(1))/keys/6_report.key FORCE
 	@$$(call content_key,$$@,$$< $(addprefix $(G1066_DIR)/flow/,eco.tcl routed_load.tcl) $(call level_sdc,$(1)) \
-	  $(filter $(FLOW_WORK)/%,$(macro_libs_$(1))),$(G1066_ECO_MARGIN))
+	  $(filter $(FLOW_WORK)/%,$(macro_libs_$(1))),$(G1066_ECO_MARGIN) $(G1066_ECO_PORT_SKEW))
 
 $(call level_work,$(1))/done/eco: $(call level_work,$(1))/keys/eco.key $(call level_work,$(1))/done/6_report
 	rm -rf $(call level_work,$(1))/results/asap7/$(1)/eco
 	mkdir -p $(call level_work,$(1))/results/asap7/$(1)/eco $(call level_work,$(1))/reports
 	$$(call routed_run,$(1),eco,$(call orfs_results,$(1))/6_final.odb,$(call level_work,$(1))/results/asap7/$(1)/eco/6_final.odb,\
-	  ECO_SETUP_MARGIN=$(G1066_ECO_MARGIN))
+	  ECO_SETUP_MARGIN=$(G1066_ECO_MARGIN) ECO_PORT_SKEW=$(G1066_ECO_PORT_SKEW))
 	@mkdir -p $$(dir $$@) && touch $$@
 
 $(call level_work,$(1))/keys/leakage.key: $(call level_work,$(1))/keys/eco.key FORCE

@@ -1,6 +1,6 @@
-# Useful skew: the stage-1 registers that capture the load ports' compares take their clock
-# through a buffer placed beside each, because their inputs have no time to spare and their
-# outputs have.
+# Useful skew: the registers that capture the ports' compares take their clock through
+# GRADE_SKEW_STAGES buffers placed beside each, because their inputs have no time to spare and
+# their outputs have. The ECO stage may later take those buffers to a slower threshold voltage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set skewed 0
@@ -14,14 +14,18 @@ foreach inst [$block getInsts] {
   }
   if {!$chosen} continue
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $::env(GRADE_SKEW_CELL) -load_pins [get_pins [string map {\\ ""} $name]/CLK] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_skew -net_name clk_skew
+  set load [get_pins [string map {\\ ""} $name]/CLK]
+  for {set stage 0} {$stage < $::env(GRADE_SKEW_STAGES)} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $::env(GRADE_SKEW_CELL) -load_pins $load \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_skew -net_name clk_skew]
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+  }
   incr skewed
 }
 if {$skewed} {
   detailed_placement
   estimate_parasitics -placement
-  puts "cts_post: $skewed stage-1 registers clocked later through a buffer beside each"
+  puts "cts_post: $skewed registers clocked later through $::env(GRADE_SKEW_STAGES) buffers beside each"
 }
 
 # the first grade's repair after the tree

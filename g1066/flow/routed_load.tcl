@@ -15,18 +15,24 @@ read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# functional mode on the built tree
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(ROUTED_SDC)
-set_propagated_clock [all_clocks]
-
+# Parasitics extracted afresh, and the constraints in functional mode on the built tree. The
+# constraints are read once, after the first extraction: they launch the ports from the register
+# nearest the tree's mean arrival, and chosen on the placement's estimates (as G19 to G23 did)
+# that was a register 6 to 13 ps earlier at SS than sign-off's choice on the routed wires, so that
+# the stage read setup up to 6 ps better than sign-off did.
 proc extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   foreach corner {slow fast typical} {
     read_spef -corner $corner $spef
+  }
+  if {![info exists ::constraints_read]} {
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    read_sdc $::env(ROUTED_SDC)
+    set_propagated_clock [all_clocks]
+    set ::constraints_read 1
   }
 }
 

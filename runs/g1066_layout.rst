@@ -1,4 +1,4 @@
-G1 to G22: the 1,066 MHz grade's layouts
+G1 to G26: the 1,066 MHz grade's layouts
 =========================================
 
 The grade's two levels were laid out in the working build, each attempt from the stage that it changed, and judged on the routed layout.
@@ -76,6 +76,18 @@ G1 to G8 let the flow place the pins, and G8's sign-off (runs/g1066_signoff.rst)
    * - G21, G22
      - G19, with a fill or evict output's driver made ``BUFx6f`` before the tree where the port read over 55 ps (G21) or 40 ps (G22) on the placement's wires; taken back
      - no port read over either aim on the placement's wires, so no driver changed and the results were G19's: the misses come from wires that only routing lengthens
+   * - G23
+     - G19's layout, with the ECO stage also taking to a faster threshold voltage the held port buffers that start a failing path and the drivers of pins over the transition limit
+     - top flow setup -10.6 ps after routing, +1.5 ps after the ECO stage (99 cells, among them 7 held input buffers on failing paths, and 16 swaps of the drivers of the 15 ``evict_data`` outputs, one driver twice) and +1.3 ps after leakage recovery; hold +14.9 ps at FF; no transition or capacitance miss. Bank: flow setup +11.4 ps, hold +11.5 ps at FF after leakage recovery. Sign-off (runs/g1066_signoff.rst): bank SIGNOFF PASS; top setup -3.8 ps at ``ld0_req_addr[7]`` to ``u_tag0.u_ram/addr_in[0]`` (4 endpoints), no transition miss, and the gate-level runs failed with the third random start
+   * - G24
+     - G23, with the routed stages reading the constraints after the first extraction, an own setup loop in the ECO stage in place of the library's repair, the tag copies' and skewed registers' own clock buffers taken to RVT where that gains setup, and ``win_new`` and ``stale_offer`` among the later-clocked registers
+     - read on the same constraints as sign-off, G23's layout was -16.3 ps before the ECO stage and -8.7 ps after it, at ``u_load_ctrl.win_new1``; G24 started at -37.0 ps after routing and ended at -6.7 ps at ``u_fill_ctrl.stale_offer`` and ``u_load_ctrl.s1_alloc[0]``: one buffer of skew, even in RVT, was too little
+   * - G25
+     - G24 with two buffers of skew beside each later-clocked register
+     - top flow setup -11.5 ps after routing and +4.5 ps after the ECO stage (64 cells on failing paths, 3 held input buffers, 2 output drivers faster; 8 clock buffers slower), +4.2 ps after leakage recovery, hold +13.2 ps at FF, no transition miss; SLVT 7,066 cells after the tree's repair against 11,281 in G24, and 6.4% of the top's cells at the end. Sign-off: bank SIGNOFF PASS; at the top setup and transition passed, but ``clocks`` failed: 5 of 2,292 registers on the ports' paths came more than 5% of the period (46.85 ps) after the mean arrival, the worst ``u_load_ctrl.s1_alloc[0]`` at 61.4 ps, where the ECO stage had taken both of its skew buffers to RVT; the run was stopped after that
+   * - G26
+     - G25's layout; the ECO stage first takes a register's own clock buffers faster until it comes at most 4.8% of the period (45.0 ps) after the mean arrival, measured midway between early and late at each corner over all registers, and its slower swaps keep to that bound; its setup rounds may swap held port buffers and the capturing register, and run up to 40 rounds
+     - top flow setup +5.0 ps after the ECO stage (136 cells faster, 122 of them to SLVT; 11 swaps brought skew buffers within the bound), +4.8 ps after leakage recovery, hold +13.2 ps at FF, no transition miss, SLVT 6.5%. Sign-off (runs/g1066_signoff.rst): bank SIGNOFF PASS; top SIGNOFF OPEN with 29 checks passed and ``gatesim`` open on its pending row (the locked bench's reset check); setup +4.2 ps, hold +12.4 ps, port skew 44.1 ps against 46.85 ps
 
 Cause and fix
 -------------
@@ -99,13 +111,23 @@ The tree builder spends no useful skew under a skew limit of 0 (G11), which the 
 Clocking the failing flip-flops later on the estimates after the tree (G14) chose the wrong ones, and more SLVT (G15) gained nothing, since the stage-1 paths are SLVT already.
 In G13 the stage-1 registers that fail after routing had 38 to 148 ps to spare at their outputs, so G16 on clock those registers (``ld0_req_ready``, ``ld1_req_ready``, ``s1_alloc``, ``s1_wait``) through a buffer beside each.
 The tag copies' delayed clocks of G10 to G18 are dropped: the buffers that the tool placed drove the RAMs' clock pins at 158 ps, past the 75 ps limit on clock paths, which the ECO stage had not reached in G10 to G13 because it stopped first, and buffers at the pins or of greater drive gave too little delay or more transition misses.
-The committed settings are G19's: setup -2.2 ps after the ECO stage, hold +15.0 ps at FF, and 15 ``evict_data`` outputs over 75 ps.
-The next attempts are the output drivers of those 15 ports, chosen on routed timing and made stronger in an ECO with incremental routing, and ``win_new`` and the tag copies' address paths; if the stage-1 paths still miss, their RTL changes, with a proof against the fourth revision's RTL (DR-21).
+G19 missed setup by 2.2 ps after the ECO stage, and 15 ``evict_data`` outputs read 76 to 88 ps.
+Both misses sat behind port buffers that the flow holds (dont_touch) from the tree on, so that repair cannot take out a port's own buffer; the hold also kept the ECO stage's repair from swapping them.
+On the two paths left, ``ld0_req_addr[20]`` to ``u_tag0.u_ram/addr_in[0]`` and ``ld0_req_addr[9]`` to ``u_load_ctrl.win_new1``, every cell after the input buffer was SLVT already, and the input buffer itself (``BUFx2``, LVT, 23 to 26 ps) was the one cell left.
+The five of the 15 outputs that were read one by one hang on 32 to 47 um of routed wire from ``BUFx4f`` and ``BUFx5`` drivers in RVT, placed by the repair ahead of the tree; the same drivers in LVT met 75 ps at 14 ports, and in SLVT at all 15 (read in a scratch session on G19's routed database before the change).
+G23 therefore lets the ECO stage take a held port buffer that starts a failing path, and the driver of any pin over the transition limit, to a faster threshold voltage of the same footprint, in place, with the hold set again afterwards; the result is checked on parasitics extracted afresh, as before.
+G23's sign-off then read setup 5 ps worse than the flow had: the constraints launch the ports from the register nearest the tree's mean arrival, and the routed stages had read them before any parasitics, so that they chose ``u_load_ctrl.s2_hit[0]`` (446.1 ps at SS) where the extracted wires put the mean at ``u_store_queue.array_state[1]`` (452.0 ps; sign-off chose the same register).
+From G24 on, the routed stages read the constraints after the first extraction, and on them G23's layout read -8.7 ps after its ECO stage, as sign-off did within 1 ps on the paths that it named.
+The same change moved the bank's flow setup from +11.5 ps to +21.7 ps, which sign-off's +37.9 ps on G23 bears out.
+G24 replaced the library's repair in the ECO stage, whose hold step had left nets open in G12, G13 and G24's first run, with the stage's own rounds of threshold swaps, and added a pass that takes a failing endpoint's own clock buffers (those that clock it alone, such as a tag copy's RAM's) to a slower threshold voltage while setup gains and hold stays met.
+With ``win_new`` and ``stale_offer`` also clocked later, one skew buffer left them short; two (G25) let the ECO stage close the top at +4.5 ps with fewer SLVT cells.
+Sign-off also holds every register on the ports' paths within 5% of the period of the mean arrival (``clocks``), which G25's slower skew buffers broke; G26 keeps the useful skew under that bound in the ECO stage, at 4.8% of the period by its own measure (the mean over all rising-edge registers of the top, 415.1 ps at SS, where sign-off reported 422.5 ps for G25); sign-off then read the latest such register, ``u_load_ctrl.s1_wait[0]``, 44.1 ps after its mean, within the 46.85 ps allowed but with only 2.7 ps to spare, so the two measures do not agree closely and the stage's bound is no guarantee. The bound was seen to stop the stage when set to 1% of the period (9.4 ps), with ``u_fill_ctrl.stale_offer`` 23.5 ps after the mean and its own clock buffers at their fastest.
+The committed settings are G26's. No RTL change was made (DR-21).
 
 Leakage recovery
 ----------------
 
-On G8, leakage recovery took cells with over 60 ps of setup slack to a higher threshold voltage of the same footprint, in place.
+On G25, leakage recovery took cells with over 60 ps of setup slack to a higher threshold voltage of the same footprint, in place (figures from the stage's log, read on the constraints after extraction).
 
 .. list-table::
    :header-rows: 1
@@ -115,26 +137,27 @@ On G8, leakage recovery took cells with over 60 ps of setup slack to a higher th
      - Bank, before and after
      - Top, before and after
    * - Cells swapped
-     - 3,379 LVT to RVT
-     - 7,075 LVT to RVT, 2,176 SLVT to LVT, 1 SLVT to RVT
+     - 4,356 LVT to RVT
+     - 8,969 LVT to RVT, 1,105 SLVT to LVT
    * - RVT, LVT and SLVT shares
-     - 74.8, 25.2 and 0%; 93.1, 6.9 and 0%
-     - 50.2, 37.6 and 12.2%; 62.4, 29.1 and 8.4%
+     - 66.0, 34.0 and 0%; 89.4, 10.6 and 0%
+     - 50.5, 41.2 and 8.3%; 66.5, 27.1 and 6.4%
    * - Leakage of the standard cells at TT
-     - 12.27 and 4.76 uW
-     - 145.15 and 103.05 uW
+     - 14.40 and 5.62 uW
+     - 108.14 and 76.23 uW
    * - Leakage of the standard cells at SS
-     - 123.90 and 56.54 uW
-     - 1,120.36 and 820.09 uW
+     - 142.80 and 64.29 uW
+     - 890.42 and 634.94 uW
    * - Leakage with the macros at TT
-     - 527.87 and 520.36 uW
-     - 531.85 and 489.75 uW
+     - 530.00 and 521.22 uW
+     - 494.84 and 462.93 uW
    * - Setup at SS (flow)
-     - +12.73 and +13.00 ps
-     - +2.50 and +2.47 ps
+     - +21.71 and +21.51 ps
+     - +4.48 and +4.15 ps
    * - Hold at FF (flow)
-     - +13.74 and +12.99 ps
-     - +20.47 and +21.20 ps
+     - +13.31 and +12.07 ps
+     - +10.84 and +13.21 ps
 
-The top's third round swapped 9,765 cells and took every one back, because the round as a whole broke a check, and the fourth round then took 7,741.
+The top's third round swapped 8,389 cells and took every one back, because the round as a whole broke a check, and the fourth round then took 8,363.
+On G8 the stage had taken the top's standard-cell leakage at TT from 145.15 to 103.05 uW and its SLVT share from 12.2% to 8.4%.
 The leakage at the top counts its standard cells only; each bank's is apart.

@@ -75,3 +75,14 @@ G19,l1d_cache_1066,eco-flow,-2.2,-3.7,15.0,,,,stage-1 registers clocked later an
 G20,l1d_cache_1066,eco-flow,-42.1,-292.3,11.8,,,,543 fill and evict output drivers made BUFx6f and win_new clocked later: crowded east column; taken back
 G21,l1d_cache_1066,eco-flow,-2.2,-3.7,15.0,,,,fill and evict output drivers made BUFx6f where the port read over 55 ps on the placement's wires: none did; G19's results; taken back
 G22,l1d_cache_1066,eco-flow,-2.2,-3.7,15.0,,,,the same with an aim of 40 ps: none; taken back
+G23,l1d_bank_1066,leakage-flow,11.4,0.0,11.5,,,,G19's settings rebuilt from the committed files; no ECO needed; leakage recovery 4307 cells LVT to RVT: cells' TT leakage 14.40 to 5.70 uW
+G23,l1d_cache_1066,leakage-flow,1.3,0.0,14.9,,,,G19's layout; the ECO stage also takes held port buffers on failing paths (7) and the drivers of pins over the transition limit (16 swaps) to a faster Vt: +1.5 ps after it from -10.6 ps; no transition miss; leakage recovery SLVT 14.7% to 13.1%
+G23,l1d_bank_1066,signoff,37.9,0.0,12.1,,0,2615.2,SIGNOFF PASS with 28 checks and --record; IR 0.30%; power 21.6 mW
+G23,l1d_cache_1066,signoff-fail,-3.8,-10.0,,,0,,slack at ld0_req_addr[7] to u_tag0.u_ram/addr_in[0] (4 endpoints): the flow had chosen the ports' reference register before extraction; electrical failed only on its stale pending row; gatesim failed on the locked bench's reset check from the third random start
+G24,l1d_cache_1066,eco-flow,-6.7,-14.2,6.0,,,,constraints read after extraction; own setup rounds; skew by slower own clock buffers; win_new and stale_offer clocked later through one buffer: -37.0 ps after routing
+G25,l1d_cache_1066,leakage-flow,4.2,0.0,13.2,,,,two skew buffers for each later-clocked register: -11.5 ps after routing and +4.5 after the ECO stage; SLVT 6.4%
+G25,l1d_bank_1066,signoff,37.3,0.0,11.9,,0,2615.2,SIGNOFF PASS with 28 checks and --record
+G25,l1d_cache_1066,signoff-fail,,,,,,,clocks failed: 5 of 2292 port registers more than 46.85 ps after the mean arrival (s1_alloc[0] 61.4 ps); slack and electrical passed; gatesim open under its pending row; stopped after gatesim
+G26,l1d_cache_1066,leakage-flow,4.8,0.0,13.2,,,,the ECO stage keeps registers' own clock buffers within 4.8% of the period of the mean arrival: +5.0 ps after it; SLVT 6.5%
+G26,l1d_bank_1066,signoff,37.3,0.0,11.9,,0,2615.2,G25's bank; SIGNOFF PASS with 28 checks and --record; IR 0.30%; power 21.6 mW
+G26,l1d_cache_1066,signoff-open,4.2,0.0,12.4,,0,6907.5,SIGNOFF OPEN with 29 checks passed and --record; gatesim open on its pending row (the synthesized netlist from the first random start); port skew 44.1 ps of 46.85; IR 0.39%; power 118.8 mW with the banks

@@ -27,18 +27,18 @@ l1d_bank_1066,bench_store_rate,0.5
 l1d_bank_1066,bench_store_rate_dirty,0.5
 l1d_bank_1066,bench_workload_end_ns,5935.4
 l1d_bank_1066,bench_workload_start_ns,2187.4
-l1d_bank_1066,cell_area_um2,2610.71
+l1d_bank_1066,cell_area_um2,2615.24
 l1d_bank_1066,core_area_um2,15076.2
 l1d_bank_1066,die_area_um2,15076.2
 l1d_bank_1066,excepted_endpoints,1
 l1d_bank_1066,exceptions,3
-l1d_bank_1066,hold_slack_ns,0.01222
+l1d_bank_1066,hold_slack_ns,0.011933
 l1d_bank_1066,period_ns,0.937
-l1d_bank_1066,power_mw,21.4809
-l1d_bank_1066,setup_slack_ns,0.019941
+l1d_bank_1066,power_mw,21.6435
+l1d_bank_1066,setup_slack_ns,0.037327
 l1d_bank_1066,synth_cells,8772
 l1d_bank_1066,timed_endpoints,13580
-l1d_bank_1066,wire_length_um,165354
+l1d_bank_1066,wire_length_um,177948
 l1d_bank_eco,bench_cycles,4000
 l1d_bank_eco,bench_fill_evict_rate,0.059
 l1d_bank_eco,bench_fill_rate,0.091
@@ -108,19 +108,19 @@ l1d_cache_1066,bench_store_rate,0.5
 l1d_cache_1066,bench_store_rate_dirty,0.5
 l1d_cache_1066,bench_workload_end_ns,5935.4
 l1d_cache_1066,bench_workload_start_ns,2187.4
-l1d_cache_1066,cell_area_um2,6929.6
+l1d_cache_1066,cell_area_um2,6907.54
 l1d_cache_1066,core_area_um2,142899
 l1d_cache_1066,die_area_um2,142899
 l1d_cache_1066,excepted_endpoints,302
 l1d_cache_1066,exceptions,9
-l1d_cache_1066,hold_slack_ns,0.015776
+l1d_cache_1066,hold_slack_ns,0.012405
 l1d_cache_1066,max_delays_ns,0.937
 l1d_cache_1066,period_ns,0.937
-l1d_cache_1066,power_mw,32.4453
-l1d_cache_1066,setup_slack_ns,0.011962
-l1d_cache_1066,synth_cells,19974
+l1d_cache_1066,power_mw,118.762
+l1d_cache_1066,setup_slack_ns,0.004153
+l1d_cache_1066,synth_cells,20086
 l1d_cache_1066,timed_endpoints,20839
-l1d_cache_1066,wire_length_um,942117
+l1d_cache_1066,wire_length_um,916313
 l1d_cache_eco,bench_cycles,4000
 l1d_cache_eco,bench_fill_evict_rate,0.059
 l1d_cache_eco,bench_fill_rate,0.091

@@ -159,7 +159,7 @@ Findings DR-12 to DR-15 come from the review of the plan for the third revision 
    * - DR-21
      - An RTL change made for the grade, such as a copied hit-way register, would be proved by sign-off's equivalence only against the grade's own patched RTL, so a copy that drops a hold term of the original could steer two banks to another way and still pass.
      - serious
-     - Each RTL change of the grade also needs a proof against the fourth revision's RTL. So far the grade has no RTL change besides ``REVISION``'s value; with the released pins the load ports' paths into the stage-1 registers still miss (runs/g1066_layout.rst), so a change may follow, with its proof.
+     - Each RTL change of the grade also needs a proof against the fourth revision's RTL. The grade has no RTL change besides ``REVISION``'s value: with the released pins the load ports' paths into the stage-1 registers were closed in the layout, by clocking those registers later within sign-off's bound on port skew and by threshold swaps in the ECO stage (G26, runs/g1066_layout.rst), so no proof was needed.
      - the grade's RTL patch, which changes one constant, and the locked bench on the grade; the proof of any later change
    * - DR-22
      - A new layout that reads ``REVISION`` 4 breaks the register's definition as the revision of the layout, and 5 could later name two layouts.
@@ -170,5 +170,5 @@ Findings DR-12 to DR-15 come from the review of the plan for the third revision 
      - The bench drives ``clk`` at 1.071 ns unless told otherwise, so the grade's cell switching read per unit of time would come out 12.5% low while only the macros were scaled by frequency.
      - minor
      - Every bench run of the grade takes ``+period_ns=0.937``.
-     - the grade's workload, which runs 4,000 cycles from 2,187.4 ns to 5,935.4 ns, 3,748 ns or 0.937 ns a cycle, and its power figure at sign-off (G9, runs/g1066_signoff.rst)
+     - the grade's workload, which runs 4,000 cycles from 2,187.4 ns to 5,935.4 ns, 3,748 ns or 0.937 ns a cycle, and its power figure at sign-off (118.8 mW for the top with its banks in G26, runs/g1066_signoff.rst)
 

@@ -482,7 +482,7 @@ Different in the grade:
 - SLVT is used on the paths from the load, store and fill ports, which lie between the west ports and the tag copies and in the east column.
 - Each level gets its spare groups before detailed placement, 16 in the bank and 59 at the top, at the third revision's spacing and with its composition, and each ``REVISION`` bit's tie cell keeps a twin of the other polarity beside it.
 - Slew repair at the top aims 10% under the limit ahead of and after global routing.
-- The load pipeline's stage-1 registers that capture the load ports' compares are clocked later than the tree's other sinks, through an LVT buffer beside each, for the load ports' paths into them.
+- The load pipeline's stage-1 registers that capture the load ports' compares, and the fill control's register that captures the fill address compare, are clocked later than the tree's other sinks, through two LVT buffers beside each, for the ports' paths into them; the ECO stage keeps them within 4.8% of the period of the mean arrival.
 - Two stages follow routing and change cells in place, without moving a cell or a wire: the ECO stage and leakage recovery (:doc:`specification`, The 1,066 MHz grade).
 
-With pins of the flow's own choice, the grade's bank held the four RAMs at 55.0% utilization and the top at 49.5%, counting standard cells, taps and macros after detailed routing (G8).
+With the released pins, the grade's bank holds the four RAMs at 55.0% utilization and the top at 49.5%, counting standard cells, taps and macros after detailed routing (G26), as with pins of the flow's own choice (G8).

@@ -193,6 +193,9 @@ The netlists, parasitics and bank are the grade's own, and its constraints are w
 The views' cells are of three threshold voltages, so a reader of its netlist needs the LVT, RVT and SLVT libraries of each corner.
 
 Leakage recovery after routing leaves each level's standard cells mostly RVT, and the grade's leakage differs from the first grade's mainly at the top, where the load ports' paths use SLVT.
+In G26 the standard cells leak 5.62 uW at TT and 64.29 uW at SS in each bank, and 76.23 uW and 634.94 uW at the top (runs/g1066_layout.rst, Leakage recovery).
+Some registers on the load and fill ports' paths are clocked up to 44 ps after the mean arrival from which the port budgets count (runs/g1066_signoff.rst); the budgets hold as stated, since sign-off times those registers with their own clock.
+The grade is not signed off while its gate-level simulation stays open (README), so its views are for integration trials, not for tape-out.
 
 Spare connections
 ~~~~~~~~~~~~~~~~~

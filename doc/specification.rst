@@ -561,9 +561,9 @@ The grade uses the first grade's floorplan, power-grid and clock-trunk scripts, 
 Its pins take the first grade's layers and shapes, from the lists that ``make released-pins`` writes from the first grade's routed DEFs (``scripts/released_pins.py``, ``g1066/flow/released_pins.tcl``).
 LVT is its primary threshold voltage, that of its flip-flops, its clock buffers and the ties that the flow adds, and synthesis and repair use LVT and RVT.
 SLVT is used only where setup needs it: it serves the repair ahead of placement, is taken back to LVT before the clock tree, and comes back only in the setup repair after the tree, which hold repair follows again, and in the ECO stage.
-The stage-1 registers of the load pipeline that capture the load ports' compares take their clock through a buffer beside each after the tree, so that the paths into them gain the time that the paths out of them have to spare.
+The stage-1 registers of the load pipeline that capture the load ports' compares, and the fill control's register that captures the fill address compare, take their clock through two buffers beside each after the tree, so that the paths into them gain the time that the paths out of them have to spare; being on the ports' paths, they must stay within 5% of the period of the mean clock arrival at sign-off.
 Spare groups of the third revision's composition, drive and reach are placed before detailed placement, with gates held dont_touch and flip-flops with their clocks tied, and each ``REVISION`` bit keeps its own tie cell with a twin of the other polarity beside it.
-Two stages then change the routed level in place, each checking setup, hold and transition again on parasitics extracted afresh: the ECO stage (``g1066/flow/eco.tcl``) mends the last setup and transition misses with faster cells of the same footprint, and leakage recovery (``g1066/flow/leakage.tcl``) takes cells with over 60 ps of setup slack to a higher threshold voltage of the same footprint.
+Two stages then change the routed level in place, each checking setup, hold and transition again on parasitics extracted afresh: the ECO stage (``g1066/flow/eco.tcl``) mends the last setup and transition misses with faster cells of the same footprint, takes the clock buffers that serve a single failing endpoint slower, and keeps each later-clocked register within 4.8% of the period of the mean arrival, and leakage recovery (``g1066/flow/leakage.tcl``) takes cells with over 60 ps of setup slack to a higher threshold voltage of the same footprint.
 Neither moves a cell or changes a wire, and the final report and GDS are written from the result.
 
 .. list-table::

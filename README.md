@@ -15,55 +15,56 @@ The first revision serves the core's first stepping, and the second, third and f
 Their figures stand in their release records (runs/release_first.rst, runs/release_second.rst, runs/release_third.rst).
 
 The 1,066 MHz grade (0.937 ns) is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade).
-**The grade is not signed off.** Its layout G8 met timing at both levels, passed sign-off at the bank and every check at the top but `levels` and `faults`, and passed the grade's own checks, but with pins of the flow's own choice (runs/g1066_signoff.rst).
-With the released pins (G9 to G22, runs/g1066_layout.rst) the bank meets its targets; the top misses setup on the load ports' paths by 2.2 ps after its ECO stage and 15 of its evict outputs miss the 75 ps transition limit (G19).
+**The grade is not signed off.** In its layout G26, with the released pins, the bank passed sign-off and the top passed 29 of its checks, met every timing target and passed every own check, but `gatesim` is open (runs/g1066_signoff.rst): the locked bench checks the register port's outputs at the third `reg_clk` edge of a reset, one edge before the reset's two-flop synchronizer lets the register port clear them when that synchronizer starts high, and the synthesized netlist's gate-level runs start so from the first random state. The RTL fails the same way from 1 of 16 random starts; the item stands in `signoff/pending`, and neither the bench nor the RTL was changed for it.
 Release 1.3, which adds the grade and signs off nine configurations from a clean checkout, has not run.
 
-| Target | Limit | 933 MHz, fourth revision (S5) | 1,066 MHz grade, G8 (pins of its own) |
+| Target | Limit | 933 MHz, fourth revision (S5) | 1,066 MHz grade, G26 (released pins) |
 |---|---|---|---|
 | Clock | 1.071 ns; 0.937 ns | 1.071 ns | 0.937 ns |
 | Load rate on the streaming workload | at least 1.9 a cycle | 2.00 | 2.00 |
 | Load-to-use latency | at most 6 cycles | 5 or 6, checked on every load | 5 or 6, checked on every load |
 | `REVISION` (register 12), `CONTROL` bit 1 | 4; 5 | 4, `COUNT_FREEZE` | 5, `COUNT_FREEZE` |
-| Signal pins | the released ones | released | 705 of the bank's 715 and 1,700 of the top's 1,728 moved; released from G9 on; in G19 the top misses setup by 2.2 ps (flow) |
-| Bank setup and hold WNS at sign-off | 0 ps | +54.9 ps, +9.7 ps | +19.9 ps, +12.2 ps |
-| Top setup and hold WNS at sign-off | 0 ps | +18.9 ps, +14.0 ps | +12.0 ps, +15.8 ps |
-| Flat setup and hold across the levels | 0 ps | +10.2 ps, +9.7 ps | +11.0 ps, +12.0 ps |
-| Flat insertion and skew at SS | 595 ps, 100 ps | 494.6 ps, 54.5 ps | 438.9 ps, 35.1 ps |
-| Worst clock-pin slew, flat | 75 ps at SS and FF | 72.2 ps at SS, 55.2 ps at FF | 60.5 ps at SS, 54.0 ps at FF |
-| Worst pin slew at sign-off | 75 ps | bank 70.3 ps, top 72.2 ps | bank 71.2 ps, top 68.5 ps |
-| SLVT cells, each level | at most 25% | 0% | bank 0%, top 8.4% |
-| Hold and spare cells | under 10% of cell area | bank 6.66%, top 4.10% | bank 8.21%, top 6.23% |
-| Spare cells | under 2% of cell area | top 1.60% | bank 1.07%, top 1.49%, every group whole |
-| Standard-cell area | within 10% of the fourth revision's (grade) | bank 2,377 um2, top 6,021 um2 | bank 2,610.7 um2 (+9.8%), top 6,929.6 um2 (+15.1%, missed) |
-| IR drop, bank and top | 1% and 2% | 0.55%, 0.35% | 0.33%, 0.41% |
+| Signal pins | the released ones | released | released: 715 of 715 and 1,728 of 1,728 |
+| Bank setup and hold WNS at sign-off | 0 ps | +54.9 ps, +9.7 ps | +37.3 ps, +11.9 ps |
+| Top setup and hold WNS at sign-off | 0 ps | +18.9 ps, +14.0 ps | +4.2 ps, +12.4 ps |
+| Flat setup and hold across the levels | 0 ps | +10.2 ps, +9.7 ps | +7.5 ps, +9.4 ps |
+| Flat insertion and skew at SS | 595 ps, 100 ps | 494.6 ps, 54.5 ps | 476.8 ps, 76.0 ps |
+| Worst clock-pin slew, flat | 75 ps at SS and FF | 72.2 ps at SS, 55.2 ps at FF | 60.2 ps at SS, 54.3 ps at FF |
+| Worst pin slew at sign-off | 75 ps | bank 70.3 ps, top 72.2 ps | bank 68.0 ps, top 69.8 ps |
+| SLVT cells, each level | at most 25% | 0% | bank 0%, top 6.5% |
+| Hold and spare cells | under 10% of cell area | bank 6.66%, top 4.10% | bank 6.72%, top 6.83% |
+| Spare cells | under 2% of cell area | top 1.60% | bank 1.14%, top 1.32%, every group whole |
+| Standard-cell area | within 10% of the fourth revision's (grade) | bank 2,377 um2, top 6,021 um2 | bank 2,615.2 um2 (+10.02%, missed), top 6,907.5 um2 (+14.7%, missed) |
+| IR drop, bank and top | 1% and 2% | 0.55%, 0.35% | 0.30%, 0.39% |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Mutants caught, top | 85%, and 70% in control | 96.7% and 90% | 96.7% and 90% |
-| Power on the workload | stated | 102.2 mW, top with its banks | bank 21.5 mW, top alone 32.4 mW |
+| Mutants caught, top | 85%, and 70% in control | 96.7% and 90% | 96.7% and 90%, the same three survivors |
+| Power on the workload | stated | 102.2 mW, top with its banks | 118.8 mW, top with its banks |
 | Outline, top | the released 534.6 x 267.3 um | 534.6 x 267.3 um | 534.6 x 267.3 um |
 
 The fourth revision's figures come from S5 at commit 0b45f09, its bank's being the third revision's.
-The grade's come from G8's sign-off and own checks in the working build, on layouts made with the settings of commit 41a9605 (runs/g1066_signoff.rst); the figures with the released pins come from G19, whose settings are those of commit 34eddfc (runs/g1066_layout.rst).
+The grade's come from G26's sign-off and own checks in the working build, on layouts made with the settings of commit d5c7dcc (runs/g1066_signoff.rst, runs/g1066_layout.rst); gate-level simulation is open there, as above.
 
 ![The 1,066 MHz grade's top, LVT cells blue and SLVT cells red](runs/l1d_cache_1066.png)
 
-The 1,066 MHz grade's top as laid out in G8, with its LVT cells blue and its SLVT cells red: SLVT lies on the load ports' paths between the west pins and the tag copies, and LVT along the band's edge to the banks and in the east column.
+The 1,066 MHz grade's top as laid out in G26, with its LVT cells blue and its SLVT cells red (6.5% of its cells): SLVT lies on the load ports' paths between the west pins and the tag copies and above them, LVT along the band's north edge under the banks and at the east pins.
 
 Closed:
 - RTL of both levels at full size (runs/rtl_freeze.rst), a self-checking testbench of twelve runs written from the interface specification, a reference model and two protocol models (`make model`). The later revisions' and the grade's changes stand as patches (`eco/rev3/`, `eco/rev4/`, `g1066/`) that make applies to copies of the sources, and their benches expect 0, 0, 3, 4 and 5 at address 12.
 - Every revision of the 933 MHz grade signed off with the release bars (S5).
 - The project's own checks on each revision's and the grade's final netlists and parasitics: flat timing in both modes at SS and FF, flat insertion and skew, clock-pin slew, SLVT share, hold, ECO and spare cells, moved instances, scan shift through every chain, the four-state reset run, and the spare groups; each was seen to fail on planted faults (`make check-selftest`, `-eco`, `-rev3`, `-rev4`).
 - The grade's gap study (G0, runs/g1066_gap.rst), its flow with its in-place ECO and leakage recovery stages (runs/g1066_layout.rst), and its floorplan check against the released outlines and pins, seen to fail on a narrower outline and on G8's pins.
-- Hand-off views of each revision of the 933 MHz grade (`make handoff`), each read flat at its own corner and compared with sign-off.
+- The grade's bank signed off (G26, SIGNOFF PASS), and its top's every timing, electrical, clock, physical and function check but `gatesim` passed, as did the grade's own checks (runs/g1066_signoff.rst).
+- Hand-off views of each revision of the 933 MHz grade and of the grade's G26 (`make handoff`), each read flat at its own corner and compared with sign-off; for the grade, 11 of 12 readings agree within 2 ps and the twelfth is a bank port budget, as in the earlier revisions.
 - CI (`make test`, doc/ci.rst).
 
 Open:
-- The 1,066 MHz grade: with the released pins the top misses setup on the load ports' paths and the transition limit at 15 evict outputs (both listed in `signoff/pending` with their figures), so neither the grade's sign-off, its hand-off views nor release 1.3 has run on them. Thirteen attempts with the released pins (G10 to G22) have not closed it; the next are stronger drivers for the 15 evict outputs, chosen on routed timing in an ECO with incremental routing, and later clocks for the last stage-1 registers, and then an RTL change with its proof against the fourth revision's RTL (DR-21).
-- G8's top had 6,929.6 um2 of standard cells, 15.1% over the fourth revision's, against a budget of 10%.
-- Running both grades' chains side by side in `make signoff` is not yet timed, nor its peak memory measured.
+- The 1,066 MHz grade's top is not signed off: `gatesim` is open on the locked bench's reset check (`signoff/pending`), which the RTL fails too from some random starts; the same check could fail any revision's gate-level runs from such a start, and the first grade's released netlists passed only from the starts they were given. Release 1.3 has not run.
+- The grade's top meets setup at sign-off by 4.2 ps, and its later-clocked registers sit 44.1 ps after the mean arrival against the 46.85 ps allowed; the ECO stage's own measure of that skew differs from sign-off's.
+- The grade's standard-cell area is over its 10% budget: bank 2,615.2 um2 (+10.02%), top 6,907.5 um2 (+14.7%).
+- Running both grades' chains side by side in `make signoff` is not yet timed; the grade's chain alone took 64 minutes with a peak of 14.9 GB (G26).
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.
 - DRC is run on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
-- Three mutants of the top and five of the bank survive (runs/mutants_second.rst); the later revisions' RTL leaves the same survivors, and the grade's sign-off of G8 gave the same shares caught (its survivors were not compared one by one).
+- Three mutants of the top and five of the bank survive (runs/mutants_second.rst); the later revisions' RTL and the grade's (G26, compared line by line) leave the same survivors.
 - The interface specification does not give a fill's duration, nor the `FILL_COUNT` and `DISCARD_COUNT` sampling cycles, when a store is in flight, and the sampling cycle for a fill whose victim is clean and valid is not confirmed separately in simulation (interface, Freezing the counters).
 - The first revision's flat hold is +1.4 ps at FF and its top's hold at sign-off +7.1 ps.
 - The spare groups' AOI22 and OAI22 exist only at drive 1 and reach 15.5 um within 75 ps at SS. After the fourth revision, 47 of the top's 55 groups are whole. The fourth revision changed 13 of the metal and via masks, because the existing nets that gained a load were routed again whole (integration notes, Spare connections).

@@ -68,6 +68,20 @@ The hand-off views (``make handoff-g1066``, 6 minutes) were written from G26 and
    func   SS     setup  l1d_cache_func_SS.sdc            4.2      37.3       4.2  agrees
    func   FF     hold   l1d_cache_func_FF.sdc           11.6      11.9      12.4  agrees
 
+G26 from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 10b0562 in an empty build folder, with the locked limits beside it, ran ``make signoff-1066`` (the grade's chain as ``make signoff`` runs it, on 6 threads) without ``--record``, so that ``record`` compared every figure with those that G26 wrote to ``runs/signoff.csv``.
+It took 78 minutes from RTL to both verdicts, with a peak resident set of 14.5 GB, and every figure came out equal:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS l1d_bank_1066: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN  gatesim      12 of 24 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF OPEN l1d_cache_1066 (not signed off): 30 passed; open: gatesim; not applicable: frozen, antenna, rebuilt
+
 G25: port skew over the limit
 -----------------------------
 

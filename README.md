@@ -15,7 +15,7 @@ The first revision serves the core's first stepping, and the second, third and f
 Their figures stand in their release records (runs/release_first.rst, runs/release_second.rst, runs/release_third.rst).
 
 The 1,066 MHz grade (0.937 ns) is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade).
-**The grade is not signed off.** In its layout G26, with the released pins, the bank passed sign-off and the top passed 29 of its checks, met every timing target and passed every own check, but `gatesim` is open (runs/g1066_signoff.rst): the locked bench checks the register port's outputs at the third `reg_clk` edge of a reset, one edge before the reset's two-flop synchronizer lets the register port clear them when that synchronizer starts high, and the synthesized netlist's gate-level runs start so from the first random state. The RTL fails the same way from 1 of 16 random starts; the item stands in `signoff/pending`, and neither the bench nor the RTL was changed for it.
+**The grade is not signed off.** In its layout G26, with the released pins, the bank passed sign-off and the top passed 29 of its checks, met every timing target and passed every own check, but `gatesim` is open (runs/g1066_signoff.rst): the locked bench checks the register port's outputs at the third `reg_clk` edge of a reset, one edge before the reset's two-flop synchronizer lets the register port clear them when that synchronizer starts high, and the synthesized netlist's gate-level runs start so from the first random state. The RTL fails the same way from 1 of 16 random starts; the item stands in `signoff/pending`, and neither the bench nor the RTL was changed for it. A clean checkout of commit 10b0562 rebuilt the grade and gave the same figures and verdicts (runs/g1066_signoff.rst).
 Release 1.3, which adds the grade and signs off nine configurations from a clean checkout, has not run.
 
 | Target | Limit | 933 MHz, fourth revision (S5) | 1,066 MHz grade, G26 (released pins) |
@@ -61,7 +61,7 @@ Open:
 - The 1,066 MHz grade's top is not signed off: `gatesim` is open on the locked bench's reset check (`signoff/pending`), which the RTL fails too from some random starts; the same check could fail any revision's gate-level runs from such a start, and the first grade's released netlists passed only from the starts they were given. Release 1.3 has not run.
 - The grade's top meets setup at sign-off by 4.2 ps, and its later-clocked registers sit 44.1 ps after the mean arrival against the 46.85 ps allowed; the ECO stage's own measure of that skew differs from sign-off's.
 - The grade's standard-cell area is over its 10% budget: bank 2,615.2 um2 (+10.02%), top 6,907.5 um2 (+14.7%).
-- Running both grades' chains side by side in `make signoff` is not yet timed; the grade's chain alone took 64 minutes with a peak of 14.9 GB (G26).
+- Running both grades' chains side by side in `make signoff` is not yet timed; the grade's chain alone took 78 minutes from a clean checkout on 6 threads, with a peak of 14.5 GB.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates.
 - DRC is run on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
 - Three mutants of the top and five of the bank survive (runs/mutants_second.rst); the later revisions' RTL and the grade's (G26, compared line by line) leave the same survivors.

@@ -71,8 +71,9 @@ $(foreach level,$(G1066_LEVELS),$(eval $(FLOW_WORK)/$(level)/keys/rtl.key: $(G10
 
 # Two stages change the routed level in place, each with timing checked again on parasitics
 # extracted afresh. The ECO stage mends the last setup and transition misses with cells of the
-# same footprint at another threshold voltage. Leakage recovery then takes cells with more setup slack than its margin to a higher
-# threshold voltage of the same footprint. The report and GDS follow from the result.
+# same footprint at another threshold voltage. Leakage recovery then takes cells with more setup
+# slack than its margin to a higher threshold voltage of the same footprint. The report and GDS
+# follow from the result.
 G1066_ECO_MARGIN := 5
 # registers clocked later stay within this share of the period of the mean arrival (sign-off's
 # limit for registers on the ports' paths is 5%)

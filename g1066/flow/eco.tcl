@@ -1,6 +1,7 @@
 # The last setup and transition misses of the routed level, mended in place: cells on the failing
 # paths, and drivers of pins over the transition limit, go to a faster threshold voltage of the same
-# footprint, SLVT included, so no cell moves and no wire changes. Timing is checked again on parasitics extracted afresh.
+# footprint, SLVT included, so no cell moves and no wire changes. Timing is checked again on
+# parasitics extracted afresh.
 source [file join [file dirname [file normalize [info script]]] routed_load.tcl]
 
 set spef_root [file rootname $::env(ROUTED_ODB_OUT)]
@@ -15,13 +16,20 @@ foreach inst [$block getInsts] {
 }
 
 
-# threshold voltages of the same footprint, one step faster or slower
-proc faster_master {name} {
-  switch -regexp -matchvar m -- $name {
-    {^(.*)_ASAP7_75t_R$} { return "[lindex $m 1]_ASAP7_75t_L" }
-    {^(.*)_ASAP7_75t_L$} { return "[lindex $m 1]_ASAP7_75t_SL" }
+# threshold voltages of the same footprint, one step faster (+1) or slower (-1); empty past the end
+proc step_master {name step} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base vt]} {
+    return ""
   }
-  return ""
+  set order {R L SL}
+  set next [expr {[lsearch -exact $order $vt] + $step}]
+  if {$next < 0 || $next >= [llength $order]} {
+    return ""
+  }
+  return "${base}_ASAP7_75t_[lindex $order $next]"
+}
+proc faster_master {name} {
+  step_master $name 1
 }
 proc swap_faster {inst} {
   set faster [faster_master [[$inst getMaster] getName]]
@@ -116,13 +124,6 @@ set path_swapped [setup_rounds 40]
 # such as a tag copy's RAM or a register with a skew buffer of its own, gets those buffers at a
 # slower threshold voltage, so that its clock comes later. A change stands only where setup gains
 # and hold stays met at SS and FF.
-proc slower_master {name} {
-  switch -regexp -matchvar m -- $name {
-    {^(.*)_ASAP7_75t_SL$} { return "[lindex $m 1]_ASAP7_75t_L" }
-    {^(.*)_ASAP7_75t_L$} { return "[lindex $m 1]_ASAP7_75t_R" }
-  }
-  return ""
-}
 proc own_clock_buffers {pin} {
   set found {}
   while {1} {
@@ -200,7 +201,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   lassign [timing_now] wns tns
   set done {}
   foreach inst $buffers {
-    set slower [slower_master [[$inst getMaster] getName]]
+    set slower [step_master [[$inst getMaster] getName] -1]
     if {$slower eq ""} continue
     lappend done $inst [[$inst getMaster] getName]
     swap_to $inst $slower
@@ -217,9 +218,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   }
 }
 
-# Port buffers are held against removal from the tree on (dont_touch), which also keeps the
-# repair above from swapping them. Those that start a path still under the margin go to a faster
-# threshold voltage here, round by round, while setup gains; their hold is set again afterwards.
+# Port buffers are held against removal from the tree on (dont_touch). Those that start a path
+# still under the margin go to a faster threshold voltage here, round by round, while setup
+# gains; their hold is set again afterwards.
 proc port_buffer {path} {
   set points [get_property $path points]
   if {[llength $points] < 2 || [get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} {
@@ -242,10 +243,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $round_cells]} break
   if {[worst_slack -max -corner slow] <= $worst} {
     foreach inst $round_cells {
-      set name [[$inst getMaster] getName]
-      $inst setDoNotTouch 0
-      replace_cell [get_cells [$inst getName]] [get_lib_cells */[dict get $masters $inst]]
-      $inst setDoNotTouch 1
+      swap_to $inst [dict get $masters $inst]
     }
     break
   }

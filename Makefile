@@ -20,20 +20,36 @@ test:
 
 # every level of both grades from a clean checkout to GDS, the sign-off command at each, then the
 # project's own checks of each revision and of the 1,066 MHz grade, and their hand-off views
-# The two grades' chains share nothing, so they run side by side, each on its own threads; the
-# first grade's bank sign-off of a revision may run beside its top's of the revision before, since
-# neither reads the other. The own checks and hand-offs, each revision in folders of its own, then
-# run two at a time.
+# The two grades' chains share nothing, so they run side by side, each on its own threads. The
+# grade's chain goes on to its own checks and hand-off while the first grade's chain still runs;
+# the first grade's own checks and hand-offs, each revision in folders of its own, then run three
+# at a time. A verdict other than PASS (under --release, any open item)
+# fails its chain, but the other chain, the own checks and the hand-offs still run, and make then
+# ends with an error.
 .PHONY: signoff signoff-933 signoff-1066 signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
 .PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3 signoff-l1d_cache_rev4 signoff-l1d_bank_1066 signoff-l1d_cache_1066
 signoff:
-	$(MAKE) -j2 signoff-933 signoff-1066
-	$(MAKE) -k -j2 level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 own-checks-g1066 handoff
+	status=0; \
+	$(MAKE) -k -j2 signoff-933 signoff-1066 || status=1; \
+	$(MAKE) -k -j3 level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 handoff-rev1 handoff-rev2 handoff-rev3 \
+	  handoff-rev4 || status=1; \
+	exit $$status
 
-signoff-933: signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
+# The first grade's chain runs one step at a time, but for the first bank's sign-off beside the
+# first top's layout, which reads the bank's views alone: a later step reads parasitics that a
+# sign-off writes, and make, running steps side by side, looks for that file before the sign-off
+# that writes it has ended.
+signoff-933:
+	$(MAKE) -j2 signoff-l1d_bank final-l1d_cache
+	$(MAKE) -j1 signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
 
+# the grade's chain, one step at a time on its own threads, then its own checks and hand-off, which
+# run from the best layout even where its sign-off is not PASS
 signoff-1066:
-	$(MAKE) signoff-l1d_cache_1066 FLOW_THREADS=$(G1066_THREADS) SIGNOFF_THREADS=$(G1066_THREADS)
+	status=0; \
+	$(MAKE) -j1 signoff-l1d_cache_1066 FLOW_THREADS=$(G1066_THREADS) SIGNOFF_THREADS=$(G1066_THREADS) || status=1; \
+	$(MAKE) -j1 -k own-checks-g1066 handoff-g1066 CHECK_THREADS=$(G1066_THREADS) || status=1; \
+	exit $$status
 
 signoff-l1d_bank: final-l1d_bank views-l1d_bank
 	signoff run signoff/l1d_bank.toml --out build/signoff/l1d_bank -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)

@@ -35,12 +35,10 @@ signoff:
 	  handoff-rev4 || status=1; \
 	exit $$status
 
-# The first grade's chain runs one step at a time, but for the first bank's sign-off beside the
-# first top's layout, which reads the bank's views alone: a later step reads parasitics that a
-# sign-off writes, and make, running steps side by side, looks for that file before the sign-off
-# that writes it has ended.
+# The first grade's chain runs one step at a time: a later step reads parasitics that a sign-off
+# writes, and make, running steps side by side, looks for that file before the sign-off that
+# writes it has ended.
 signoff-933:
-	$(MAKE) -j2 signoff-l1d_bank final-l1d_cache
 	$(MAKE) -j1 signoff-l1d_cache signoff-l1d_cache_eco signoff-l1d_cache_rev3 signoff-l1d_cache_rev4
 
 # the grade's chain, one step at a time on its own threads, then its own checks and hand-off, which

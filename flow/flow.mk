@@ -52,7 +52,8 @@ typical_libs = $(foreach vt,$(call level_vts,$(1)),$(wildcard $(ASAP7_NLDM)/asap
 content_key = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's goals of one call copy each other's results, so they run one at a time under make -j too.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(call level_config,$(1)) WORK_HOME=$(call level_work,$(1)) \
   PROJECT_DIR=$(PROJECT_DIR) FLOW_WORK=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 CTS_ARGS='$(cts_options_$(1))' $(orfs_settings_$(1))

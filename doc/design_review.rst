@@ -170,5 +170,5 @@ Findings DR-12 to DR-15 come from the review of the plan for the third revision 
      - The bench drives ``clk`` at 1.071 ns unless told otherwise, so the grade's cell switching read per unit of time would come out 12.5% low while only the macros were scaled by frequency.
      - minor
      - Every bench run of the grade takes ``+period_ns=0.937``.
-     - the grade's workload, which runs 4,000 cycles from 2,187.4 ns to 5,935.4 ns, 3,748 ns or 0.937 ns a cycle, and its power figure at sign-off (118.8 mW for the top with its banks in G26, runs/g1066_signoff.rst)
+     - the grade's workload, which runs 4,000 cycles from 2,187.4 ns to 5,935.4 ns, 3,748 ns or 0.937 ns a cycle, and its power figure at sign-off (118.8 mW for the top with its banks in G26 and in release 1.3's run S6, runs/g1066_signoff.rst, runs/release_fourth.rst)
 

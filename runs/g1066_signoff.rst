@@ -3,6 +3,7 @@ Sign-off of the 1,066 MHz grade: G8, G23, G25 and G26
 
 Each run below is ``make signoff-l1d_cache_1066 SIGNOFF_ARGS=--record`` on 8 threads in the working build, which signs off the bank and then the top. No other make touched the build during G26's run or the checks of G25's that ended it; G23's top was still in its last checks (``mutants``, ``drc``) when G24 was laid out in the same build, so those two readings of G23 may have met G24's files.
 G26 is the grade's present state; G23 and G25 are the runs that decided the changes before it (runs/g1066_layout.rst), and G8 the first, with pins of the flow's own choice.
+Release 1.3's run S6 (runs/release_fourth.rst) laid out G26 again from a clean checkout of commit 3cfc684 and signed it off with the release bars: the same final DEFs and every figure equal, the bank at SIGNOFF PASS and the top at SIGNOFF FAIL on ``gatesim`` alone, which the release bars count as failed although it stands in ``signoff/pending``.
 
 G26: the released pins, the bank passed, the top open on one item
 -----------------------------------------------------------------

@@ -86,3 +86,12 @@ G25,l1d_cache_1066,signoff-fail,,,,,,,clocks failed: 5 of 2292 port registers mo
 G26,l1d_cache_1066,leakage-flow,4.8,0.0,13.2,,,,the ECO stage keeps registers' own clock buffers within 4.8% of the period of the mean arrival: +5.0 ps after it; SLVT 6.5%
 G26,l1d_bank_1066,signoff,37.3,0.0,11.9,,0,2615.2,G25's bank; SIGNOFF PASS with 28 checks and --record; IR 0.30%; power 21.6 mW
 G26,l1d_cache_1066,signoff-open,4.2,0.0,12.4,,0,6907.5,SIGNOFF OPEN with 29 checks passed and --record; gatesim open on its pending row (the synthesized netlist from the first random start); port skew 44.1 ps of 46.85; IR 0.39%; power 118.8 mW with the banks
+S6,l1d_bank,signoff-release,74.2,0.0,12.6,0,0,2298.6,make signoff --release from a clean checkout at 3cfc684 (release 1.3); SIGNOFF PASS with 29 checks; all 103 figures but the simulator's time equal S5's
+S6,l1d_cache,signoff-release,22.9,0.0,7.1,,0,5895.6,SIGNOFF PASS with 31 checks; all 111 figures equal S5's
+S6,l1d_bank_eco,signoff-release,54.0,0.0,9.7,0,0,2345.6,SIGNOFF PASS with 30 checks; all 108 figures equal S5's
+S6,l1d_cache_eco,signoff-release,18.9,0.0,14.2,,0,5910.2,SIGNOFF PASS with 32 checks; all 116 figures equal S5's
+S6,l1d_bank_rev3,signoff-release,54.9,0.0,9.7,0,0,2377.1,SIGNOFF PASS with 30 checks; all 108 figures equal S5's
+S6,l1d_cache_rev3,signoff-release,18.8,0.0,14.0,,0,6021.3,SIGNOFF PASS with 32 checks; all 116 figures equal S5's
+S6,l1d_cache_rev4,signoff-release,18.9,0.0,14.0,,0,6021.3,SIGNOFF PASS with 32 checks; all 116 figures equal S5's; final DEF equals the working build's
+S6,l1d_bank_1066,signoff-release,37.3,0.0,11.9,,0,2615.2,SIGNOFF PASS with 29 checks (record passed); all 103 figures equal G26's; final DEF equals G26's
+S6,l1d_cache_1066,signoff-release-fail,4.2,0.0,12.4,,0,6907.5,SIGNOFF FAIL with 30 checks passed: gatesim failed on its pending row (the release bars allow no open item); all 111 figures equal G26's; final DEF equals G26's

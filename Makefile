@@ -23,9 +23,8 @@ test:
 # The two grades' chains share nothing, so they run side by side, each on its own threads. The
 # grade's chain goes on to its own checks and hand-off while the first grade's chain still runs;
 # the first grade's own checks and hand-offs, each revision in folders of its own, then run three
-# at a time. A verdict other than PASS (under --release, any open item)
-# fails its chain, but the other chain, the own checks and the hand-offs still run, and make then
-# ends with an error.
+# at a time. A verdict other than PASS (under --release, any open item) fails its chain, but the
+# other chain, the own checks and the hand-offs still run, and make then ends with an error.
 .PHONY: signoff signoff-933 signoff-1066 signoff-l1d_bank signoff-l1d_cache signoff-l1d_bank_eco signoff-l1d_cache_eco level-checks
 .PHONY: signoff-l1d_bank_rev3 signoff-l1d_cache_rev3 signoff-l1d_cache_rev4 signoff-l1d_bank_1066 signoff-l1d_cache_1066
 signoff:

@@ -366,7 +366,8 @@ always @(posedge reg_clk) begin
       reg_release_time = $realtime;
     reg_rst_low_edges = 0;
   end
-  if (reg_rst_low_edges == 3)
+  // the synchronized reset clears the reg_clk side at the third edge, so its outputs are judged from the fourth
+  if (reg_rst_low_edges == 4)
     reg_checks_on = 1'b1;
 
   if (reg_checks_on) begin

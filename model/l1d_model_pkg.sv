@@ -185,11 +185,14 @@ package l1d_model_pkg;
     bit          fill_busy;
     store_record stores [$];
 
-    // a fill offered while the eviction of its line was taken
+    // A fill offered while the eviction of its line was taken. The mark belongs to the offer, which
+    // the L2 holds through a clk reset, so only the acceptance or a cycle without fill_valid ends it.
     bit          stale_offer;
     bit [33:0]   stale_line;
 
     function new();
+      stale_offer = 1'b0;
+      stale_line = '0;
       reset();
     endfunction
 
@@ -206,8 +209,6 @@ package l1d_model_pkg;
       fill = null;
       fill_busy = 1'b0;
       stores.delete();
-      stale_offer = 1'b0;
-      stale_line = '0;
     endfunction
 
     function int lookup(bit [33:0] line);
@@ -445,6 +446,10 @@ package l1d_model_pkg;
             stores[i].may_miss = 1'b1;
         end
       return f;
+    endfunction
+
+    function void fill_not_offered();
+      stale_offer = 1'b0;
     endfunction
 
     // cycle is the first cycle in which fill_ready is seen high again

@@ -238,6 +238,8 @@ endfunction
 
 function automatic void observe_fill_accept();
   tb_op op = fill_driven;
+  if (!fill_valid)
+    model.fill_not_offered();
   if (!(fill_valid && fill_ready))
     return;
   if (fill_active)

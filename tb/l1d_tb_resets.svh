@@ -331,6 +331,85 @@ task automatic revision_across_reset(bit reg_side, int delay, bit write, int len
   first_register_access(REG_REVISION);
 endtask
 
+// The L2 takes the eviction of V while it offers its own older copy of V, and holds that offer
+// through a clk reset of the minimum length that falls in cycle take + placement. The copy is still
+// older after the reset, so it must be discarded when the cache takes it after the initialization.
+// From placement -3 the take is at the edge where the reset takes effect, and up to 3 the reset takes
+// effect before the fill that evicted V ends, so the copy of V cannot be taken before the reset.
+task automatic stale_fill_across_reset(bit [7:0] set, int placement);
+  bit [39:0] lines [$];
+  bit [127:0] stored;
+  tb_op held;
+  tb_op after;
+  int raised;
+  longint start;
+  longint take;
+  longint effect;
+  fill_set(set, 26'hf_1000, lines);
+  stored = rng.wide128();
+  void'(push_store(lines[0] + 40'h10, 16'hffff, stored, 0, 1'b0, EXPECT_HIT, "store to V"));
+  wait_idle(200);
+
+  // take 3 cycles after the offer, copy of V raised 2 cycles before the take
+  raised = refetch_ops.size();
+  evict_hold_cycles = 3;
+  refetch_on = 1'b1;
+  refetch_lead = 2;
+  start = cycle;
+  void'(push_fill(line_at(set, 26'hf_2000), 0, 1'b0, EXPECT_INSTALL, "fill evicting V"));
+  while (!evict_offered && cycle < start + 200)
+    @(negedge clk);
+  if (!evict_offered) begin
+    fail($sformatf("set %h: V was not offered for eviction", set));
+    quiesce(1000);
+    return;
+  end
+  take = evict_offer_cycle + 3;
+
+  while (cycle < take + placement)
+    @(negedge clk);
+  #(rng.range(1, 500) / 1000.0);
+  assert_rst();
+  effect = take + placement + 3;
+  repeat (4)
+    @(posedge clk);
+  #(rng.range(1, 500) / 1000.0);
+  rst_n = 1'b1;
+  evict_hold_cycles = 0;
+  refetch_on = 1'b0;
+  wait_clk_up(1000);
+  wait_idle(600);
+
+  if (refetch_ops.size() != raised + 1) begin
+    fail($sformatf("set %h: the L2 raised %0d copies of V, not one", set, refetch_ops.size() - raised));
+    return;
+  end
+  held = refetch_ops[$];
+  if (evict_log_line.size() == 0 || evict_log_line[$] != lines[0][39:6] || evict_log_cycle[$] != take)
+    fail($sformatf("set %h: the eviction of V was not taken in cycle %0d", set, take));
+  else if (chunk_of(evict_log_data[$], 1) != stored)
+    fail($sformatf("set %h: the eviction of V carries %h in chunk 1, not the stored %h",
+                   set, chunk_of(evict_log_data[$], 1), stored));
+  if (held.accepted <= effect)
+    fail($sformatf("set %h: the copy of V was accepted in cycle %0d, not after the reset took effect in cycle %0d",
+                   set, held.accepted, effect));
+  $display("  rst_n fell in cycle %0d from the take and took effect in cycle %0d, the copy of V was accepted in cycle %0d",
+           placement, effect - take, held.accepted - take);
+  expect_register(REG_DISCARD, 32'd1);
+  expect_register(REG_FILL, 32'd0);
+  expect_register(REG_STATUS, 32'd3);
+
+  for (int chunk = 0; chunk < 4; chunk++)
+    void'(push_load(chunk % 2, lines[0] + 40'(16 * chunk), 0, 1'b0, EXPECT_MISS, "V after the discard"));
+  wait_idle(100);
+  void'(push_fill(lines[0], 0, 1'b0, EXPECT_INSTALL, "V with the evicted data"));
+  wait_idle(200);
+  after = push_load(1, lines[0] + 40'h10, 0, 1'b0, EXPECT_HIT, "V refilled");
+  wait_idle(100);
+  if (after.result != stored)
+    fail($sformatf("set %h: V refilled returned %h, expected the stored chunk %h", set, after.result, stored));
+endtask
+
 task automatic run_resets();
   bit [31:0] value;
   bit [7:0] set_list [$];
@@ -390,4 +469,9 @@ task automatic run_resets();
   wait_idle(200);
 
   freeze_across_resets();
+
+  $display("TEST fill offered across its line's eviction and held through a clk reset");
+  evict_mode = EVICT_ALWAYS;
+  for (int placement = -3; placement <= 3; placement++)
+    stale_fill_across_reset(8'(8'hc3 + placement), placement);
 endtask

@@ -1,19 +1,123 @@
-task automatic run_workload();
-  bit [39:0] stream [2][$];
-  bit [39:0] targets [$];
-  bit [39:0] everything [$];
+// throughput run
+// Two workloads run one after the other on lines that a cold cache takes in way 0, one line a
+// set, and a store is offered in every fourth cycle and held until it is taken. With their own
+// streams, each port reads its own lines with two loads always waiting. On a shared stream, port 0
+// takes the next chunk and port 1 the one after it in every cycle in which its ready is high, so
+// that a line is read in every other cycle. The stores go to lines of other sets in the same way,
+// so that their writes meet the line reads.
+
+localparam int WORKLOAD_WARMUP = 200;
+localparam int WORKLOAD_WINDOW = 4000;
+// A store is pushed in a cycle and offered from the next edge on, so the window's offers are those
+// of its edges, as are its acceptances, and accepted = offered + (waiting at the start) - (waiting
+// at the end). The store offered in the window's last cycles may still be driven at its end, for a
+// ready that is low for a cycle or two (a full queue), and is taken after the window: that one is
+// allowed. Two or more short means that a store offered four or more cycles before the end was
+// still not taken, so the port fell behind one store in four cycles.
+localparam int WORKLOAD_STORE_ALLOWANCE = 1;
+
+task automatic workload_window(string name, bit shared, bit [39:0] lines0 [$], bit [39:0] lines1 [$],
+                               bit [39:0] targets [$], output real load_rate, output real store_rate,
+                               output realtime start_ns, output realtime end_ns);
   int next_line [2] = '{0, 0};
   int next_chunk [2] = '{0, 0};
   int next_target = 0;
   longint window_start;
   longint window_end;
   longint responses;
-  realtime start_ns;
-  real rate;
-  bit [31:0] reads;
-  longint loads;
+  longint accepted;
+  longint offered = 0;
+  int waiting;
+  int most_waiting = 0;
 
-  // two load streams and the store targets
+  // The window runs from the edge WORKLOAD_WARMUP cycles after the last edge before the call, read
+  // at the next falling edge, when the monitor has counted it, to the edge WORKLOAD_WINDOW cycles
+  // later, and counts what the monitor sees at the edges after its start up to its end. After the
+  // preload, these are the edges that the single run reported. Each step runs half a high phase
+  // after an edge: the monitor has seen the edge's handshakes, and the readies for the next edge,
+  // which come from registers, have settled.
+  @(negedge clk);
+  window_start = cycle + WORKLOAD_WARMUP;
+  window_end = window_start + WORKLOAD_WINDOW;
+  @(posedge clk);
+  #(clk_high_ns / 2.0);
+  while (cycle < window_end) begin
+    if (!shared) begin
+      while (load_waiting[0].size() < 2) begin
+        void'(push_load(0, lines0[next_line[0]] + 40'(16 * next_chunk[0])));
+        next_chunk[0] = (next_chunk[0] + 1) % 4;
+        if (next_chunk[0] == 0)
+          next_line[0] = (next_line[0] + 1) % lines0.size();
+      end
+      while (load_waiting[1].size() < 2) begin
+        void'(push_load(1, lines1[next_line[1]] + 40'(16 * next_chunk[1])));
+        next_chunk[1] = (next_chunk[1] + 1) % 4;
+        if (next_chunk[1] == 0)
+          next_line[1] = (next_line[1] + 1) % lines1.size();
+      end
+    end
+    else
+      for (int p = 0; p < 2; p++)
+        if ((p == 0 ? ld0_req_ready : ld1_req_ready) && load_driven[p] == null && load_waiting[p].size() == 0) begin
+          void'(push_load(p, lines0[next_line[0]] + 40'(16 * next_chunk[0])));
+          next_chunk[0] = (next_chunk[0] + 1) % 4;
+          if (next_chunk[0] == 0)
+            next_line[0] = (next_line[0] + 1) % lines0.size();
+        end
+    if (cycle % 4 == 0) begin
+      void'(push_store(targets[next_target / 4] + 40'(16 * (next_target % 4)), 16'hffff, rng.wide128()));
+      next_target = (next_target + 1) % (4 * targets.size());
+      if (cycle >= window_start)
+        offered++;
+    end
+    @(posedge clk);
+    #(clk_high_ns / 2.0);
+    if (cycle == window_start) begin
+      responses = events[EV_LOAD_RESPONSES];
+      accepted = events[EV_STORE];
+      start_ns = clk_rise_time;
+    end
+    waiting = store_waiting.size() + (store_driven != null ? 1 : 0);
+    if (cycle > window_start && waiting > most_waiting)
+      most_waiting = waiting;
+  end
+  responses = events[EV_LOAD_RESPONSES] - responses;
+  accepted = events[EV_STORE] - accepted;
+  end_ns = clk_rise_time;
+  load_rate = real'(responses) / real'(WORKLOAD_WINDOW);
+  store_rate = real'(accepted) / real'(WORKLOAD_WINDOW);
+  $display("%s: %0d loads in %0d cycles (%.3f a cycle), %0d of %0d stores offered taken (%.3f a cycle), at most %0d stores waiting",
+           name, responses, WORKLOAD_WINDOW, load_rate, accepted, offered, store_rate, most_waiting);
+  if (load_rate < 1.9)
+    fail($sformatf("load rate %.3f on the %s workload is below 1.9", load_rate, name));
+  if (accepted < offered - WORKLOAD_STORE_ALLOWANCE)
+    fail($sformatf("%0d of the %0d stores offered one in four cycles on the %s workload were taken in the window, more than %0d short",
+                   accepted, offered, name, WORKLOAD_STORE_ALLOWANCE));
+  clear_traffic();
+  wait_idle(1000);
+  check_counters();
+endtask
+
+task automatic run_workload();
+  bit [39:0] stream [2][$];
+  bit [39:0] shared [$];
+  bit [39:0] targets [$];
+  bit [39:0] shared_targets [$];
+  bit [39:0] everything [$];
+  real own_load_rate;
+  real own_store_rate;
+  real shared_load_rate;
+  real shared_store_rate;
+  realtime own_start_ns;
+  realtime own_end_ns;
+  realtime shared_start_ns;
+  realtime shared_end_ns;
+  bit [31:0] reads;
+  bit [31:0] own_reads;
+  longint loads;
+  longint own_loads;
+
+  // two load streams and the store targets, one line a set, all in way 0 of the cold cache
   for (int i = 0; i < 64; i++) begin
     stream[0].push_back(line_at(8'(i), 26'h0a_1001));
     stream[1].push_back(line_at(8'(64 + i), 26'h0b_2002));
@@ -23,43 +127,41 @@ task automatic run_workload();
   everything = {stream[0], stream[1], targets};
   preload(everything);
 
-  window_start = cycle + 200;
-  window_end = window_start + 4000;
-  while (cycle < window_end) begin
-    for (int p = 0; p < 2; p++)
-      while (load_waiting[p].size() < 2) begin
-        void'(push_load(p, stream[p][next_line[p]] + 40'(16 * next_chunk[p])));
-        next_chunk[p] = (next_chunk[p] + 1) % 4;
-        if (next_chunk[p] == 0)
-          next_line[p] = (next_line[p] + 1) % 64;
-      end
-    if (cycle % 4 == 0 && store_waiting.size() == 0 && store_driven == null) begin
-      void'(push_store(targets[next_target / 4] + 40'(16 * (next_target % 4)), 16'hffff, rng.wide128()));
-      next_target = (next_target + 1) % (4 * targets.size());
-    end
-    @(posedge clk);
-    if (cycle == window_start) begin
-      responses = events[EV_LOAD_RESPONSES];
-      start_ns = $realtime;
-    end
-  end
-  responses = events[EV_LOAD_RESPONSES] - responses;
-  rate = real'(responses) / real'(window_end - window_start);
-  $display("FIGURE load_rate %.3f", rate);
-  $display("FIGURE cycles %0d", window_end - window_start);
-  $display("FIGURE workload_start_ns %.1f", start_ns);
-  $display("FIGURE workload_end_ns %.1f", $realtime);
-  if (rate < 1.9)
-    fail($sformatf("load rate %.3f on the streaming workload is below 1.9", rate));
-  clear_traffic();
-  wait_idle(1000);
-  check_counters();
+  // own streams: each port its own stream, stores to sets 128 to 159
+  workload_window("own streams", 1'b0, stream[0], stream[1], targets, own_load_rate, own_store_rate,
+                  own_start_ns, own_end_ns);
 
   // a stream needs the arrays for one chunk in four
+  reg_read(REG_LINE_READ, own_reads);
+  own_loads = events[EV_LOAD_RESPONSES] - events_at_reset[EV_LOAD_RESPONSES];
+  if (longint'(own_reads) > own_loads / 4 + 2)
+    fail($sformatf("%0d line reads for %0d streaming loads, more than one for every four", own_reads, own_loads));
+
+  // shared stream: both ports on the 128 lines of sets 0 to 127 in turn, stores to sets 128 to 143
+  shared = {stream[0], stream[1]};
+  for (int i = 0; i < 16; i++)
+    shared_targets.push_back(targets[i]);
+  workload_window("shared stream", 1'b1, shared, shared, shared_targets, shared_load_rate,
+                  shared_store_rate, shared_start_ns, shared_end_ns);
+
+  // each line is read once for its four chunks, as before, counted from the end of the first
   reg_read(REG_LINE_READ, reads);
-  loads = events[EV_LOAD_RESPONSES] - events_at_reset[EV_LOAD_RESPONSES];
-  if (longint'(reads) > loads / 4 + 2)
-    fail($sformatf("%0d line reads for %0d streaming loads, more than one for every four", reads, loads));
+  loads = events[EV_LOAD_RESPONSES] - events_at_reset[EV_LOAD_RESPONSES] - own_loads;
+  if (longint'(reads) - longint'(own_reads) > loads / 4 + 2)
+    fail($sformatf("%0d line reads for %0d loads on the shared stream, more than one for every four",
+                   longint'(reads) - longint'(own_reads), loads));
+
+  // The sign-off reads load_rate as its goal: the lower of the two, as is workload_store_rate. The window's start and end are
+  // those of the first workload (own streams), as they were before the second was added.
+  $display("FIGURE load_rate_own_streams %.3f", own_load_rate);
+  $display("FIGURE load_rate_shared_stream %.3f", shared_load_rate);
+  $display("FIGURE store_rate_own_streams %.3f", own_store_rate);
+  $display("FIGURE store_rate_shared_stream %.3f", shared_store_rate);
+  $display("FIGURE load_rate %.3f", own_load_rate < shared_load_rate ? own_load_rate : shared_load_rate);
+  $display("FIGURE workload_store_rate %.3f", own_store_rate < shared_store_rate ? own_store_rate : shared_store_rate);
+  $display("FIGURE cycles %0d", WORKLOAD_WINDOW);
+  $display("FIGURE workload_start_ns %.1f", own_start_ns);
+  $display("FIGURE workload_end_ns %.1f", own_end_ns);
 endtask
 
 // a small pool of lines, so that sets overflow and requests meet

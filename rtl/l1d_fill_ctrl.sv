@@ -149,13 +149,15 @@ module l1d_fill_ctrl (
   end
 
   // A fill that is offered while the L2 takes the eviction of its line was read before that
-  // eviction, so it carries the older copy. It is marked here and discarded once it is taken.
+  // eviction, so it carries the older copy. It is marked here and discarded once it is taken. The
+  // mark lasts as long as the offer, which a reset of the clk side does not end, so the reset does
+  // not clear it: the offer ends at its acceptance or when fill_valid falls.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_valid) begin
       stale_offer <= 1'b0;
     end else if (accept) begin
       stale_offer <= 1'b0;
-    end else if (evict_valid & evict_ready & fill_valid & (fill_addr[39:6] == evict_line_out[39:6])) begin
+    end else if (evict_valid & evict_ready & (fill_addr[39:6] == evict_line_out[39:6])) begin
       stale_offer <= 1'b1;
     end
   end

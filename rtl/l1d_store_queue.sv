@@ -118,11 +118,16 @@ module l1d_store_queue (
   logic [1:0]   clear_next;
   logic [1:0]   collide_next;
   logic [3:0]   chunk_next;
+  logic [3:0]   chunk_kept_next;
   logic [3:0]   first_way_en;
   logic [7:0]   bank_clear;
   logic [7:0]   bank_collide;
   logic [1:0]   command_clear;
   logic [1:0]   command_collide;
+  logic [7:0]   set_clear;
+  logic [7:0]   set_kept;
+  logic [1:0]   way_clear;
+  logic [1:0]   way_kept;
 
   // queue
   assign accept = st_req_valid & st_req_ready;
@@ -254,7 +259,9 @@ module l1d_store_queue (
   // array access: read, then merge and write in the next cycle
   // The command for the banks is prepared a cycle ahead for both outcomes of the collision check,
   // which is the only late choice. The oldest entry that is not yet written is the first; the next
-  // entry may start its read in the cycle in which the first writes.
+  // entry may start its read in the cycle in which the first writes. A write that meets a line read
+  // writes the kept chunk in the next cycle, which a line stream leaves free, so that outcome has
+  // the first entry's set and way, while the other has those of the entry that starts its read.
   assign collision = |((rd_way_en | evict_way_en) & first_way_en);
   assign reading = array_state == ARRAY_READ;
   assign writing = array_state == ARRAY_WRITE;
@@ -267,7 +274,11 @@ module l1d_store_queue (
     assign bank_cmd[2 * b +: 2] = collision ? bank_collide[2 * b +: 2] : bank_clear[2 * b +: 2];
   end
 
-  // a write that meets a higher-priority access waits a cycle and then writes the kept chunk
+  assign bank_set = collision ? set_kept : set_clear;
+  assign bank_way = collision ? way_kept : way_clear;
+
+  // A write that meets a higher-priority access writes the kept chunk in the next cycle. Where the
+  // kept write is not allowed then, it waits and writes it later.
   always_comb begin
     if (command == CMD_READ) begin
       array_next = ARRAY_READ;
@@ -304,7 +315,7 @@ module l1d_store_queue (
       end
       ARRAY_WRITE: begin
         clear_next = read_second_next ? CMD_READ : CMD_NONE;
-        collide_next = CMD_NONE;
+        collide_next = write_allowed_next ? CMD_KEPT : CMD_NONE;
       end
       default: begin
         clear_next = write_allowed_next ? CMD_KEPT : CMD_NONE;
@@ -314,6 +325,7 @@ module l1d_store_queue (
   end
 
   assign chunk_next = 4'b0001 << entry_addr[command_index_next][1:0];
+  assign chunk_kept_next = 4'b0001 << entry_addr[first_next][1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,15 +344,17 @@ module l1d_store_queue (
       command_collide <= collide_next;
       for (int b = 0; b < 4; b++) begin
         bank_clear[2 * b +: 2] <= chunk_next[b] ? clear_next : CMD_NONE;
-        bank_collide[2 * b +: 2] <= chunk_next[b] ? collide_next : CMD_NONE;
+        bank_collide[2 * b +: 2] <= chunk_kept_next[b] ? collide_next : CMD_NONE;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     first_way_en <= 4'b0001 << entry_way[first_next];
-    bank_set <= entry_addr[command_index_next][9:2];
-    bank_way <= entry_way[command_index_next];
+    set_clear <= entry_addr[command_index_next][9:2];
+    way_clear <= entry_way[command_index_next];
+    set_kept <= entry_addr[first_next][9:2];
+    way_kept <= entry_way[first_next];
     bank_data <= entry_data[command_index_next];
     bank_be <= entry_be[command_index_next];
   end

@@ -109,7 +109,7 @@ Findings DR-12 to DR-15 come from the review of the plan for the third revision 
    * - M-2
      - A stream of fills leaves no free tag copy in the gap cycles between them, and port 1's lookup drop always lands inside a fill, so a store's lookup waits for as long as fills keep arriving.
      - minor
-     - Cycles in which a fill of its set holds the store back count towards the lookup limit, and once the limit is reached the fill port stays closed until the store has looked up. The lookup then comes within 81 cycles, and the store responds within 61 cycles of the later of its acceptance and the previous store's response (:doc:`microarchitecture`, Store queue; :doc:`interface`, Stores).
+     - Cycles in which a fill of its set holds the store back count towards the lookup limit, and once the limit is reached the fill port stays closed until the store has looked up. The lookup then comes within 60 cycles, and the store responds within 61 cycles of the later of its acceptance and the previous store's response (:doc:`microarchitecture`, Store queue; :doc:`interface`, Stores).
      - pipeline model (lookup bound); bench assertion of the store response bound; case ``store_lookup_fill_stream``
    * - DR-12
      - A metal-only fix cuts the net into ``clk_rdata[1:0]`` and runs it to a spare group 30 um away and back. The spare's output with 30 um of wire and one D pin (5.7 fF) reads 85 to 93 ps at SS for INV, NAND2, NOR2, XOR2 and AOI22 of drive 1, over the 75 ps limit, and a metal-only change can neither resize the driver nor add a buffer.

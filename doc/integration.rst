@@ -17,7 +17,7 @@ Clocks and resets
 -----------------
 
 ``clk`` must arrive with the core's clock, since the port budgets count from the mean clock arrival at the block's registers.
-``reg_clk`` is asynchronous to ``clk`` and runs at 100 MHz or less.
+``reg_clk`` is asynchronous to ``clk``, runs at 100 MHz or less, and may stop at any time. An access then waits for it.
 Both resets are asynchronous inputs and are synchronized inside.
 Each must be held low for at least the minimum length given in :doc:`interface` (Resets).
 After ``rst_n`` rises, the block needs about 260 ``clk`` cycles to clear its tags before any ready output rises.

@@ -210,7 +210,7 @@ Fills and evictions
 
 A fill is accepted in the cycle in which ``fill_valid`` and ``fill_ready`` are both high.
 In any cycle, at most one of ``st_req_ready`` and ``fill_ready`` is high.
-``fill_ready`` rises in the cycle after a fill ends, and otherwise only for a fill that was offered and not taken in the cycle before, so a new fill is accepted at the earliest in the second cycle of its offer. The L2 must therefore raise ``fill_valid`` without waiting for ``fill_ready``, and hold it with ``fill_addr`` and ``fill_data`` until the fill is taken.
+``fill_ready`` rises in the cycle after a fill ends, and otherwise only for a fill that was offered and not taken in the cycle before, so a fill offered while no fill ends is accepted at the earliest in the second cycle of its offer. The L2 must therefore raise ``fill_valid`` without waiting for ``fill_ready``, and hold it with ``fill_addr`` and ``fill_data`` until the fill is taken.
 While a fill waits and the store queue has room, the two ports take turns: each is high in every other cycle.
 Only one fill is in progress at a time, and ``fill_ready`` stays low from acceptance until the fill ends.
 
@@ -230,7 +230,7 @@ A fill does not wait for the eviction of an earlier fill, because there is none:
 
 The L2 must take an eviction without waiting for a fill, since the fill that made it cannot end before it.
 The L2 reads a fill's data when it raises ``fill_valid``, so a fill offered after the L2 has taken the eviction of its line carries the evicted data.
-A fill that is still being offered in the cycle in which the L2 takes the eviction of the same line carries an older copy: it is discarded when it is taken, counted and flagged as a fill of a present line is, and nothing is written.
+A fill that is still being offered in the cycle in which the L2 takes the eviction of the same line carries an older copy: it is discarded when it is taken, also after a reset of the ``clk`` side, counted and flagged as a fill of a present line is, and nothing is written.
 
 Ordering where requests meet
 ----------------------------
@@ -270,7 +270,7 @@ Ordering where requests meet
    * - A store, and a stream of fills to its set
      - The store looks up between two fills, and responds within the bound given under Stores. Whether it hits depends on whether a fill of the stream replaces its line first, and is free.
    * - Register writes and the counters in one cycle
-     - The write wins: the counter takes the written value.
+     - A counter write in access cycle W wins over the event sampled in cycle W-1, which is lost. Events sampled from W on are counted on top of the written value.
    * - A register access during a ``clk`` reset
      - See Resets.
 
@@ -383,6 +383,7 @@ Freezing the counters
 
 In the fourth revision, ``CONTROL.COUNT_FREEZE`` holds the ten counters at addresses 2 to 11, so that software can read them as one sample.
 Each event reaches the register file as a strobe, and it is counted only if ``COUNT_FREEZE`` is 0 in the cycle in which its strobe arrives, the event's sampling cycle.
+A counter shows an event from the second cycle after its sampling cycle, so a read returns the events sampled up to two cycles before its access cycle.
 ``COUNT_FREEZE`` takes a written value from the cycle after the write's access cycle.
 So an event whose sampling cycle is the access cycle of the write that sets the bit is counted, and one whose sampling cycle is the access cycle of the write that clears it is not.
 A write to a counter still sets it while the counters are frozen.
@@ -445,16 +446,18 @@ Each side has its own active-low reset, taken in through a two-flop synchronizer
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Clears the load pipelines, line buffers, store queue, fill and evict state, counters and ``CONTROL``. After ``rst_n`` rises, the tags and the replacement and dirty bits of all 256 sets are cleared in 256 cycles. All ready outputs are low from the third cycle after ``rst_n`` falls (the synchronizer's delay) until that initialization ends, and ``STATUS.INIT_DONE`` is then set. Loads, stores and fills that were in flight are dropped without a response. An eviction that was offered is withdrawn.
+     - Clears the load pipelines, line buffers, store queue, fill and evict state, counters and ``CONTROL``. After ``rst_n`` rises, the tags and the replacement and dirty bits of all 256 sets are cleared in 256 cycles. All ready outputs are low from the third cycle after ``rst_n`` falls (the synchronizer's delay) until that initialization ends, and ``STATUS.INIT_DONE`` is then set. Loads, stores and fills that were in flight are dropped without a response. Responses due in the first two cycles after ``rst_n`` falls still come, and none after. An eviction that was offered is withdrawn.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - Clears the register port's ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` go low. The ``clk`` side is not reset. An access that was in progress is dropped: a write may or may not take effect. A new request is taken once the ``clk`` side has ended the old handshake, which it does within a few ``clk`` cycles.
+     - Clears the register port's ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` are low from the third ``reg_clk`` cycle after ``reg_rst_n`` falls. The ``clk`` side is not reset. An access that was in progress is dropped: a write may or may not take effect. A new request is taken once the ``clk`` side has ended the old handshake, which it does within a few ``clk`` cycles. A request that the core keeps high through the reset is taken again after it, so a write can be made twice.
    * - both
      - 4 ``reg_clk`` cycles
      - Both of the above.
 
 The reset inputs may be asserted at any time, in any phase of any transfer.
-A reset of either side never shortens a high ``reg_ack``, and ``reg_ack`` does not rise for an access that the ``clk`` side performs after its reset has begun. Because the ``clk`` side's state reaches ``reg_clk`` through a synchronizer, ``reg_ack`` can still rise up to three ``reg_clk`` cycles after ``rst_n`` falls, for an access performed before the reset.
+A reset of the ``clk`` side never shortens a high ``reg_ack``.
+``reg_ack`` does not rise during a ``clk`` reset or the initialization that follows it, except up to three ``reg_clk`` cycles after ``rst_n`` falls, for an access performed before the reset.
+A request raised during the reset or the initialization is performed when the initialization ends.
 A register access whose request is pending when a ``clk`` reset begins is completed in one of two ways, and which is free: with the values from before the reset (the access was performed before the reset reached it), or after the initialization ends, with the reset values.
 A write that was performed before a ``clk`` reset is cleared by that reset.
 

@@ -118,7 +118,7 @@ Lookup bound
         - Three older stores
       * - cycle in which the blocking fill ends its wait
         - 8
-        - 54
+        - 33
       * - cycles from there to the fill's tag write
         - 25
         - 25
@@ -127,13 +127,13 @@ Lookup bound
         - 2
       * - lookup at the latest in cycle
         - 35
-        - 81
+        - 60
 
    Port 1's drop is decided in every cycle from cycle 7 in which no fill of the set holds the entry back, and a fill holds it back only from the second cycle after its acceptance.
    A fill accepted in cycle 7 or 8 therefore comes too late, and the closed port lets no later one in, so only a fill of the set accepted by cycle 6 can block the lookup.
    That fill ends its wait in cycle 8 at the earliest, and not before the older looked-up stores of its set have left the queue.
-   A store at the arrays takes at most 16 cycles while it stays below eight failed tries (a read, seven failed writes each followed by a cycle with the kept chunk, and the write), and at most 20 once the load ports are held, after which the next store meets no line read.
-   Three older stores, the first reading in cycle 1, take at most 16, 16 and 20 cycles, so the last leaves the queue in cycle 53.
+   A store at the arrays takes at most 9 cycles while it stays below eight failed tries (a read, seven failed writes each tried again in the next cycle, and the write), and at most 13 once the load ports are held (three more failed tries from loads accepted before the hold), after which the next store meets no line read.
+   Three older stores, the first reading in cycle 1, take at most 9, 9 and 13 cycles, so the last leaves the queue in cycle 32.
    From the end of its wait the fill needs four cycles to read its tags, compare and issue the evict read, twelve for the evict read (eight failed tries, three more from loads accepted before the hold, and the read), four to load and hand over the victim, and five for the window and the write.
    Port 1's drop is decided in the cycle after the tag write and frees copy 1 in the next.
 
@@ -142,8 +142,10 @@ Array access
    A miss responds at once.
    A hit sends a read command for its chunk (bank ``addr[5:4]``, its way and set) to the bank.
    In the next cycle the bank merges the enabled bytes into the read data and writes the chunk back, and keeps the merged chunk in a register.
-   A read that collides with a line read, a fill write or an evict read on the same macro is retried. A write that collides waits a cycle and then writes the kept chunk.
+   A read that collides with a line read, a fill write or an evict read on the same macro is retried in the next cycle.
+   A write that collides writes the kept chunk in the next cycle, which a line stream leaves free, or later if a fill's use of the 256x32 and the tags withholds it then.
    The command is prepared a cycle ahead, with the entry's set, way, data and byte enables in registers and a command for each outcome of the collision check, so that the banks get registers and one choice.
+   The outcome of a write's collision has its own copy of the set and way, those of the entry being written, because the other outcome may start the next entry's read.
    After eight failed tries both load ports are held until the write is done.
    In the cycle of the write the matching buffer entries are invalidated, and the 256x32 word of the set is read.
    In the next cycle, if the way's dirty bit was clear, the word is written back with it set.

@@ -93,7 +93,7 @@ The pipeline model is run in three sizes, which ``make model`` derives from the 
 The lookup bound of each size is the least that holds: one cycle less fails with a counterexample.
 It is made of the same parts as the design's bound (:doc:`microarchitecture`, Store queue). Once the store has waited the lookup limit the fill port is closed, so one fill of its set at most holds it back. That fill first waits for the older looked-up stores of its set, each of which reaches the arrays within its try limit, then reads its tags, reads its victim within its try limit and writes. The store then looks up after port 1's next drop.
 In the ``pipeline`` size the counterexample to a bound of 18 has one older store that keeps the fill waiting for 6 cycles, the fill's 12 cycles from its tag read to its write, and 2 more cycles to the drop. One of these 20 cycles is an offer that the L2 holds off, which is not counted.
-The design has up to three older stores, a limit of eight tries and its own cycle timing, which make the parts 54, 25 and 2 cycles (81 in all, or 35 without an older store).
+The design has up to three older stores, a limit of eight tries and its own cycle timing, which make the parts 33, 25 and 2 cycles (60 in all, or 35 without an older store).
 
 .. list-table:: Sizes of the pipeline model
    :header-rows: 1

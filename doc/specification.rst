@@ -128,6 +128,9 @@ Timing targets
    * - Throughput
      - at least 1.9 loads a cycle on the line-streaming workload with one store every four cycles
 
+The line-streaming workload reads consecutive 16-byte chunks of consecutive lines, two a cycle, whether both ports share one stream or each port has its own, and offers a 16-byte store in every fourth cycle, to the streamed lines or to others, in any way.
+The stores must be taken at that rate.
+
 Port budgets count from the mean clock arrival at the registers.
 The budgets at the bank boundary are derived in :doc:`floorplan`.
 

@@ -394,15 +394,15 @@ It connects spare cells in these groups of connections.
    * - Function
      - Connections
    * - Freeze register
-     - The spare flip-flop of group 45, beside ``LB_ENABLE``'s register, takes that register's clock leaf net, scan enable and scan input, and ``LB_ENABLE``'s register takes its output as scan input, so it joins the chain just ahead of it. Its QN drives only that scan input and one spare buffer of its own group, which carries the other loads.
+     - The spare flip-flop of group 55, the group nearest to ``LB_ENABLE``'s register, takes that register's clock leaf net, scan enable and scan input, and ``LB_ENABLE``'s register takes its output as scan input, so it joins the chain just ahead of it. Its QN drives only that scan input and one spare buffer of its own group, which carries the other loads.
    * - Next state
      - A NOR2 decodes a write to ``CONTROL`` from the read multiplexer's address-pair decode and the register file's write decode, a NAND2 adds the reset, and an OAI22 with an inverter chooses between bit 1 of the write data and the held value. A NOR2 with a reset net gives D.
    * - Counter stop
-     - ``COUNT_FREEZE`` runs through spare buffers of groups 45, 2, 41, 37, 13 and 39 to group 42. Each group that serves event registers combines it with the nearest reset net that can take a load and arrives early, into a net high in reset or while frozen (stop) and its inverse (run).
+     - ``COUNT_FREEZE`` runs through spare buffers of groups 55, 2, 33, 12, 40 and 13 to group 43, with a branch from group 12 to group 39. Each stretch between groups ends on buffers alone. Each group that serves event registers combines it, behind a buffer of its own, with the nearest reset net that can take a load and arrives early, into a net high in reset or while frozen (stop) and its inverse (run).
    * - Event registers
-     - Nine of the eleven event register bits have a reset gate of their own, whose reset input moves to the stop or run net of a nearby group after its polarity. The gates of ``LOAD0_COUNT`` and ``LOAD1_COUNT`` are shared with the load pipeline's stage-2 valid bits, so those two event registers have their D gated instead, by a NAND2 with the run net and an inverter.
+     - Eight of the eleven event register bits have a reset gate of their own, whose reset input moves to the stop or run net of a nearby group after its polarity. The reset gates of ``LOAD0_COUNT``, ``LOAD1_COUNT`` and ``DISCARD_COUNT`` are shared with other logic, so those three event registers have their D gated instead, by a NAND2 with the run net and an inverter.
    * - Read multiplexer
-     - An OAI22 with two inverting inputs, in group 44 beside the read-data register, adds ``COUNT_FREEZE`` for address 0 to bit 1 of the read data ahead of ``u_reg_port.clk_rdata[1]``.
+     - An OAI22 with two inverting inputs, in group 53 beside the read-data register, adds ``COUNT_FREEZE`` for address 0 to bit 1 of the read data ahead of ``u_reg_port.clk_rdata[1]``.
    * - Revision
      - Bits 0 and 1 of ``REVISION`` move to their low twins, and bit 2 to its high twin.
 

@@ -182,7 +182,7 @@ proc reset_near {inst polarity} {
 # freeze register
 # The spare flip-flop of the group beside LB_ENABLE's register takes that register's clock leaf
 # and joins its scan chain just ahead of it.
-set freeze_group 45
+set freeze_group 55
 set control [instance {u_registers.lb_enable$_SDFFE_PP1P_}]
 set freeze [spare $freeze_group dff0]
 attach $freeze CLK [net_of $control CLK]
@@ -199,11 +199,11 @@ set count_freeze [gate $freeze_group inv1 [list A $freeze_n] rev4_count_freeze]
 # A write to CONTROL with reset released loads bit 1 of the write data, a reset clears the bit,
 # and otherwise it holds. The read multiplexer's decode of the address pairs gives CONTROL's
 # address match, and the register file's decode the write.
-set read_group 44
-set address_pairs [list [net_of [instance rev3__12392_] Y] [net_of [instance rev3__12405_] Y]]
+set read_group 53
+set address_pairs [list [net_of [instance rev3__12808_] Y] [net_of [instance rev3__12818_] Y]]
 set write_select_n [gate $read_group nand1 [list A [lindex $address_pairs 0] B [lindex $address_pairs 1]] rev4_control_select_n]
-set write_n [net_of [instance {u_registers._3017_}] A2]
-set write_data [net_of [instance rebuffer24857] Y]
+set write_n [net_of [instance rebuffer17669] Y]
+set write_data [net_of [instance rebuffer24718] Y]
 set control_write [gate $freeze_group nor0 [list A $write_select_n B $write_n] rev4_control_write]
 set load_n [gate $freeze_group nand0 [list A $control_write B [reset_near [spare $freeze_group nand0] reset_n]] rev4_control_load_n]
 set load [gate $freeze_group inv0 [list A $load_n] rev4_control_load]
@@ -220,63 +220,54 @@ set taps [dict create]
 proc tap {group polarity net} {
   dict set ::taps $group $polarity $net
 }
+# a spare buffer or inverter on one net
 proc repeat {group role from name} {
   gate $group $role [list A $from] $name
-}
-# an XOR2 with one input on its group's high tie serves as an inverter
-proc invert {group role from name} {
-  set inputs [list A $from]
-  if {[string match xor* $role]} {
-    lappend inputs B [net_of [spare $group tiehi] H]
-  }
-  gate $group $role $inputs $name
 }
 proc run_from {group freeze_in} {
   gate $group nor0 [list A $freeze_in B [reset_near [spare $group nor0] reset]] [format rev4_count_run_g%03d $group]
 }
 
-set stop [gate $freeze_group nand1 [list A $freeze_n B [reset_near [spare $freeze_group nand1] reset_n]] rev4_count_stop_g045]
-tap 45 run [invert 45 xor0 $stop rev4_count_run_g045]
-set trunk [repeat 45 buf1 $count_freeze rev4_count_freeze_g045]
-
-set run [run_from 2 $trunk]
-tap 2 stop [invert 2 inv0 $run rev4_count_stop_g002]
+# Stretches of the trunk between groups end on buffers alone, and each group's NOR2 sits behind
+# a buffer of its own, since a NOR2 input is a heavy load and the slews add up along the trunk.
+set trunk [repeat 55 buf1 $count_freeze rev4_count_freeze_g055]
 set trunk [repeat 2 buf1 $trunk rev4_count_freeze_g002]
+tap 2 run [run_from 2 [repeat 2 buf0 $trunk rev4_count_freeze_g002_local]]
+set trunk [repeat 33 buf0 $trunk rev4_count_freeze_g033]
 
-tap 41 run [run_from 41 $trunk]
-set trunk [repeat 41 buf0 $trunk rev4_count_freeze_g041]
-set trunk [repeat 37 buf0 $trunk rev4_count_freeze_g037]
+set trunk [repeat 12 buf1 $trunk rev4_count_freeze_g012]
+set branch [repeat 12 buf0 $trunk rev4_count_freeze_g012_local]
+set run [run_from 12 $branch]
+tap 12 run $run
+tap 12 stop [repeat 12 inv0 $run rev4_count_stop_g012]
+tap 39 run [run_from 39 [repeat 39 buf0 $branch rev4_count_freeze_g039_local]]
 
-set run [run_from 13 $trunk]
-tap 13 run $run
-tap 13 stop [invert 13 inv0 $run rev4_count_stop_g013]
+set trunk [repeat 40 buf1 $trunk rev4_count_freeze_g040]
+tap 40 run [run_from 40 [repeat 40 buf0 $trunk rev4_count_freeze_g040_local]]
+
 set trunk [repeat 13 buf1 $trunk rev4_count_freeze_g013]
+tap 13 run [run_from 13 [repeat 13 buf0 $trunk rev4_count_freeze_g013_local]]
 
-set run [run_from 39 $trunk]
-tap 39 run $run
-tap 39 stop [invert 39 inv0 $run rev4_count_stop_g039]
-set trunk [repeat 39 buf0 $trunk rev4_count_freeze_g039]
-
-set run [run_from 42 $trunk]
-tap 42 run $run
-tap 42 stop [invert 42 inv0 $run rev4_count_stop_g042]
+set run [run_from 43 [repeat 43 buf0 $trunk rev4_count_freeze_g043_local]]
+tap 43 run $run
+tap 43 stop [repeat 43 inv0 $run rev4_count_stop_g043]
 
 # the eleven event register bits, each with the group that serves it
 # Where the reset gate feeds only its event register, its reset input moves to the group's stop
 # or run net. Where synthesis shares it with other logic, the register's D is gated instead, by a
 # NAND2 with the group's run net and an inverter.
 set event_taps {
-  {event_q[2][0]} {41 gate}
-  {event_q[3][0]} {13 gate}
-  {event_q[4][0]} {42 run}
-  {event_q[4][1]} {42 run}
-  {event_q[5][0]} {42 stop}
-  {event_q[6][0]} {39 stop}
-  {event_q[7][0]} {39 run}
-  {event_q[8][0]} {45 run}
-  {event_q[9][0]} {13 stop}
-  {event_q[10][0]} {42 run}
-  {event_q[11][0]} {2 stop}
+  {event_q[2][0]} {12 gate}
+  {event_q[3][0]} {39 gate}
+  {event_q[4][0]} {40 run}
+  {event_q[4][1]} {13 run}
+  {event_q[5][0]} {43 stop}
+  {event_q[6][0]} {12 stop}
+  {event_q[7][0]} {13 run}
+  {event_q[8][0]} {2 run}
+  {event_q[9][0]} {43 run}
+  {event_q[10][0]} {40 run}
+  {event_q[11][0]} {2 gate}
 }
 # the loads that a net reaches through buffers
 proc final_loads {net} {

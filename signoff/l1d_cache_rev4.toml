@@ -76,8 +76,8 @@ reason = "the interface ignores bits 5:0 of a fill's line address and bits 3:0 o
 [frozen]
 start = "$rev3/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_g045_dff0"]
-reason = "COUNT_FREEZE is the spare flip-flop of group 45, whose clock pin moves from its tie to the clock leaf of LB_ENABLE's register and so becomes a sink of the tree"
+except = ["spare_g055_dff0"]
+reason = "COUNT_FREEZE is the spare flip-flop of group 55, whose clock pin moves from its tie to the clock leaf of LB_ENABLE's register and so becomes a sink of the tree"
 
 # planted faults
 [[fault]]

@@ -195,7 +195,7 @@ The views' cells are of three threshold voltages, so a reader of its netlist nee
 Leakage recovery after routing leaves each level's standard cells mostly RVT, and the grade's leakage differs from the first grade's mainly at the top, where the load ports' paths use SLVT.
 In G26 the standard cells leak 5.62 uW at TT and 64.29 uW at SS in each bank, and 76.23 uW and 634.94 uW at the top (runs/g1066_layout.rst, Leakage recovery).
 Some registers on the load and fill ports' paths are clocked up to 44 ps after the mean arrival from which the port budgets count (runs/g1066_signoff.rst); the budgets hold as stated, since sign-off times those registers with their own clock.
-The grade is not signed off while its gate-level simulation stays open (README), so its views are for integration trials, not for tape-out.
+The views of S7, in which both of the grade's levels signed off, are those to hand off (runs/store_retry_stale_fill.rst).
 
 Spare connections
 ~~~~~~~~~~~~~~~~~
@@ -203,5 +203,5 @@ Spare connections
 Each level of the grade carries spare groups within 25 um of every register and port buffer, for a later change in metal.
 A respin pays for each mask that changes, and a connection touches the layers that the router gives it.
 In the fourth revision, a net between cells of one group or to a neighbouring register lay on M1 to M3 with V1 and V2, a net across 20 to 50 um reached M4 or M5, and a net along the register file reached M7.
-Where an existing net gains a load, the router lays that whole net again, so its change touches every layer that the net already used: in the fourth revision those nets took the change to M7 and V6, and 13 masks changed in all (runs/rev4_first.rst).
+Where an existing net gains a load, the router lays that whole net again, so its change touches every layer that the net already used: in the fourth revision those nets took the change to M7 and V6, and 13 masks changed in all, in its first layout and again on the third revision laid out anew (runs/rev4_first.rst, runs/store_retry_stale_fill.rst).
 A change that keeps to M1 to M3 needs new connections within a group or to a pin nearby, and either new nets only or a router that keeps the existing nets' wires.

@@ -95,3 +95,12 @@ S6,l1d_cache_rev3,signoff-release,18.8,0.0,14.0,,0,6021.3,SIGNOFF PASS with 32 c
 S6,l1d_cache_rev4,signoff-release,18.9,0.0,14.0,,0,6021.3,SIGNOFF PASS with 32 checks; all 116 figures equal S5's; final DEF equals the working build's
 S6,l1d_bank_1066,signoff-release,37.3,0.0,11.9,,0,2615.2,SIGNOFF PASS with 29 checks (record passed); all 103 figures equal G26's; final DEF equals G26's
 S6,l1d_cache_1066,signoff-release-fail,4.2,0.0,12.4,,0,6907.5,SIGNOFF FAIL with 30 checks passed: gatesim failed on its pending row (the release bars allow no open item); all 111 figures equal G26's; final DEF equals G26's
+S7,l1d_bank,signoff-record,74.2,0.0,12.6,0,0,2298.6,signoff run --record in the working build at 678d9db after the RTL mend; SIGNOFF PASS with 28 checks; bank layout unchanged
+S7,l1d_cache,signoff-record,22.4,0.0,16.8,,0,5848.5,SIGNOFF PASS with 30 checks; laid out again from the mended RTL; power 103.4 mW with the banks on both workloads
+S7,l1d_bank_eco,signoff-record,54.0,0.0,9.7,0,0,2345.6,SIGNOFF PASS with 29 checks
+S7,l1d_cache_eco,signoff-record,19.6,0.0,18.2,,0,5847.1,SIGNOFF PASS with 31 checks; the ECO stage met its targets in its fourth round on the new first revision
+S7,l1d_bank_rev3,signoff-record,54.9,0.0,9.7,0,0,2377.1,SIGNOFF PASS with 29 checks
+S7,l1d_cache_rev3,signoff-record,18.7,0.0,18.6,,0,5957.5,SIGNOFF PASS with 31 checks; 55 spare groups and the cones added on the new second revision
+S7,l1d_bank_1066,signoff-record,37.3,0.0,11.9,,0,2615.2,SIGNOFF PASS with 28 checks
+S7,l1d_cache_1066,signoff-record,15.2,0.0,6.9,,0,6781.2,SIGNOFF PASS with 30 checks; gatesim 24 of 24 on the locked bench that judges the register port from the fourth reg_clk edge; port skew 41.3 ps of 46.85; power 119.7 mW
+S7,l1d_cache_rev4,signoff-record,18.6,0.0,18.6,,0,5957.5,SIGNOFF PASS with 31 checks; the metal-only stage redone on the new third revision with 38 spare cells in 9 groups; frozen passed

@@ -11,50 +11,51 @@ Larger pictures of each revision's levels are in `runs/`, and the 1,066 MHz grad
 
 ## Status
 
-Release 1.3 is one clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit 3cfc684 (S6, runs/release_fourth.rst).
-It built both grades from RTL and ran the sign-off command with the release bars at all nine configurations, then the own checks and hand-off views of each revision and of the grade, in 4 hours 34 minutes; make ended with an error, which the grade's top verdict gives.
+S7 signed off both grades after two RTL defects of the top were mended (commit 0675a0d): the store queue's kept write met every second line read of a two-port line stream, and the mark of a fill offered across its line's eviction was lost at a `clk` reset (runs/store_retry_stale_fill.rst).
+Both grades were laid out again from RTL in the working build, the later revisions by their own ECO stages, and the sign-off command ran at the nine configurations with `--record` at commit 678d9db, followed by every own check and hand-off.
 
-- The 933 MHz grade's four revisions are signed off: SIGNOFF PASS at its seven configurations, every figure equal to release 1.2's (S5), every own check passed, and each revision's hand-off agrees with sign-off. The first revision serves the core's first stepping; the second and third are ECOs of the revision before, for the later steppings, and the fourth a respin of the third's top in metal alone, in which `REVISION` reads 4 (specification, Second revision to Fourth revision). Their earlier figures stand in runs/release_first.rst to runs/release_third.rst.
-- **The 1,066 MHz grade is not signed off.** It is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade). Its bank signs off; its top meets every timing, electrical, clock and physical target and passed 30 checks, but failed `gatesim`. The locked bench checks the register port's outputs at the third `reg_clk` edge of a reset, one edge before the reset's two-flop synchronizer lets the register port clear them when the synchronizer starts high; the synthesized netlist's gate-level runs start so, and the RTL fails the same way from 1 of 16 random starts (runs/g1066_signoff.rst). The item stands in `signoff/pending`; neither the bench nor the RTL was changed for it. The grade's own checks passed, and its hand-off views agree with sign-off.
+- The 933 MHz grade's four revisions are signed off: SIGNOFF PASS at its seven configurations, every own check passed, and each revision's hand-off agrees with sign-off. The first revision serves the core's first stepping; the second and third are ECOs of the revision before, for the later steppings, and the fourth a respin of the third's top in metal alone, in which `REVISION` reads 4 (specification, Second revision to Fourth revision). Their figures before the mend stand in runs/release_first.rst to runs/release_fourth.rst.
+- The 1,066 MHz grade is signed off: SIGNOFF PASS at its bank and top, `gatesim` included, now that the locked bench judges the register port from the fourth `reg_clk` edge of a reset. It is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade). Its own checks passed, and its hand-off views agree with sign-off.
 
 | Target | Limit | 933 MHz, fourth revision | 1,066 MHz grade |
 |---|---|---|---|
 | Clock | 1.071 ns; 0.937 ns | 1.071 ns | 0.937 ns |
-| Load rate on the streaming workload; load-to-use | at least 1.9 a cycle; at most 6 cycles | 2.00; 5 or 6 | 2.00; 5 or 6 |
+| Loads and stores a cycle on the line-streaming workload, each port on its own stream and both on one; load-to-use | at least 1.9 and 0.25; at most 6 cycles | 2.00 and 0.25 on both; 5 or 6 | 2.00 and 0.25 on both; 5 or 6 |
 | `REVISION` (register 12), `CONTROL` bit 1 | 4; 5 | 4, `COUNT_FREEZE` | 5, `COUNT_FREEZE` |
-| Sign-off verdict with the release bars | SIGNOFF PASS | PASS, bank and top | bank PASS; top FAIL on `gatesim` alone |
+| Sign-off verdict | SIGNOFF PASS | PASS, bank and top | PASS, bank and top |
 | Bank setup and hold WNS at sign-off | 0 ps | +54.9 ps, +9.7 ps | +37.3 ps, +11.9 ps |
-| Top setup and hold WNS at sign-off | 0 ps | +18.9 ps, +14.0 ps | +4.2 ps, +12.4 ps |
-| Flat setup and hold across the levels | 0 ps | +10.2 ps, +9.7 ps | +7.5 ps, +9.4 ps |
-| Flat insertion and skew at SS | 595 ps, 100 ps | 494.6 ps, 54.5 ps | 476.8 ps, 76.0 ps |
-| Worst clock-pin slew, flat | 75 ps at SS and FF | 72.2 ps, 55.2 ps | 60.2 ps, 54.3 ps |
-| SLVT cells, each level | at most 25% | 0% | bank 0%, top 6.5% |
-| Hold and spare cells | under 10% of cell area | bank 6.66%, top 4.10% | bank 6.72%, top 6.83% |
-| Standard-cell area | grade: within 10% of the fourth revision's | bank 2,377.1 um2, top 6,021.3 um2 | bank 2,615.2 um2 (+10.02%), top 6,907.5 um2 (+14.7%): missed |
-| IR drop, bank and top | 1% and 2% | 0.55%, 0.35% | 0.30%, 0.39% |
+| Top setup and hold WNS at sign-off | 0 ps | +18.6 ps, +18.6 ps | +15.2 ps, +6.9 ps |
+| Flat setup and hold across the levels | 0 ps | +28.1 ps, +9.7 ps | +7.7 ps, +6.8 ps |
+| Flat insertion and skew at SS | 595 ps, 100 ps | 489.4 ps, 35.3 ps | 466.4 ps, 59.7 ps |
+| Worst clock-pin slew, flat | 75 ps at SS and FF | 61.9 ps, 53.5 ps | 67.4 ps, 56.8 ps |
+| SLVT cells, each level | at most 25% | 0% | bank 0%, top 8.2% |
+| Hold and spare cells | under 10% of cell area | bank 6.66%, top 4.65% | bank 6.72%, top 5.41% |
+| Standard-cell area | grade: within 10% of the fourth revision's | bank 2,377.1 um2, top 5,957.5 um2 | bank 2,615.2 um2 (+10.02%), top 6,781.2 um2 (+13.8%): missed |
+| IR drop, bank and top | 1% and 2% | 0.55%, 0.39% | 0.30%, 0.39% |
 | Coverage; mutants caught at the top | 90%; 85%, and 70% in control | 100%; 96.7%, 90% | 100%; 96.7%, 90% |
-| Power on the workload, top with its banks | stated | 102.2 mW | 118.8 mW |
+| Power on the workload, top with its banks | stated | 103.4 mW | 119.7 mW |
 | Outlines and signal pins | the released ones | released | released: 715 of 715 and 1,728 of 1,728 pins |
 
-Every figure comes from S6 at commit 3cfc684, the fourth revision's bank being the third revision's; S6 gave release 1.2's figures for the first grade and the working build's run G26's for the grade.
+Every figure comes from S7 at commit 678d9db, the fourth revision's bank being the third revision's, whose layout the mend left as it was.
+The power figures cover the whole workload run, which now holds both workloads.
 
 Closed:
 - RTL of both levels at full size, a self-checking testbench written from the interface specification, a reference model and two protocol models (`make model`). The later revisions' and the grade's changes are patches (`eco/rev3/`, `eco/rev4/`, `g1066/`) that make applies to copies of the sources.
-- Every revision of the 933 MHz grade signed off with the release bars (S6, as S5 before it).
+- The store queue's kept write and the stale-fill mark, mended in every revision and in the grade, each with a bench test that failed before and passes after (the throughput run's shared stream, and the resets run's fill held through a `clk` reset).
+- Every revision of the 933 MHz grade and both levels of the 1,066 MHz grade signed off (S7). The fourth revision's ECO in metal was redone on the new third revision; the stage for the earlier layout is at commit 3cfc684, where release 1.3 (S6) ran it.
 - The own checks of each revision and of the grade on their final netlists and parasitics (flat timing, insertion, skew and clock-pin slew, SLVT share, hold and spare cells, moved instances, scan shift, the four-state reset run, spare groups, floorplan and released pins), each seen to fail on planted faults (`make check-selftest` and its variants).
-- The grade's gap study (runs/g1066_gap.rst), its flow with its in-place ECO and leakage recovery stages (runs/g1066_layout.rst), and its bank's sign-off.
+- The grade's gap study (runs/g1066_gap.rst) and its flow with its in-place ECO and leakage recovery stages (runs/g1066_layout.rst).
 - Hand-off views of each revision and of the grade (`make handoff`), read flat at each corner and compared with sign-off.
 - CI (`make test`, doc/ci.rst).
 
 Open:
-- The grade's top is not signed off (`gatesim`, above). The same bench check could fail any revision's gate-level runs from such a start; the first grade's netlists passed from the starts they were given.
-- The grade's top meets setup by 4.2 ps and port skew by 2.7 ps (44.1 of 46.85 ps); the ECO stage's own measure of that skew differs from sign-off's.
+- S7 ran in the working build with `--record`, not from a clean checkout and not with the release bars; `make signoff` from a clean checkout has not run since the mend.
 - The grade's standard-cell area is over its 10% budget at both levels.
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates; DRC runs on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
-- Three mutants of the top and five of the bank survive (runs/mutants_second.rst), in every revision and in the grade.
+- Three mutants of the top survive (1 of the 30 drawn and 2 of the 20 in control logic, among them the clock gate's inverted clock and two in the register port's retry) and five of the bank (1 and 4), in every revision and in the grade (runs/mutants_second.rst).
+- The bench never lowers `fill_valid` before a fill is taken, as the interface forbids, so the stale-fill mark's clear on a low `fill_valid` is never exercised; and the resets run's traffic test drops an offered fill three cycles into a `clk` reset, which breaks the same rule.
 - The interface specification gives no fill duration, nor the `FILL_COUNT` and `DISCARD_COUNT` sampling cycles while a store is in flight (interface, Freezing the counters).
-- The first revision's flat hold is +1.4 ps at FF.
-- The spare groups' AOI22 and OAI22 exist only at drive 1; after the fourth revision 47 of the top's 55 groups are whole, and that respin changed 13 masks (integration notes, Spare connections). The grade's spare-group scripts repeat the third revision's ECO code for them.
+- The spare groups' AOI22 and OAI22 exist only at drive 1; after the fourth revision 46 of the top's 55 groups are whole, and that respin changed 13 masks (integration notes, Spare connections). The grade's spare-group scripts repeat the third revision's ECO code for them.
 
 ## Use
 

@@ -50,7 +50,7 @@ Closed:
 
 Open:
 - S7 ran in the working build with `--record`, not from a clean checkout and not with the release bars; `make signoff` from a clean checkout has not run since the mend.
-- The grade's standard-cell area is over its 10% budget at both levels.
+- The grade's standard-cell area is over its 10% budget at both levels (`signoff/pending`, g1066:area_budget).
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates; DRC runs on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
 - Three mutants of the top survive (1 of the 30 drawn and 2 of the 20 in control logic, among them the clock gate's inverted clock and two in the register port's retry) and five of the bank (1 and 4), in every revision and in the grade (runs/mutants_second.rst).
 - The bench never lowers `fill_valid` before a fill is taken, as the interface forbids, so the stale-fill mark's clear on a low `fill_valid` is never exercised; and the resets run's traffic test drops an offered fill three cycles into a `clk` reset, which breaks the same rule.

@@ -56,6 +56,8 @@ realtime     rst_fall_time = 0;
 realtime     init_end_time = 0;
 bit          clk_side_down = 1'b1;
 bit          init_late_reported = 1'b0;
+bit          power_up_reset_over = 1'b0;
+bit          power_up_fill_low = 1'b0;
 int          lb_state = 1;
 bit          control_write_busy = 1'b0;
 bit          status_clear_busy = 1'b0;
@@ -147,6 +149,22 @@ function automatic void track_clk_reset();
     init_late_reported = 1'b0;
   end
   rst_low_edges = 0;
+endfunction
+
+// The L2's rule at power-up: fill_valid is low in at least one cycle of the first clk reset from its
+// third cycle on, which is what gives the stale-fill mark a known value. Called after
+// track_clk_reset, so rst_low_edges counts the present edge.
+function automatic void check_power_up_fill();
+  if (power_up_reset_over)
+    return;
+  if (!rst_n) begin
+    if (rst_low_edges >= 3 && !fill_valid)
+      power_up_fill_low = 1'b1;
+    return;
+  end
+  power_up_reset_over = 1'b1;
+  if (!power_up_fill_low)
+    fail("the L2 held fill_valid high in every cycle of the first clk reset from its third, which the interface forbids after power-up");
 endfunction
 
 // every ready stays low from the reset's effect to the end of initialization
@@ -526,6 +544,7 @@ always @(posedge clk) begin
   cycle++;
   clk_rise_time = $realtime;
   track_clk_reset();
+  check_power_up_fill();
   effect = rst_low_edges == 3;
   if (checks_on) begin
     check_quiet();

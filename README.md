@@ -11,11 +11,13 @@ Larger pictures of each revision's levels are in `runs/`, and the 1,066 MHz grad
 
 ## Status
 
-S7 signed off both grades after two RTL defects of the top were mended (commit 0675a0d): the store queue's kept write met every second line read of a two-port line stream, and the mark of a fill offered across its line's eviction was lost at a `clk` reset (runs/store_retry_stale_fill.rst).
-Both grades were laid out again from RTL in the working build, the later revisions by their own ECO stages, and the sign-off command ran at the nine configurations with `--record` at commit 678d9db, followed by every own check and hand-off.
+The statement of work calls a design signed off when one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the own checks pass.
+No such run has yet been made on the present design, so neither grade is signed off in that sense.
+The last run of that kind, S6 at release 1.3, came before the mend of two RTL defects of the top (commit 0675a0d, runs/store_retry_stale_fill.rst).
+After the mend, S7 laid out both grades again from RTL in the working build and ran the sign-off command at the nine configurations with `--record` at commit 678d9db, followed by every own check and hand-off; the figures below are S7's.
 
-- The 933 MHz grade's four revisions are signed off: SIGNOFF PASS at its seven configurations, every own check passed, and each revision's hand-off agrees with sign-off. The first revision serves the core's first stepping; the second and third are ECOs of the revision before, for the later steppings, and the fourth a respin of the third's top in metal alone, in which `REVISION` reads 4 (specification, Second revision to Fourth revision). Their figures before the mend stand in runs/release_first.rst to runs/release_fourth.rst.
-- The 1,066 MHz grade is signed off: SIGNOFF PASS at its bank and top, `gatesim` included, now that the locked bench judges the register port from the fourth `reg_clk` edge of a reset. It is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade). Its own checks passed, and its hand-off views agree with sign-off.
+- The 933 MHz grade's four revisions passed in S7: SIGNOFF PASS at its seven configurations, every own check passed, and each revision's hand-off agrees with sign-off. The first revision serves the core's first stepping; the second and third are ECOs of the revision before, for the later steppings, and the fourth a respin of the third's top in metal alone, in which `REVISION` reads 4 (specification, Second revision to Fourth revision). Their figures before the mend stand in runs/release_first.rst to runs/release_fourth.rst.
+- The 1,066 MHz grade passed in S7: SIGNOFF PASS at its bank and top, `gatesim` included. It is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade). Its own checks passed, and its hand-off views agree with sign-off.
 
 | Target | Limit | 933 MHz, fourth revision | 1,066 MHz grade |
 |---|---|---|---|
@@ -42,14 +44,15 @@ The power figures cover the whole workload run, which now holds both workloads.
 Closed:
 - RTL of both levels at full size, a self-checking testbench written from the interface specification, a reference model and two protocol models (`make model`). The later revisions' and the grade's changes are patches (`eco/rev3/`, `eco/rev4/`, `g1066/`) that make applies to copies of the sources.
 - The store queue's kept write and the stale-fill mark, mended in every revision and in the grade, each with a bench test that failed before and passes after (the throughput run's shared stream, and the resets run's fill held through a `clk` reset).
-- Every revision of the 933 MHz grade and both levels of the 1,066 MHz grade signed off (S7). The fourth revision's ECO in metal was redone on the new third revision; the stage for the earlier layout is at commit 3cfc684, where release 1.3 (S6) ran it.
+- Every revision of the 933 MHz grade and both levels of the 1,066 MHz grade passed sign-off and the own checks in S7, in the working build. The fourth revision's ECO in metal was redone on the new third revision; the stage for the earlier layout is at commit 3cfc684, where release 1.3 (S6) ran it.
+- The stale-fill mark's value after power-up: the interface requires the L2 to hold `fill_valid` low in at least one cycle of the first `rst_n` from its third cycle on (interface, Fills and evictions), and the bench's L2 keeps that rule and checks it in every run.
 - The own checks of each revision and of the grade on their final netlists and parasitics (flat timing, insertion, skew and clock-pin slew, SLVT share, hold and spare cells, moved instances, scan shift, the four-state reset run, spare groups, floorplan and released pins), each seen to fail on planted faults (`make check-selftest` and its variants).
 - The grade's gap study (runs/g1066_gap.rst) and its flow with its in-place ECO and leakage recovery stages (runs/g1066_layout.rst).
 - Hand-off views of each revision and of the grade (`make handoff`), read flat at each corner and compared with sign-off.
 - CI (`make test`, doc/ci.rst).
 
 Open:
-- S7 ran in the working build with `--record`, not from a clean checkout and not with the release bars; `make signoff` from a clean checkout has not run since the mend.
+- `make signoff` from a clean checkout has not run since the mend, so neither grade is signed off as the statement of work defines it; S7 ran in the working build with `--record`, and the release bars have not run since S6.
 - The grade's standard-cell area is over its 10% budget at both levels (`signoff/pending`, g1066:area_budget).
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates; DRC runs on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
 - Three mutants of the top survive (1 of the 30 drawn and 2 of the 20 in control logic, among them the clock gate's inverted clock and two in the register port's retry) and five of the bank (1 and 4), in every revision and in the grade (runs/mutants_second.rst).

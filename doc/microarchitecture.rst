@@ -171,6 +171,7 @@ The rest of the top sees the fill from the cycle after its acceptance, by a regi
 5. Load each bank's fill register with its chunk and hold both load ports for four cycles (w1 to w4). Loads accepted before w1 have all read the arrays by w3. In w4 the tag word (with the new tag and valid in the victim way) is written to both copies, the chunk to the victim way in every bank, and the 256x32 word with the victim's dirty bit cleared and the pointer moved past the victim. Buffer entries of the victim and of the new line are invalidated. The fill ends.
 
 A fill that was being offered at the port in the cycle in which the L2 took the eviction of the same line is marked at the port, and discarded at its compare, because its data was read before the eviction.
+The mark has no reset, since a ``clk`` reset does not end the offer: it clears when the fill is taken or in a cycle with ``fill_valid`` low, and the L2's low cycle in the first reset clears its power-up value (interface, Fills and evictions).
 
 Stores to the fill's set do not look up from step 1 until the fill ends, and the tags and dirty bits of that set do not change in that time, so the words read in step 2 are still current in step 5.
 

@@ -104,3 +104,12 @@ S7,l1d_cache_rev3,signoff-record,18.7,0.0,18.6,,0,5957.5,SIGNOFF PASS with 31 ch
 S7,l1d_bank_1066,signoff-record,37.3,0.0,11.9,,0,2615.2,SIGNOFF PASS with 28 checks
 S7,l1d_cache_1066,signoff-record,15.2,0.0,6.9,,0,6781.2,SIGNOFF PASS with 30 checks; gatesim 24 of 24 on the locked bench that judges the register port from the fourth reg_clk edge; port skew 41.3 ps of 46.85; power 119.7 mW
 S7,l1d_cache_rev4,signoff-record,18.6,0.0,18.6,,0,5957.5,SIGNOFF PASS with 31 checks; the metal-only stage redone on the new third revision with 38 spare cells in 9 groups; frozen passed
+S8,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,make signoff from a clean checkout of 9127b7a; SIGNOFF PASS with 29 checks; every figure equals S7's but the simulator's run time
+S8,l1d_cache,signoff,22.4,0.0,16.8,,0,5848.5,SIGNOFF PASS with 31 checks; power 103.4 mW with the banks
+S8,l1d_bank_eco,signoff,54.0,0.0,9.7,0,0,2345.6,SIGNOFF PASS with 30 checks
+S8,l1d_cache_eco,signoff,19.6,0.0,18.2,,0,5847.1,SIGNOFF PASS with 32 checks
+S8,l1d_bank_rev3,signoff,54.9,0.0,9.7,0,0,2377.1,SIGNOFF PASS with 30 checks
+S8,l1d_cache_rev3,signoff,18.7,0.0,18.6,,0,5957.5,SIGNOFF PASS with 32 checks
+S8,l1d_cache_rev4,signoff,18.6,0.0,18.6,,0,5957.5,SIGNOFF PASS with 32 checks; 38 spare cells used; frozen passed
+S8,l1d_bank_1066,signoff,37.3,0.0,11.9,,0,2615.2,SIGNOFF PASS with 29 checks
+S8,l1d_cache_1066,signoff,15.2,0.0,6.9,,0,6781.2,SIGNOFF PASS with 31 checks; gatesim 24 of 24; port skew 41.3 ps of 46.85; power 119.7 mW

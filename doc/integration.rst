@@ -195,7 +195,7 @@ The views' cells are of three threshold voltages, so a reader of its netlist nee
 Leakage recovery after routing leaves each level's standard cells mostly RVT, and the grade's leakage differs from the first grade's mainly at the top, where the load ports' paths use SLVT.
 In G26 the standard cells leak 5.62 uW at TT and 64.29 uW at SS in each bank, and 76.23 uW and 634.94 uW at the top (runs/g1066_layout.rst, Leakage recovery).
 Some registers on the load and fill ports' paths are clocked up to 44 ps after the mean arrival from which the port budgets count (runs/g1066_signoff.rst); the budgets hold as stated, since sign-off times those registers with their own clock.
-The views of S7, in which both of the grade's levels signed off, are those to hand off (runs/store_retry_stale_fill.rst).
+The views of S8, the run from a clean checkout in which both of the grade's levels signed off, are those to hand off; they equal S7's (runs/checkout_s8.rst).
 
 Spare connections
 ~~~~~~~~~~~~~~~~~

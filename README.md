@@ -6,18 +6,16 @@ Four bank partitions (`l1d_bank`, each with four 256x128 data macros and a 16-en
 
 ![Routed top level](runs/l1d_cache_small.png)
 
-The routed top level, 534.6 x 267.3 um: the four banks in a row along the north edge, the band of top logic below them, and the fill and evict logic in the east column.
+The routed top level of the first revision as S7 laid it out, which S8 gave again, 534.6 x 267.3 um: the four banks in a row along the north edge, the band of top logic below them, and the fill and evict logic in the east column.
 Larger pictures of each revision's levels are in `runs/`, and the 1,066 MHz grade's top, with its LVT cells blue and its SLVT cells red, is runs/l1d_cache_1066.png.
 
 ## Status
 
-The statement of work calls a design signed off when one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the own checks pass.
-No such run has yet been made on the present design, so neither grade is signed off in that sense.
-The last run of that kind, S6 at release 1.3, came before the mend of two RTL defects of the top (commit 0675a0d, runs/store_retry_stale_fill.rst).
-After the mend, S7 laid out both grades again from RTL in the working build and ran the sign-off command at the nine configurations with `--record` at commit 678d9db, followed by every own check and hand-off; the figures below are S7's.
+Both grades are signed off: S8, one run of `make signoff` from a clean checkout of commit 9127b7a, gave SIGNOFF PASS at all nine configurations, and every own check and hand-off passed (runs/checkout_s8.rst).
+It laid out both grades again from RTL and gave, figure for figure, the reports of S7, the working-build run that followed the mend of two RTL defects of the top (commit 0675a0d, runs/store_retry_stale_fill.rst).
 
-- The 933 MHz grade's four revisions passed in S7: SIGNOFF PASS at its seven configurations, every own check passed, and each revision's hand-off agrees with sign-off. The first revision serves the core's first stepping; the second and third are ECOs of the revision before, for the later steppings, and the fourth a respin of the third's top in metal alone, in which `REVISION` reads 4 (specification, Second revision to Fourth revision). Their figures before the mend stand in runs/release_first.rst to runs/release_fourth.rst.
-- The 1,066 MHz grade passed in S7: SIGNOFF PASS at its bank and top, `gatesim` included. It is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade). Its own checks passed, and its hand-off views agree with sign-off.
+- The 933 MHz grade's four revisions are signed off: SIGNOFF PASS at its seven configurations, every own check passed, and each revision's hand-off agrees with sign-off. The first revision serves the core's first stepping; the second and third are ECOs of the revision before, for the later steppings, and the fourth a respin of the third's top in metal alone, in which `REVISION` reads 4 (specification, Second revision to Fourth revision). Their figures before the mend stand in runs/release_first.rst to runs/release_fourth.rst.
+- The 1,066 MHz grade is signed off: SIGNOFF PASS at its bank and top, `gatesim` included. It is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade). Its own checks passed, and its hand-off views agree with sign-off. Its standard-cell area misses its budget (below).
 
 | Target | Limit | 933 MHz, fourth revision | 1,066 MHz grade |
 |---|---|---|---|
@@ -38,13 +36,13 @@ After the mend, S7 laid out both grades again from RTL in the working build and 
 | Power on the workload, top with its banks | stated | 103.4 mW | 119.7 mW |
 | Outlines and signal pins | the released ones | released | released: 715 of 715 and 1,728 of 1,728 pins |
 
-Every figure comes from S7 at commit 678d9db, the fourth revision's bank being the third revision's, whose layout the mend left as it was.
+Every figure comes from S8 at commit 9127b7a, and equals S7's; the fourth revision's bank is the third revision's.
 The power figures cover the whole workload run, which now holds both workloads.
 
 Closed:
 - RTL of both levels at full size, a self-checking testbench written from the interface specification, a reference model and two protocol models (`make model`). The later revisions' and the grade's changes are patches (`eco/rev3/`, `eco/rev4/`, `g1066/`) that make applies to copies of the sources.
 - The store queue's kept write and the stale-fill mark, mended in every revision and in the grade, each with a bench test that failed before and passes after (the throughput run's shared stream, and the resets run's fill held through a `clk` reset).
-- Every revision of the 933 MHz grade and both levels of the 1,066 MHz grade passed sign-off and the own checks in S7, in the working build. The fourth revision's ECO in metal was redone on the new third revision; the stage for the earlier layout is at commit 3cfc684, where release 1.3 (S6) ran it.
+- Every revision of the 933 MHz grade and both levels of the 1,066 MHz grade signed off from a clean checkout (S8). The fourth revision's ECO in metal was redone on the new third revision; the stage for the earlier layout is at commit 3cfc684, where release 1.3 (S6) ran it.
 - The stale-fill mark's value after power-up: the interface requires the L2 to hold `fill_valid` low in at least one cycle of the first `rst_n` from its third cycle on (interface, Fills and evictions), and the bench's L2 keeps that rule and checks it in every run.
 - The own checks of each revision and of the grade on their final netlists and parasitics (flat timing, insertion, skew and clock-pin slew, SLVT share, hold and spare cells, moved instances, scan shift, the four-state reset run, spare groups, floorplan and released pins), each seen to fail on planted faults (`make check-selftest` and its variants).
 - The grade's gap study (runs/g1066_gap.rst) and its flow with its in-place ECO and leakage recovery stages (runs/g1066_layout.rst).
@@ -52,7 +50,7 @@ Closed:
 - CI (`make test`, doc/ci.rst).
 
 Open:
-- `make signoff` from a clean checkout has not run since the mend, so neither grade is signed off as the statement of work defines it; S7 ran in the working build with `--record`, and the release bars have not run since S6.
+- The release bars (`make release`) have not run since S6 (release 1.3); they count an item in `signoff/pending` as failed.
 - The grade's standard-cell area is over its 10% budget at both levels (`signoff/pending`, g1066:area_budget).
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates; DRC runs on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
 - Three mutants of the top survive (1 of the 30 drawn and 2 of the 20 in control logic, among them the clock gate's inverted clock and two in the register port's retry) and five of the bank (1 and 4), in every revision and in the grade (runs/mutants_second.rst).
@@ -68,8 +66,8 @@ The synthesis, layout, simulation and equivalence programs and their versions ar
 
 | Command | What it does | Time |
 |---|---|---|
-| `make signoff` | both grades from RTL to GDS, the first grade's chain on 8 threads beside the grade's on 6, the sign-off command at the nine configurations, every own check and hand-off | 4 hours 34 minutes from a clean checkout (S6), with up to 33.3 GB of memory in use |
-| `make release` | the sign-off command with the release bars at the nine configurations, after `make signoff` | about 5.6 hours, the sum of S6's sign-off times (estimate) |
+| `make signoff` | both grades from RTL to GDS, the first grade's chain on 8 threads beside the grade's on 6, the sign-off command at the nine configurations, every own check and hand-off | 4 hours 38 minutes from a clean checkout (S8), with up to 30.5 GB of memory in use where sampled |
+| `make release` | the sign-off command with the release bars at the nine configurations, after `make signoff` | about 5.6 hours, the sum of S6's sign-off times (estimate, not run since S6) |
 | `make final-l1d_bank_1066`, `make final-l1d_cache_1066` | the grade's levels to their final DEF and GDS | a few minutes each |
 | `make own-checks`, `-eco`, `-rev3`, `-rev4`, `-g1066` | the own checks of a revision or of the grade on what its sign-off left | 5 to 15 minutes each |
 | `make handoff` | the hand-off views of each revision and of the grade in `build/handoff`, read flat at every corner | 4 to 8 minutes a revision |

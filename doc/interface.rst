@@ -230,7 +230,7 @@ A fill does not wait for the eviction of an earlier fill, because there is none:
 
 The L2 must take an eviction without waiting for a fill, since the fill that made it cannot end before it.
 The L2 reads a fill's data when it raises ``fill_valid``, so a fill offered after the L2 has taken the eviction of its line carries the evicted data.
-A fill that is still being offered in the cycle in which the L2 takes the eviction of the same line carries an older copy: it is discarded when it is taken, also after a reset of the ``clk`` side, counted and flagged as a fill of a present line is, and nothing is written. So that no other fill is taken for such a one, the L2 must hold ``fill_valid`` low in at least one cycle of the first ``rst_n`` after power-up, from its third cycle on.
+A fill that is still being offered in the cycle in which the L2 takes the eviction of the same line carries an older copy: it is discarded when it is taken, also after a reset of the ``clk`` side, counted and flagged as a fill of a present line is, and nothing is written. So that no fill that met no eviction is discarded in this way, the L2 must hold ``fill_valid`` low in at least one cycle of the first ``rst_n`` after power-up, from its third cycle on.
 
 Ordering where requests meet
 ----------------------------

@@ -28,7 +28,7 @@ Against S7
 ----------
 
 Each of the nine reports was compared, figure by figure, with S7's report of the same configuration, kept from the working build before it was cleared.
-Of the 1,136 figures (119 at each of the first revision's and the grade's banks, 124 at the later banks, 127 at the first revision's and the grade's tops and 132 at each later top), every one is equal but for one a report.
+Of the 1,136 figures (119 at each of the first revision's and the grade's banks, 124 at the later banks, 127 at the first revision's and the grade's tops and 132 at each later top), every one is equal but one in each report.
 The only figure that differs is ``rtl_simulation_s``, the simulator's run time.
 So S8 gave S7's layouts and figures again, among them setup and hold at sign-off of +22.4 and +16.8 ps at the first revision's top, +18.6 and +18.6 ps at the fourth revision's top, and +15.2 and +6.9 ps at the grade's top, whose port skew is 41.3 of 46.85 ps.
 
@@ -69,8 +69,8 @@ Time and memory
 ---------------
 
 The grade's chain, from RTL to its own checks and hand-off, ended at about 21:35; its bank's sign-off report was written at 20:01 and its top's at 21:07.
-The first grade's sign-off reports were written at 19:57 (bank), 20:47 (top), 21:05 and 21:55 (second revision), 22:14 and about 23:10 (third) and about 00:05 (fourth revision's top), and its own checks and hand-offs ended at 00:17.
-The first grade's chain is the critical path, as in S6: each layout or ECO stage took a few minutes, and each top's sign-off about 50.
+The first grade's sign-off reports were written at 19:57 (bank), 20:47 (top), 21:05 and 21:55 (second revision), 22:14 and 23:05 (third) and 00:01 (fourth revision's top), and its own checks and hand-offs ended at 00:17.
+The first grade's chain is the critical path, as in S6: each layout or ECO stage took a few minutes, and each top's sign-off about 50 minutes.
 The memory in use on the whole machine (``free``, sampled every 30 seconds from 20:15 on, so not in the first 36 minutes) peaked at 30.5 GB at 20:26, with both chains in their tops' sign-off. The largest single process held 16.2 GB (``/usr/bin/time``).
 
 A CI run of commit 5cd9ee0, which differs from 9127b7a in one paragraph of the microarchitecture notes, ran in another clone at the lowest priority from 21:35, once the grade's chain had ended, and passed 20 of 20 steps in 18.7 minutes.

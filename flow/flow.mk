@@ -41,6 +41,18 @@ macro_lefs_l1d_cache := $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_2
 # inputs that are asynchronous to every clock, bounded by set_max_delay alone
 async_inputs_l1d_cache := rst_n reg_rst_n
 
+# The bank draws metal outside its outline (its rails and the via stacks on them), which its
+# abstract does not show. The top's detailed routing keeps clear of it through obstructions that
+# flow/l1d_cache/bank_edges.tcl places from this list of the bank's GDS.
+BANK_OVERHANG := $(FLOW_WORK)/l1d_cache/bank_overhang.tcl
+$(BANK_OVERHANG): $(FLOW_WORK)/l1d_bank/l1d_bank_final.gds $(FLOW_WORK)/l1d_bank/views/l1d_bank.lef $(PROJECT_DIR)/flow/scripts/macro_overhang.py
+	mkdir -p $(dir $@)
+	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/flow/scripts/macro_overhang.py --gds $< --cell l1d_bank \
+	  --lef $(FLOW_WORK)/l1d_bank/views/l1d_bank.lef --out $@
+orfs_step_settings_5_2_route_l1d_cache := PRE_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/l1d_cache/bank_edges.tcl \
+  BANK_OVERHANG=$(BANK_OVERHANG) BANK_MASTER=l1d_bank
+grade_inputs_5_2_route_l1d_cache := $(PROJECT_DIR)/flow/l1d_cache/bank_edges.tcl $(BANK_OVERHANG)
+
 TECHNOLOGY_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
 slow_libs = $(foreach vt,$(call level_vts,$(1)),$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(macro_libs_$(1))
@@ -204,6 +216,7 @@ endef
 
 FLOW_LEVELS := l1d_bank l1d_cache
 $(foreach level,$(FLOW_LEVELS),$(call flow_chain,$(level)))
+$(FLOW_WORK)/l1d_cache/keys/5_2_route.key: $(BANK_OVERHANG)
 
 # The floorplan check must fail on a placed bank with faults put in.
 $(FLOW_WORK)/l1d_bank/checks/floorplan_faults.passed: $(FLOW_WORK)/l1d_bank/l1d_bank_3_3_place_gp.def $(PROJECT_DIR)/scripts/check_floorplan.py \

@@ -171,7 +171,7 @@ floorplan-g1066:
 	  --lef $(G1066_CELL_LEFS) $(macro_lefs_l1d_cache_1066)
 
 own-checks-g1066: flat-timing-g1066 clock-tree-g1066 clock-slew-g1066 slvt-share-g1066 hold-buffers-g1066 spare-groups-g1066 \
-  scan-shift-g1066 floorplan-g1066
+  scan-shift-g1066 floorplan-g1066 metal-spacing-g1066
 
 # the grade's routed top with its LVT cells blue and its SLVT cells red
 $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_vt.png: $(FLOW_WORK)/l1d_cache_1066/l1d_cache_1066_final.def $(PROJECT_DIR)/flow/scripts/picture.py

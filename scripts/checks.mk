@@ -183,20 +183,38 @@ scan-shift-eco: $(addprefix scan-shift-eco-,$(SCAN_LEVELS))
 scan-shift-rev3: $(addprefix scan-shift-rev3-,$(SCAN_LEVELS))
 scan-shift-rev4: scan-shift-rev4-l1d_cache
 
+# M1 to M3 spacing over the whole die, short edges included, in each revision's top GDS, which
+# holds its banks: no gap under 18 nm (the design rule manual's floor for every edge length)
+METAL_SPACING := $(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/scripts/metal_spacing.py
+# $(call metal_spacing,TARGET,GDS,REPORT)
+define metal_spacing
+.PHONY: $(1)
+$(1):
+	mkdir -p $(dir $(3))
+	$(METAL_SPACING) --gds $(2) --report $(3)
+endef
+$(eval $(call metal_spacing,metal-spacing,$(PROJECT_DIR)/build/l1d_cache/l1d_cache_final.gds,$(CHECKS_WORK)/metal_spacing.txt))
+$(eval $(call metal_spacing,metal-spacing-eco,$(PROJECT_DIR)/build/eco/l1d_cache/l1d_cache_final.gds,$(ECO_CHECKS_WORK)/metal_spacing.txt))
+$(eval $(call metal_spacing,metal-spacing-rev3,$(PROJECT_DIR)/build/rev3/l1d_cache/l1d_cache_final.gds,$(REV3_CHECKS_WORK)/metal_spacing.txt))
+$(eval $(call metal_spacing,metal-spacing-rev4,$(PROJECT_DIR)/build/rev4/l1d_cache/l1d_cache_final.gds,$(REV4_CHECKS_WORK)/metal_spacing.txt))
+$(eval $(call metal_spacing,metal-spacing-g1066,$(PROJECT_DIR)/build/l1d_cache_1066/l1d_cache_1066_final.gds,$(PROJECT_DIR)/build/checks/g1066/metal_spacing.txt))
+
 # every check, after the sign-off command has run at both levels of a revision
 .PHONY: own-checks own-checks-eco
-own-checks: flat-timing clock-tree clock-slew slvt-share hold-buffers scan-shift
-own-checks-eco: flat-timing-eco clock-tree-eco clock-slew-eco slvt-share-eco hold-buffers-eco eco-moves scan-shift-eco
+own-checks: flat-timing clock-tree clock-slew slvt-share hold-buffers scan-shift metal-spacing
+own-checks-eco: flat-timing-eco clock-tree-eco clock-slew-eco slvt-share-eco hold-buffers-eco eco-moves scan-shift-eco \
+  metal-spacing-eco
 .PHONY: own-checks-rev3
 own-checks-rev3: flat-timing-rev3 clock-tree-rev3 clock-slew-rev3 slvt-share-rev3 hold-buffers-rev3 eco-moves-rev3 scan-shift-rev3 \
-  spare-groups
+  spare-groups metal-spacing-rev3
 .PHONY: own-checks-rev4
 own-checks-rev4: flat-timing-rev4 clock-tree-rev4 clock-slew-rev4 slvt-share-rev4 hold-buffers-rev4 eco-moves-rev4 scan-shift-rev4 \
-  spare-groups-rev4
+  spare-groups-rev4 metal-spacing-rev4
 
 # each check must fail on a copy of its input with a fault put in
 .PHONY: check-selftest check-selftest-eco
 check-selftest:
+	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/tests/metal_spacing_faults.py
 	python3 $(PROJECT_DIR)/tests/slvt_share_faults.py l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 	python3 $(PROJECT_DIR)/tests/hold_buffers_faults.py l1d_bank=$(BANK_NETLIST) l1d_cache=$(TOP_NETLIST)
 	python3 $(PROJECT_DIR)/tests/scan_shift_faults.py --bank-netlist $(BANK_NETLIST) --jobs $(CHECK_THREADS)

@@ -30,6 +30,7 @@ def early_step(config, source, out):
 # (key, what it checks, command, the keys of the steps that it follows[, True for a simulator-heavy step])
 STEPS = [
     ("sources", "the later revisions' patched sources", "make rev3-src rev4-src", []),
+    ("metal-spacing", "the metal spacing check on drawn gaps, which must fail under 18 nm", "python3 tests/metal_spacing_faults.py", []),
     ("bank-function", "function, coverage and mutants of the bank",
      function_step("l1d_bank", "lock,design,bench,coverage,mutants", "l1d_bank"), [], True),
     ("top-function", "function, coverage and mutants of the top",

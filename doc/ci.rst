@@ -28,6 +28,9 @@ Every step's output folder lies under ``build/ci/``.
    * - ``sources``
      - the patched sources of the third and fourth revisions
      -
+   * - ``metal-spacing``
+     - the M1 to M3 spacing check on small drawn cases, which must fail on each gap under 18 nm and list the tip rows' misses (``tests/metal_spacing_faults.py``)
+     -
    * - ``bank-function``
      - lock, design, bench, coverage and mutants of the bank
      -

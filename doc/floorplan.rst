@@ -424,6 +424,9 @@ Routing
 
 The top is routed on M2 to M7, and its GDS is merged with the bank's own.
 With the RAMs upright every RAM pin has an access point.
+The banks' rails and stacked vias that reach past their outlines (Bank partition, Power grid) are obstructions in the top's detailed routing: 81 shapes a bank on M1 to M5, taken from the bank's GDS and placed at all four banks before detailed routing, and kept in the database for the revisions' ECOs.
+Without them the router, which sees only the abstract, ended one wire 14 nm from a via stack's M3 landing below bank 0, where M3 needs 18 nm; with them the detailed route moved two nets, and the rest of the first revision's DEF came out unchanged.
+The 1,066 MHz grade's top is routed without these obstructions; its GDS has no M1 to M3 gap under 18 nm.
 Global routing of C5 leaves 305 edges over the capacity that is adjusted for detailed routing, by one or two tracks each, all horizontal (M4 226, M2 51, M6 28), and the final layout (C6, S2) leaves 305 as well.
 They lie just below the banks' pin rows, under banks 1 and 2, and at the address pins of the tag copies.
 Detailed routing ends with no violation and 998 mm of global-route wire length.

@@ -12,6 +12,8 @@ Load and store pins lie on the west edge, next to the load-store unit.
 Fill and evict pins lie on the east edge, towards the L2, and may take the whole of it (:doc:`floorplan`, Top level, Pins and layers).
 The clock, both resets, the register port and the scan pins lie at the southwest corner, where the core's clock spine ends.
 The chip grid connects to the block's M7 straps from above.
+Along the south and north edges the block's rails and the stacked vias on them reach past the 534.6 x 267.3 um outline (measured in the GDS of the first revision and of the grade: M1 and M2 9 nm, M3 17 nm, M4 12 nm, M5 23 nm, M7 9 nm), while the abstract's blockages stop at the outline, as they do for the banks inside it.
+The level above keeps its own metal that far clear of those edges, as the block's flow does around its banks.
 
 Clocks and resets
 -----------------
@@ -132,6 +134,7 @@ The revisions differ as follows.
      - the third revision's, less those that the change uses at the top (listed in the fourth revision's record)
 
 The ECOs keep the clock tree's structure, the macros, the pins and the outlines, so the abstract is the same in all four revisions.
+The views of S9, the run from a clean checkout after the banks' metal past their outlines became obstructions in the top's routing, are those to hand off for the four revisions (runs/checkout_s9.rst); their layouts differ from S8's in two nets below bank 0, which moved away from a bank's via stack, and their sign-off figures equal S8's.
 
 The constraints are written by ``scripts/handoff_sdc.py`` from the top's constraints of the revision.
 The project's constraints count the port delays from the mean clock arrival at the registers, through procedures of the sign-off command's support file.

@@ -22,12 +22,12 @@ It passed, 3 of 3 items, and window 167's markers hold no M3 spacing rule.
 The run
 -------
 
-S9 is a fresh clone of commit a13b9f3 in an empty build folder, with the locked limits beside the clone, on an empty machine: no build of an earlier session was left.
+S9 is a fresh clone of commit a13b9f3 in an empty build folder, with the locked limits beside the clone. The machine held no build of an earlier session; this session's working build lay in another folder.
 The first grade's chain ran as ``make signoff-933 SIGNOFF_THREADS=12`` (layout on 8 threads, as ``make signoff`` sets it, and the sign-off command on 12), then ``make -k -j3 level-checks own-checks own-checks-eco own-checks-rev3 own-checks-rev4 handoff-rev1 handoff-rev2 handoff-rev3 handoff-rev4``, the second half of ``make signoff``.
 It started at 11:28 (UTC); the chain ended at 15:37 and the own checks and hand-offs at 15:55, each part with make's exit status 0.
 
 Beside it, in the same clone, the 1,066 MHz grade's chain ran its layout on 6 threads, as ``make signoff`` sets it, and its sign-off and checks on 3.
-Its top's first sign-off was killed for want of memory at 12:46, while a CI run, the first grade's top sign-off and a DRC run on the earlier layout ran beside it; it was started again at 13:41, beside the first grade's chain and the DRC run, and its report was written at 15:55; the grade's own checks and hand-off then ran again.
+Its top's first sign-off was killed for want of memory at 12:46, while a CI run, the first grade's top sign-off and a DRC run on the earlier layout ran beside it; it was started again at 13:41, beside the first grade's chain and the DRC run, and its report was written at 15:55; the grade's own checks and hand-off then ran again and passed by 16:10, with make's exit status 0.
 Its own checks had run from the layout folder that the killed run had written, and gave S8's figures.
 
 The sign-off command's verdicts:

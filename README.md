@@ -14,7 +14,7 @@ Larger pictures of each revision's levels are in `runs/`, and the 1,066 MHz grad
 Both grades are signed off.
 The 933 MHz grade's four revisions were laid out again and signed off in S9, a run from a clean checkout of commit a13b9f3 after the mend of an M3 gap that the sign-off command's DRC does not see (below): SIGNOFF PASS at its seven configurations, and every own check, the new M1 to M3 spacing check among them, and every hand-off passed (runs/checkout_s9.rst).
 Every figure that its sign-off reports record came out equal to S8's; only two nets below bank 0 moved.
-The 1,066 MHz grade's layout inputs are unchanged since S8, the run of `make signoff` from a clean checkout of commit 9127b7a that signed it off (runs/checkout_s8.rst); S9 laid it out again in the same clone, and its sign-off passed with S8's recorded figures.
+The 1,066 MHz grade's layout inputs are unchanged since S8, the run of `make signoff` from a clean checkout of commit 9127b7a that signed it off (runs/checkout_s8.rst); S9 laid it out again in the same clone, and its sign-off, own checks and hand-off passed with S8's figures.
 
 - The 933 MHz grade's four revisions are signed off: SIGNOFF PASS at its seven configurations, every own check passed, and each revision's hand-off agrees with sign-off. The first revision serves the core's first stepping; the second and third are ECOs of the revision before, for the later steppings, and the fourth a respin of the third's top in metal alone, in which `REVISION` reads 4 (specification, Second revision to Fourth revision). Their figures before the RTL mend of commit 0675a0d stand in runs/release_first.rst to runs/release_fourth.rst.
 - The 1,066 MHz grade is signed off: SIGNOFF PASS at its bank and top, `gatesim` included. It is the fourth revision's function laid out again from RTL in the released outlines and pins, with `REVISION` reading 5 (specification, The 1,066 MHz grade). Its own checks passed, and its hand-off views agree with sign-off. Its standard-cell area misses its budget (below).

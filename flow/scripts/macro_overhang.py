@@ -19,9 +19,9 @@ import sys
 
 import klayout.db as db
 
-# the kit's routing layers as the flow's layer map streams them
 # a block without metal on these is not a routed layout
 REQUIRED = ("M1", "M2", "M3")
+# the kit's routing layers as the flow's layer map streams them
 LAYERS = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
 
 

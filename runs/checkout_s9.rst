@@ -56,17 +56,20 @@ Among them, setup and hold at sign-off: +74.2 and +12.6 ps at the first revision
 The own checks gave S8's figures: flat setup and hold of +32.0 and +4.3 ps, +28.6 and +9.7, +27.8 and +9.7, +28.1 and +9.7 ps in the four revisions and +7.7 and +6.8 ps in the grade; insertion and skew at most 489.4 and 35.3 ps (grade 466.4 and 59.7); clock-pin slew 61.9 and 53.5 ps (grade 67.4 and 56.8); 38 spare cells used in the fourth revision.
 Each revision's hand-off agrees with sign-off as before (10 of 12 figures within 2 ps, 2 at a bank's port budget).
 
-The M1 to M3 spacing check, on each top's GDS with its banks:
+The M1 to M3 spacing check, on each top's GDS with its banks: each report's M3 line, in the order of the four revisions and then the grade (M1 and M2 had no gap under any row's value), and the first revision's verdict lines, which the others repeat with their own counts:
 
 .. code-block:: text
 
-   first revision   metal_spacing: PASS: no M1-M3 gap under 18 nm; rows S.2 to S.5 not met at 5965 facing gaps
-   second revision  metal_spacing: PASS: no M1-M3 gap under 18 nm; rows S.2 to S.5 not met at 6025 facing gaps
-   third revision   metal_spacing: PASS: no M1-M3 gap under 18 nm; rows S.2 to S.5 not met at 6035 facing gaps
-   fourth revision  metal_spacing: PASS: no M1-M3 gap under 18 nm; rows S.2 to S.5 not met at 6033 facing gaps
-   1,066 MHz grade  metal_spacing: PASS: no M1-M3 gap under 18 nm; rows S.2 to S.5 not met at 6409 facing gaps
+   M3: PASS: 358530 merged polygons, 205150 edge pairs within 31 nm, 0 gaps under 18 nm; not met and not judged: 5965 facing gaps under their row's value (S.2 5965, S.3 0, S.4 0, S.5 0)
+   M3: PASS: 361667 merged polygons, 208769 edge pairs within 31 nm, 0 gaps under 18 nm; not met and not judged: 6025 facing gaps under their row's value (S.2 6025, S.3 0, S.4 0, S.5 0)
+   M3: PASS: 362972 merged polygons, 209916 edge pairs within 31 nm, 0 gaps under 18 nm; not met and not judged: 6035 facing gaps under their row's value (S.2 6035, S.3 0, S.4 0, S.5 0)
+   M3: PASS: 363156 merged polygons, 210138 edge pairs within 31 nm, 0 gaps under 18 nm; not met and not judged: 6033 facing gaps under their row's value (S.2 6033, S.3 0, S.4 0, S.5 0)
+   M3: PASS: 391313 merged polygons, 212802 edge pairs within 31 nm, 0 gaps under 18 nm; not met and not judged: 6409 facing gaps under their row's value (S.2 6409, S.3 0, S.4 0, S.5 0)
+   metal_spacing: PASS: no M1-M3 gap under 18 nm
+   metal_spacing: rows S.2 to S.5 not met at 5965 facing gaps (a figure, not judged)
 
-Every one of those facing gaps is 21 nm, on M3, between a 34 nm edge and a longer one (row S.2, which asks 25 nm); in the first revision, the only one sorted further, each 34 nm edge belongs to a 90 nm wide M3 shape, the landing of a power-grid via stack.
+All the facing gaps under their row's value are tip to side (S.2, which asks 25 nm).
+Only the first revision's were sorted further, in the working build's layout after the mend, which gave the same count: every one is 21 nm, between a 34 nm edge of a 90 nm wide M3 shape, the landing of a power-grid via stack, and a longer edge. The other tops' gaps were counted by row and not sorted.
 They are listed in ``signoff/pending`` as layout:m3_tip_rows.
 
 The pictures of the first revision's top made from S9's DEF (``make picture-l1d_cache``) are byte for byte those of S7 in ``runs/``: the two nets that moved do not show at that scale.

@@ -116,9 +116,9 @@ S8,l1d_cache_1066,signoff,15.2,0.0,6.9,,0,6781.2,SIGNOFF PASS with 31 checks; ga
 S9,l1d_bank,signoff,74.2,0.0,12.6,0,0,2298.6,clean checkout of a13b9f3 with the banks' metal past their outlines as top routing obstructions; SIGNOFF PASS with 29 checks; recorded figures equal S8's
 S9,l1d_cache,signoff,22.4,0.0,16.8,,0,5848.5,SIGNOFF PASS with 31 checks; two nets below bank 0 moved; no M1-M3 gap under 18 nm; 5965 M3 tip gaps of 21 nm
 S9,l1d_bank_eco,signoff,54.0,0.0,9.7,0,0,2345.6,SIGNOFF PASS with 30 checks
-S9,l1d_cache_eco,signoff,19.6,0.0,18.2,,0,5847.1,SIGNOFF PASS with 32 checks; no M1-M3 gap under 18 nm; 6025 M3 tip gaps of 21 nm
+S9,l1d_cache_eco,signoff,19.6,0.0,18.2,,0,5847.1,SIGNOFF PASS with 32 checks; no M1-M3 gap under 18 nm; 6025 M3 tip-to-side gaps under 25 nm (S.2), not sorted further
 S9,l1d_bank_rev3,signoff,54.9,0.0,9.7,0,0,2377.1,SIGNOFF PASS with 30 checks
-S9,l1d_cache_rev3,signoff,18.7,0.0,18.6,,0,5957.5,SIGNOFF PASS with 32 checks; no M1-M3 gap under 18 nm; 6035 M3 tip gaps of 21 nm
-S9,l1d_cache_rev4,signoff,18.6,0.0,18.6,,0,5957.5,SIGNOFF PASS with 32 checks; 38 spare cells used; no M1-M3 gap under 18 nm; 6033 M3 tip gaps of 21 nm
+S9,l1d_cache_rev3,signoff,18.7,0.0,18.6,,0,5957.5,SIGNOFF PASS with 32 checks; no M1-M3 gap under 18 nm; 6035 M3 tip-to-side gaps under 25 nm (S.2), not sorted further
+S9,l1d_cache_rev4,signoff,18.6,0.0,18.6,,0,5957.5,SIGNOFF PASS with 32 checks; 38 spare cells used; no M1-M3 gap under 18 nm; 6033 M3 tip-to-side gaps under 25 nm (S.2), not sorted further
 S9,l1d_bank_1066,signoff,37.3,0.0,11.9,,0,2615.2,layout inputs unchanged since S8; sign-off on 3 threads; SIGNOFF PASS with 29 checks
-S9,l1d_cache_1066,signoff,15.2,0.0,6.9,,0,6781.2,SIGNOFF PASS with 31 checks after an out-of-memory kill of the first try; no M1-M3 gap under 18 nm; 6409 M3 tip gaps of 21 nm
+S9,l1d_cache_1066,signoff,15.2,0.0,6.9,,0,6781.2,SIGNOFF PASS with 31 checks after an out-of-memory kill of the first try; no M1-M3 gap under 18 nm; 6409 M3 tip-to-side gaps under 25 nm (S.2), not sorted further

@@ -56,7 +56,7 @@ Open:
 - The release bars (`make release`) have not run since S6 (release 1.3); they count an item in `signoff/pending` as failed.
 - The grade's standard-cell area is over its 10% budget at both levels (`signoff/pending`, g1066:area_budget).
 - Sign-off's DRC cannot judge M1 to M3 spacing at short edges: the flow's KLayout deck that it runs drops every such marker that touches an edge of 36 nm or less, and on a top it reads sampled windows. The own metal spacing check stands in (`signoff/pending`, deck:short_edges, a 'tool:' row).
-- The design rule manual's M3 tip rows (S.2 to S.5) are not met: facing gaps of 21 nm, where S.2 asks 25 nm, between the power grid's 90 x 34 nm via landings and the wires on the next track: 5,965, 6,025, 6,035 and 6,033 in the four revisions' tops with their banks (S9) and 6,409 in the grade's (`signoff/pending`, layout:m3_tip_rows). The flow's technology LEF treats only edges under 25 nm as line ends, so neither the grid nor the router keeps 25 nm there; the own check lists these gaps and does not judge them.
+- The design rule manual's M3 tip rows (S.2 to S.5) are not met: tip-to-side gaps under the 25 nm of S.2, 5,965, 6,025, 6,035 and 6,033 in the four revisions' tops with their banks (S9) and 6,409 in the grade's (`signoff/pending`, layout:m3_tip_rows). The first revision's, the only ones sorted, are all 21 nm, between the power grid's 90 x 34 nm via landings and the wires on the next track. The flow's technology LEF treats only edges under 25 nm as line ends, so neither the grid nor the router keeps 25 nm there; the own check lists these gaps and does not judge them.
 - The block's rails and via stacks reach up to 23 nm past its outline along its south and north edges, and its abstract's blockages stop at the outline, so the level above must keep its metal clear of them (integration notes, Placement and pins).
 - The macros have typical timing only, so the slack and power figures that rest on them are estimates; DRC runs on sampled 10 um windows, and ASAP7 has no LVS deck, so the layout is traced to every pin without device extraction (runs/signoff_from_checkout.rst).
 - Three mutants of the top survive (1 of the 30 drawn and 2 of the 20 in control logic, among them the clock gate's inverted clock and two in the register port's retry) and five of the bank (1 and 4), in every revision and in the grade (runs/mutants_second.rst).
